@@ -1,0 +1,100 @@
+{
+  "top": "wps_top",
+  "files": [
+    "rtl/wps_pkg.sv",
+    "rtl/wps_sync.sv",
+    "rtl/wps_reset_sync.sv",
+    "rtl/wps_clock_gate.sv",
+    "rtl/wps_clock_mux.sv",
+    "rtl/wps_sram_256x64.sv",
+    "rtl/wps_fifo_ram_128x64.sv",
+    "rtl/wps_async_fifo.sv",
+    "rtl/wps_ctx_init.sv",
+    "rtl/wps_port_queue.sv",
+    "rtl/wps_port_seq.sv",
+    "rtl/wps_port_eng.sv",
+    "rtl/wps_port.sv",
+    "rtl/wps_scoreboard.sv",
+    "rtl/wps_snapshot_store.sv",
+    "rtl/wps_line_store.sv",
+    "rtl/wps_port_fabric.sv",
+    "rtl/wps_dispatch.sv",
+    "rtl/wps_regs.sv",
+    "rtl/wps_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_eng_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wps_tb",
+    "files": [
+      "tb/wps_model.sv",
+      "tb/wps_engine.sv",
+      "tb/wps_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/wps_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wps_top/config.mk",
+    "sdc": [
+      "constraints/wps_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grant_latency_ps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

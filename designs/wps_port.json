@@ -1,0 +1,84 @@
+{
+  "top": "wps_port",
+  "files": [
+    "rtl/wps_pkg.sv",
+    "rtl/wps_sync.sv",
+    "rtl/wps_reset_sync.sv",
+    "rtl/wps_clock_gate.sv",
+    "rtl/wps_fifo_ram_128x64.sv",
+    "rtl/wps_async_fifo.sv",
+    "rtl/wps_ctx_init.sv",
+    "rtl/wps_port_queue.sv",
+    "rtl/wps_port_seq.sv",
+    "rtl/wps_port_eng.sv",
+    "rtl/wps_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_eng_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wps_tb",
+    "files": [
+      "rtl/wps_clock_mux.sv",
+      "rtl/wps_sram_256x64.sv",
+      "rtl/wps_scoreboard.sv",
+      "rtl/wps_snapshot_store.sv",
+      "rtl/wps_line_store.sv",
+      "rtl/wps_port_fabric.sv",
+      "rtl/wps_dispatch.sv",
+      "rtl/wps_regs.sv",
+      "rtl/wps_top.sv",
+      "tb/wps_model.sv",
+      "tb/wps_engine.sv",
+      "tb/wps_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/wps_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wps_port/config.mk",
+    "sdc": [
+      "constraints/wps_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
