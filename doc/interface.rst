@@ -198,9 +198,12 @@ from the availability rule of the standard:
 A row with no upper data receives no LINE messages. A row that does not load
 a snapshot receives init contexts.
 
-Rows go round robin to the engines whose ``ENABLE`` bit is set and whose port
-is not aborted. A write to ``ENABLE`` takes effect at the next barrier row.
-With no eligible engine the dispatcher holds ``parser_ready`` low.
+Rows go round robin to the eligible engines: those whose ``ENABLE`` bit is
+set, whose port is live and whose port is not aborted. The eligible set is
+taken at each barrier row and kept until the next, so a write to ``ENABLE``
+takes effect at the next barrier row. Software enables an engine only once
+its ``LIVE`` bit is set. With no eligible engine the dispatcher holds
+``parser_ready`` low.
 
 Engine messages
 ---------------
@@ -514,15 +517,21 @@ What each reset clears, alone:
   completes after it. Each engine side sees the core reset through a
   synchronized status bit, then holds ``tx_valid``, ``rx_ready`` and
   ``grant`` low and sets ``WAIT_RESET`` until its own engine reset has been
-  applied, because the engine may be in the middle of a message.
+  applied, because the engine may be in the middle of a message. An engine
+  side that has been reset and has not yet opened is not affected by a core
+  reset, since it holds no partial message, so an engine reset that overlaps
+  the core reset or flush is enough.
 - ``rst_eng_n[p]`` clears the engine side of port p and aborts the rows that
   port p holds. The engine side drops its ``LIVE`` flag at once but keeps its
   progress count; the core side sees ``LIVE`` fall, stops reading the
   progress count, ends the port's requests and held reads, clears its own
   FIFO pointers and acknowledges; the engine side, once out of reset and
   holding the acknowledge, clears its FIFO pointers and progress count and
-  raises ``LIVE``. The FIFOs are then empty on both sides. A port that held
-  no row when its engine was reset is not aborted. An aborted port takes no
+  raises ``LIVE``. The FIFOs are then empty on both sides. The core side
+  adds the count that it had frozen to the engine's new count, so
+  ``prog_count`` continues from where it stopped, and the engine side takes
+  the first stable grant count as its base, so no credit is issued twice or
+  lost. A port that held no row when its engine was reset is not aborted. An aborted port takes no
   more rows, and the rows that depend on its row wait, until a flush.
 - ``presetn`` clears the APB side of the register handshake. A register
   write in flight may or may not be performed. ``pready`` is low during it.
@@ -543,12 +552,17 @@ Throughput
 - A snapshot load ends at most 180 ``clk_core`` cycles after the later of
   two events: the slot becoming valid with the tag of the row dealt just
   before, and the consumer port becoming idle with the row's descriptor. The
-  load ends when the port has accepted the last word. This holds at every
-  engine clock, because the port buffers the message ahead of its FIFO.
+  port is idle when every earlier message to its engine has left the block.
+  The load ends when the port has accepted the last word. This holds at
+  every engine clock, because the port buffers the message ahead of its
+  FIFO. The snapshot store serves the words of a load ahead of capture
+  words, so a capture that arrives late cannot slow a load. Loads never
+  overlap, since row s+1 cannot capture before row s has loaded.
 - From the ``clk_eng`` edge at which a port's input register takes
   ``progress`` to the grant pulse of the next row's engine, at most 6
   ``clk_core`` plus 5 ``clk_eng`` cycles pass when no other request contends:
-  12,222 ps with every clock at 900 MHz.
+  12,222 ps with every clock at 900 MHz. When one progress pulse releases
+  several credits, the bound applies to the first.
 
 Engine port partition
 ---------------------
@@ -612,7 +626,7 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - read words, in order, one per cycle at most, without back pressure
    * - ``prog_count[9:0]``
      - out
-     - the engine's finished CTUs, binary, frozen while the engine side is not live or the port is aborted
+     - the engine's finished CTUs, binary, frozen while the engine side is not live or the port is aborted, and continued from the frozen value after an engine reset
    * - ``prog_row_valid``, ``prog_row_base[9:0]``, ``prog_row_width[7:0]``
      - out
      - the row being granted: its base and width
