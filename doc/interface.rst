@@ -162,7 +162,8 @@ Each descriptor is one 32-bit word. Bits not listed are ignored.
 A row descriptor takes the codec, CTU size, initialization type and QP of the
 last slice descriptor (all zero after reset or flush). A word of any other
 type, a row of width 0, or a row that runs past column 127 is dropped and
-sets ``DESC_ERROR``.
+sets ``DESC_ERROR``. ``ctu128`` is read only in VVC, and a 128x128 row with
+an odd ``first_col`` also counts as running past its columns.
 
 Dispatch
 --------
@@ -187,7 +188,7 @@ from the availability rule of the standard:
      - captures a snapshot
      - has no upper data when
    * - HEVC
-     - ``above_right``
+     - ``above_right`` and ``width`` is 2 or more
      - after CTU 1, if ``width`` is 2 or more
      - ``above`` is 0
    * - VVC
@@ -199,11 +200,13 @@ A row with no upper data receives no LINE messages. A row that does not load
 a snapshot receives init contexts.
 
 Rows go round robin to the eligible engines: those whose ``ENABLE`` bit is
-set, whose port is live and whose port is not aborted. The eligible set is
+set, whose port is live and whose port is not aborted. The ``ENABLE`` mask is
 taken at each barrier row and kept until the next, so a write to ``ENABLE``
-takes effect at the next barrier row. Software enables an engine only once
-its ``LIVE`` bit is set. With no eligible engine the dispatcher holds
-``parser_ready`` low.
+takes effect at the next barrier row, while ``LIVE`` and ``ABORTED`` act at
+once. Software enables an engine only once its ``LIVE`` bit is set. With no
+eligible engine the dispatcher holds ``parser_ready`` low, after taking at
+most two more words. The dispatcher deals at most one row every two
+``clk_core`` cycles and takes one parser word per cycle.
 
 Engine messages
 ---------------
@@ -364,7 +367,10 @@ From each engine the block expects, for each row in the order dealt and for
 each CTU in order, one LINE message for each 64-pixel column that the CTU
 covers, the last one with ``ctu_final`` set, and, for a row with ``capture``,
 exactly one SNAP message, sent after the LINE messages of the capture CTU and
-before the row's last LINE message. An engine finishes a CTU (pulses
+before any message of the engine's next row. It may follow the row's last
+LINE message. A row's upstream part is complete when all its LINE messages
+and, if it captures, its SNAP have arrived, and a port holding a row whose
+upstream part is not complete is not idle. An engine finishes a CTU (pulses
 ``progress``) no earlier than it starts sending the CTU's LINE messages; the
 two may come in either order. A message that does not fit this order (a
 SNAP for a row without ``capture``, a second SNAP, a LINE message for a
@@ -513,8 +519,9 @@ What each reset clears, alone:
 - ``rst_core_n`` clears the dispatcher, scoreboard, stores' tags, held
   requests and commit counts, the fabric, the core side of every port and the
   registers. ``parser_ready`` is low during it and until the core side is out
-  of reset. An APB transfer that meets it waits with ``pready`` low and
-  completes after it. Each engine side sees the core reset through a
+  of reset. An APB transfer that meets it completes, with ``pready`` low
+  until the core side has answered, and a write that it carries may be
+  cleared by the reset. Each engine side sees the core reset through a
   synchronized status bit, then holds ``tx_valid``, ``rx_ready`` and
   ``grant`` low and sets ``WAIT_RESET`` until its own engine reset has been
   applied, because the engine may be in the middle of a message. An engine
@@ -528,6 +535,9 @@ What each reset clears, alone:
   FIFO pointers and acknowledges; the engine side, once out of reset and
   holding the acknowledge, clears its FIFO pointers and progress count and
   raises ``LIVE``. The FIFOs are then empty on both sides. The core side
+  clears its FIFO pointers only in this step, never by the reset itself,
+  because a pointer that moved before the engine side had seen the reset
+  status would let the engine read words that were never written. The core side
   adds the count that it had frozen to the engine's new count, so
   ``prog_count`` continues from where it stopped, and the engine side takes
   the first stable grant count as its base, so no credit is issued twice or
