@@ -419,8 +419,18 @@ Ordering where requests meet
        row s+1's progress.
    * - a store's single port
      - One access per ``clk_core`` cycle. Requests of different ports are
-       served round robin word by word, in no fixed order between ports;
-       each port's requests are performed in the order it made them.
+       served word by word, round robin, in no fixed order between ports.
+       The snapshot store serves load words ahead of capture words, round
+       robin within each group. Each port's writes and commits are performed
+       in the order it made them. A read that waits for its tag or its hold
+       may be passed by the same port's later writes, since those writes can
+       be what another row waits on.
+   * - requests of an aborted port
+     - Accepted and discarded. Its waiting read and held requests are
+       dropped. Words already granted are still performed and delivered.
+   * - a slot being rewritten
+     - The slot keeps its valid bit and old tag until the last word of the
+       new capture, so no load can match it while the capture is under way.
    * - the two stores
      - Independent. A port's line writes and snapshot writes are in no fixed
        order with respect to each other.
@@ -624,7 +634,7 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - write data
    * - ``req_last``
      - out
-     - snapshot write: last word, which tags the slot; line write or commit: the CTU's commit
+     - snapshot write: last word, which tags the slot; line write: the CTU's commit (a commit-only request always commits)
    * - ``req_tag[15:0]``
      - out
      - snapshot: tag to write, or tag that a read waits for
