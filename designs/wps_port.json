@@ -2,16 +2,23 @@
   "top": "wps_port",
   "files": [
     "rtl/wps_pkg.sv",
-    "rtl/wps_sync.sv",
-    "rtl/wps_reset_sync.sv",
-    "rtl/wps_clock_gate.sv",
-    "rtl/wps_fifo_ram_128x64.sv",
     "rtl/wps_async_fifo.sv",
+    "rtl/wps_clock_gate.sv",
     "rtl/wps_ctx_init.sv",
-    "rtl/wps_port_queue.sv",
-    "rtl/wps_port_seq.sv",
+    "rtl/wps_ctx_table_hevc.sv",
+    "rtl/wps_ctx_table_vvc.sv",
+    "rtl/wps_fifo_ram_128x64.sv",
+    "rtl/wps_gray_to_binary.sv",
+    "rtl/wps_port.sv",
+    "rtl/wps_port_buffer.sv",
     "rtl/wps_port_eng.sv",
-    "rtl/wps_port.sv"
+    "rtl/wps_port_link.sv",
+    "rtl/wps_port_queue.sv",
+    "rtl/wps_port_request.sv",
+    "rtl/wps_port_seq.sv",
+    "rtl/wps_port_up.sv",
+    "rtl/wps_reset_sync.sv",
+    "rtl/wps_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,13 +49,14 @@
     "top": "wps_tb",
     "files": [
       "rtl/wps_clock_mux.sv",
-      "rtl/wps_sram_256x64.sv",
-      "rtl/wps_scoreboard.sv",
-      "rtl/wps_snapshot_store.sv",
+      "rtl/wps_dispatch.sv",
       "rtl/wps_line_store.sv",
       "rtl/wps_port_fabric.sv",
-      "rtl/wps_dispatch.sv",
       "rtl/wps_regs.sv",
+      "rtl/wps_round_robin.sv",
+      "rtl/wps_scoreboard.sv",
+      "rtl/wps_snapshot_store.sv",
+      "rtl/wps_sram_256x64.sv",
       "rtl/wps_top.sv",
       "tb/wps_model.sv",
       "tb/wps_engine.sv",
@@ -57,7 +65,18 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pictures",
+      "+test=widest",
+      "+test=slices",
+      "+test=tiles",
+      "+test=ordering",
+      "+test=engines",
+      "+test=clocks",
+      "+test=reset_core",
+      "+test=reset_engine",
+      "+test=reset_apb",
+      "+test=reset_all"
     ],
     "seconds": 40
   },

@@ -200,12 +200,14 @@ A row with no upper data receives no LINE messages. A row that does not load
 a snapshot receives init contexts.
 
 Rows go round robin to the eligible engines: those whose ``ENABLE`` bit is
-set, whose port is live and whose port is not aborted. The ``ENABLE`` mask is
-taken at each barrier row and kept until the next, so a write to ``ENABLE``
-takes effect at the next barrier row, while ``LIVE`` and ``ABORTED`` act at
-once. Software enables an engine only once its ``LIVE`` bit is set. With no
-eligible engine the dispatcher holds ``parser_ready`` low, after taking at
-most two more words. The dispatcher deals at most one row every two
+set and whose port is not aborted. The ``ENABLE`` mask is taken at each
+barrier row and kept until the next, so a write to ``ENABLE`` takes effect at
+the next barrier row, while ``ABORTED`` acts at once. A row dealt to a port
+whose engine side is not yet open waits there until it opens. Software
+therefore enables an engine only once its ``LIVE`` bit is set, and after a
+core reset or flush applies every enabled engine's reset before the first
+descriptor. With no eligible engine the dispatcher holds ``parser_ready``
+low, after taking at most two more words. The dispatcher deals at most one row every two
 ``clk_core`` cycles and takes one parser word per cycle.
 
 Engine messages

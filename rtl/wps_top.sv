@@ -711,11 +711,6 @@ module wps_top (
     .eng_grant             (eng7_grant)
   );
 
-  // ports that take no rows: aborted, or engine side not open
-  logic [7:0]          port_closed;
-
-  assign port_closed = stat_aborted | ~stat_live;
-
   // row dispatcher
   wps_dispatch u_dispatch (
     .clk         (core_clock),
@@ -724,7 +719,7 @@ module wps_top (
     .parser_valid(parser_valid),
     .parser_ready(parser_ready),
     .enable      (enable),
-    .port_aborted(port_closed),
+    .port_aborted(stat_aborted),
     .all_idle    (all_idle),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),

@@ -1,0 +1,1437 @@
+module wps_tb;
+
+  import wps_model::*;
+
+  // clocks and resets
+  logic clk_core;
+  logic pclk;
+  logic scan_clk;
+  logic clk_engine [8];
+  logic [7:0] clk_eng;
+  logic rst_core_n;
+  logic [7:0] rst_eng_n;
+  logic presetn;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  // parser
+  logic [31:0] parser_data;
+  logic parser_valid;
+  logic parser_ready;
+
+  // register interface
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // engines
+  logic [127:0] tx_data [8];
+  logic tx_valid [8];
+  logic tx_ready [8];
+  logic [127:0] rx_data [8];
+  logic rx_valid [8];
+  logic rx_ready [8];
+  logic progress [8];
+  logic grant [8];
+
+  assign clk_eng = {clk_engine[7], clk_engine[6], clk_engine[5], clk_engine[4], clk_engine[3], clk_engine[2], clk_engine[1], clk_engine[0]};
+
+  wps_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_eng       (clk_eng),
+    .rst_eng_n     (rst_eng_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .parser_data   (parser_data),
+    .parser_valid  (parser_valid),
+    .parser_ready  (parser_ready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .eng0_tx_data  (tx_data[0]),
+    .eng0_tx_valid (tx_valid[0]),
+    .eng0_tx_ready (tx_ready[0]),
+    .eng0_rx_data  (rx_data[0]),
+    .eng0_rx_valid (rx_valid[0]),
+    .eng0_rx_ready (rx_ready[0]),
+    .eng0_progress (progress[0]),
+    .eng0_grant    (grant[0]),
+    .eng1_tx_data  (tx_data[1]),
+    .eng1_tx_valid (tx_valid[1]),
+    .eng1_tx_ready (tx_ready[1]),
+    .eng1_rx_data  (rx_data[1]),
+    .eng1_rx_valid (rx_valid[1]),
+    .eng1_rx_ready (rx_ready[1]),
+    .eng1_progress (progress[1]),
+    .eng1_grant    (grant[1]),
+    .eng2_tx_data  (tx_data[2]),
+    .eng2_tx_valid (tx_valid[2]),
+    .eng2_tx_ready (tx_ready[2]),
+    .eng2_rx_data  (rx_data[2]),
+    .eng2_rx_valid (rx_valid[2]),
+    .eng2_rx_ready (rx_ready[2]),
+    .eng2_progress (progress[2]),
+    .eng2_grant    (grant[2]),
+    .eng3_tx_data  (tx_data[3]),
+    .eng3_tx_valid (tx_valid[3]),
+    .eng3_tx_ready (tx_ready[3]),
+    .eng3_rx_data  (rx_data[3]),
+    .eng3_rx_valid (rx_valid[3]),
+    .eng3_rx_ready (rx_ready[3]),
+    .eng3_progress (progress[3]),
+    .eng3_grant    (grant[3]),
+    .eng4_tx_data  (tx_data[4]),
+    .eng4_tx_valid (tx_valid[4]),
+    .eng4_tx_ready (tx_ready[4]),
+    .eng4_rx_data  (rx_data[4]),
+    .eng4_rx_valid (rx_valid[4]),
+    .eng4_rx_ready (rx_ready[4]),
+    .eng4_progress (progress[4]),
+    .eng4_grant    (grant[4]),
+    .eng5_tx_data  (tx_data[5]),
+    .eng5_tx_valid (tx_valid[5]),
+    .eng5_tx_ready (tx_ready[5]),
+    .eng5_rx_data  (rx_data[5]),
+    .eng5_rx_valid (rx_valid[5]),
+    .eng5_rx_ready (rx_ready[5]),
+    .eng5_progress (progress[5]),
+    .eng5_grant    (grant[5]),
+    .eng6_tx_data  (tx_data[6]),
+    .eng6_tx_valid (tx_valid[6]),
+    .eng6_tx_ready (tx_ready[6]),
+    .eng6_rx_data  (rx_data[6]),
+    .eng6_rx_valid (rx_valid[6]),
+    .eng6_rx_ready (rx_ready[6]),
+    .eng6_progress (progress[6]),
+    .eng6_grant    (grant[6]),
+    .eng7_tx_data  (tx_data[7]),
+    .eng7_tx_valid (tx_valid[7]),
+    .eng7_tx_ready (tx_ready[7]),
+    .eng7_rx_data  (rx_data[7]),
+    .eng7_rx_valid (rx_valid[7]),
+    .eng7_rx_ready (rx_ready[7]),
+    .eng7_progress (progress[7]),
+    .eng7_grant    (grant[7])
+  );
+
+  for (genvar e = 0; e < 8; e++) begin : engines
+    wps_engine u_engine (
+      .index    (3'(e)),
+      .clk      (clk_engine[e]),
+      .rst_n    (rst_eng_n[e]),
+      .tx_data  (tx_data[e]),
+      .tx_valid (tx_valid[e]),
+      .tx_ready (tx_ready[e]),
+      .rx_data  (rx_data[e]),
+      .rx_valid (rx_valid[e]),
+      .rx_ready (rx_ready[e]),
+      .progress (progress[e]),
+      .grant    (grant[e])
+    );
+  end
+
+  // run settings
+  string test_name;
+  real pclk_period;
+  real engine_phase [8];
+  real watchdog_ns;
+  bit all_fast;
+
+  // parser driver
+  logic [31:0] parser_queue [$];
+  int parser_gap;
+  bit parser_pause;
+  logic next_parser_valid;
+  logic [31:0] next_parser_data;
+  int words_accepted;
+
+  // reset state seen by the monitors
+  int core_reset_edges;
+  int apb_reset_edges;
+  int engine_reset_edges [8];
+  bit wait_hold [8];
+  real wait_hold_from [8];
+  bit apb_core_hold;
+  real apb_core_hold_from;
+  bit flush_active;
+  bit disabled_check [8];
+  int abort_expect [8];
+  int abort_seq_a [8];
+  int abort_seq_b [8];
+  real core_fall_time;
+
+  // register interface state
+  bit apb_busy;
+  bit apb_aborted;
+  bit apb_immediate;
+  logic [31:0] ctrl_value;
+
+  initial begin
+    clk_core = 0;
+    pclk = 0;
+    scan_clk = 0;
+    for (int e = 0; e < 8; e++) begin
+      clk_engine[e] = 0;
+      tx_ready[e] = 1;
+      engine_phase[e] = 0.0;
+      engine_reset_edges[e] = 0;
+      wait_hold[e] = 0;
+      wait_hold_from[e] = 0.0;
+      disabled_check[e] = 0;
+      abort_expect[e] = 0;
+      abort_seq_a[e] = -1;
+      abort_seq_b[e] = -1;
+    end
+    rst_core_n = 0;
+    rst_eng_n = 8'h00;
+    presetn = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    parser_data = '0;
+    parser_valid = 0;
+    next_parser_valid = 0;
+    next_parser_data = '0;
+    parser_queue.delete();
+    parser_gap = 0;
+    parser_pause = 0;
+    words_accepted = 0;
+    apb_paddr = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_pwdata = '0;
+    apb_busy = 0;
+    apb_aborted = 0;
+    apb_immediate = 0;
+    ctrl_value = CTRL_RESET;
+    core_reset_edges = 0;
+    apb_reset_edges = 0;
+    apb_core_hold = 0;
+    apb_core_hold_from = 0.0;
+    flush_active = 0;
+    core_fall_time = 0.0;
+    pclk_period = 10.0;
+    watchdog_ns = 200000.0;
+    all_fast = 1;
+    wps_model::init();
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.111;
+    end
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+    // engines of one period share a phase, so their edges cost one time step
+    for (int e = 0; e < 8; e++) begin
+      engine_phase[e] = 0.37;
+      engine_period[e] = 1.112;
+    end
+    fork
+      run_core_clock();
+      run_pclk();
+      run_engine_clock(0);
+      run_engine_clock(1);
+      run_engine_clock(2);
+      run_engine_clock(3);
+      run_engine_clock(4);
+      run_engine_clock(5);
+      run_engine_clock(6);
+      run_engine_clock(7);
+      run_test();
+      watchdog();
+    join_none
+  end
+
+  // half periods in whole picoseconds, so the period is exact
+  task automatic run_core_clock();
+    real high;
+    high = real'(int'(core_period * 500.0 - 0.5)) / 1000.0;
+    #(0.3);
+    forever begin
+      #(core_period - high);
+      clk_core = 1;
+      #(high);
+      clk_core = 0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(1.7);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  endtask
+
+  task automatic run_engine_clock(int e);
+    #(engine_phase[e]);
+    forever begin
+      real high;
+      high = real'(int'(engine_period[e] * 500.0 - 0.5)) / 1000.0;
+      #(engine_period[e] - high);
+      clk_engine[e] = 1;
+      #(high);
+      clk_engine[e] = 0;
+    end
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  endtask
+
+  // parser driver
+  always @(posedge clk_core) begin
+    if (parser_valid && parser_ready) begin
+      if (rst_core_n) begin
+        accept_word(parser_data, $realtime);
+      end
+      if (parser_queue.size() > 0) begin
+        void'(parser_queue.pop_front());
+      end
+      words_accepted++;
+    end
+    if (parser_valid && !parser_ready) begin
+      next_parser_valid = 1;
+    end else if (parser_queue.size() > 0 && !parser_pause && $urandom_range(0, 99) >= parser_gap) begin
+      next_parser_valid = 1;
+      next_parser_data = parser_queue[0];
+    end else begin
+      next_parser_valid = 0;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    parser_valid <= next_parser_valid;
+    parser_data <= next_parser_data;
+  end
+
+  // reset monitors: no port accepts a transfer while its logic is in reset
+  always @(posedge clk_core) begin
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges > 4) begin
+      checks++;
+      if (parser_ready) begin
+        fail("parser_ready high during the core reset");
+      end
+    end
+    if (flush_active && parser_valid && parser_ready) begin
+      fail("parser word accepted while FLUSH is set");
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    if (apb_reset_edges > 4) begin
+      checks++;
+      if (apb_pready) begin
+        fail("pready high during presetn");
+      end
+    end
+    if (apb_core_hold && $realtime >= apb_core_hold_from) begin
+      checks++;
+      if (apb_pready) begin
+        fail("pready high during the core reset");
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : monitors
+    always @(posedge clk_engine[e]) begin
+      engine_reset_edges[e] = rst_eng_n[e] ? 0 : engine_reset_edges[e] + 1;
+      if (engine_reset_edges[e] > 4) begin
+        checks++;
+        if (tx_valid[e] || rx_ready[e] || grant[e]) begin
+          fail($sformatf("engine %0d: tx_valid, rx_ready or grant high during its engine reset", e));
+        end
+      end
+      if (wait_hold[e] && $realtime >= wait_hold_from[e]) begin
+        checks++;
+        if (tx_valid[e] || rx_ready[e] || grant[e]) begin
+          fail($sformatf("engine %0d: tx_valid, rx_ready or grant high after a core reset or flush before its engine reset", e));
+        end
+      end
+      if (disabled_check[e]) begin
+        checks++;
+        if (rx_ready[e]) begin
+          fail($sformatf("engine %0d: rx_ready high while the engine is disabled", e));
+        end
+      end
+    end
+  end
+
+  // waiting on clocks
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic pclk_cycles(int n);
+    repeat (n) @(negedge pclk);
+  endtask
+
+  task automatic engine_cycles(int e, int n);
+    repeat (n) begin
+      case (e)
+        0: @(negedge clk_engine[0]);
+        1: @(negedge clk_engine[1]);
+        2: @(negedge clk_engine[2]);
+        3: @(negedge clk_engine[3]);
+        4: @(negedge clk_engine[4]);
+        5: @(negedge clk_engine[5]);
+        6: @(negedge clk_engine[6]);
+        default: @(negedge clk_engine[7]);
+      endcase
+    end
+  endtask
+
+  function automatic real slowest_engine();
+    real slowest;
+    slowest = core_period;
+    for (int e = 0; e < 8; e++) begin
+      if (engine_period[e] > slowest) begin
+        slowest = engine_period[e];
+      end
+    end
+    return slowest;
+  endfunction
+
+  function automatic void set_engine_period(int e, real period);
+    engine_period[e] = period;
+    if (period > core_period * 1.0015 || period < core_period * 0.999) begin
+      all_fast = 0;
+    end
+  endfunction
+
+  // SNAP beats paced so the block writes them as fast as they arrive
+  function automatic void pace_snapshots();
+    for (int e = 0; e < 8; e++) begin
+      int gap;
+      gap = int'($ceil(8.0 * core_period / engine_period[e])) - 1;
+      knob_snap_gap[e] = gap > 0 ? gap : 0;
+    end
+  endfunction
+
+  // register interface
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata, output bit slverr);
+    wait (!apb_busy);
+    apb_busy = 1;
+    apb_aborted = 0;
+    rdata = '0;
+    slverr = 0;
+    if (apb_immediate) begin
+      apb_immediate = 0;
+    end else begin
+      @(negedge pclk);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    forever begin
+      if (!presetn) begin
+        apb_aborted = 1;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        @(posedge pclk);
+        @(negedge pclk);
+        break;
+      end
+      @(negedge pclk);
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata);
+    bit slverr;
+    apb_access(0, address, '0, rdata, slverr);
+    if (!apb_aborted) begin
+      checks++;
+      if (slverr) begin
+        fail($sformatf("pslverr on a read of %03h", address));
+      end
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1, address, wdata, rdata, slverr);
+    if (!apb_aborted) begin
+      checks++;
+      if (slverr) begin
+        fail($sformatf("pslverr on a write of %03h", address));
+      end
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    checks++;
+    if ((rdata & mask) != (value & mask)) begin
+      fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, rdata, value, mask));
+    end
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    apb_write(REG_CTRL, value);
+    ctrl_value = value & CTRL_MASK;
+    ctrl_enable = value[7:0];
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles, logic [31:0] word = 32'h0, bit with_word = 0);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    core_fall_time = $realtime;
+    new_epoch(1);
+    ctrl_value = CTRL_RESET;
+    for (int e = 0; e < 8; e++) begin
+      wait_hold[e] = 1;
+      wait_hold_from[e] = $realtime + 64.0 * core_period + 2.0 * engine_period[e];
+    end
+    apb_core_hold = 1;
+    apb_core_hold_from = $realtime + 5.0 * core_period + 3.0 * pclk_period;
+    core_cycles(cycles - 4);
+    if (with_word) begin
+      parser_queue.delete();
+      parser_queue.push_back(word);
+    end
+    core_cycles(4);
+    rst_core_n = 1;
+    apb_core_hold = 0;
+  endtask
+
+  task automatic engine_reset_one(int e, int cycles);
+    int held;
+    int recent;
+    engine_cycles(e, 1);
+    rst_eng_n[e] = 0;
+    engine_reset(e, $realtime, held, recent);
+    abort_expect[e] = (held >= 0) ? 1 : ((recent >= 0) ? 2 : 0);
+    abort_seq_a[e] = (recent >= 0) ? rows[recent].seq : -1;
+    abort_seq_b[e] = (held >= 0) ? rows[held].seq : -1;
+    engine_cycles(e, cycles);
+    rst_eng_n[e] = 1;
+    wait_hold[e] = 0;
+    if (verbose) begin
+      $display("%0.3f ns: rst_eng_n[%0d] released after %0d cycles", $realtime, e, cycles);
+    end
+  endtask
+
+  task automatic engine_resets(logic [7:0] mask, int cycles);
+    for (int e = 0; e < 8; e++) begin
+      if (mask[e]) begin
+        automatic int f = e;
+        fork
+          engine_reset_one(f, cycles);
+        join_none
+      end
+    end
+    wait fork;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge pclk);
+    presetn = 0;
+    pclk_cycles(cycles);
+    presetn = 1;
+    apb_immediate = 1;
+  endtask
+
+  // wait until every engine side is live, with a limit
+  task automatic wait_live(logic [7:0] mask);
+    logic [31:0] value;
+    value = '0;
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(REG_ENGINE, value);
+      if ((value[7:0] & mask) == mask) begin
+        break;
+      end
+      core_cycles(16);
+    end
+    checks++;
+    if ((value[7:0] & mask) != mask) begin
+      fail($sformatf("ENGINE.LIVE is %02h, expected %02h set", value[7:0], mask));
+    end
+  endtask
+
+  // ABORTED and ABORT_SEQ after an engine reset, against what the port held
+  task automatic check_abort(int e);
+    logic [31:0] engine;
+    logic [31:0] sequence_value;
+    apb_read(REG_ENGINE, engine);
+    apb_read(REG_ABORT_SEQ + 12'(4 * e), sequence_value);
+    if (abort_expect[e] == 1) begin
+      checks++;
+      if (!engine[16 + e]) begin
+        fail($sformatf("engine %0d: reset while holding row seq %0d, but ABORTED is clear", e, abort_seq_b[e]));
+      end
+    end else if (abort_expect[e] == 0) begin
+      checks++;
+      if (engine[16 + e]) begin
+        fail($sformatf("engine %0d: reset while holding no row, but ABORTED is set", e));
+      end
+    end
+    if (engine[16 + e]) begin
+      aborted_mask[e] = 1'b1;
+      checks++;
+      if (!(int'(sequence_value[15:0]) == abort_seq_a[e] || int'(sequence_value[15:0]) == abort_seq_b[e])) begin
+        fail($sformatf("engine %0d: ABORT_SEQ is %0d, expected %0d or %0d", e, sequence_value[15:0], abort_seq_a[e], abort_seq_b[e]));
+      end
+    end
+    abort_expect[e] = 0;
+  endtask
+
+  // flush as the specification gives it
+  task automatic flush(logic [7:0] mask);
+    real landed;
+    write_ctrl(ctrl_value | (32'h1 << FLUSH_BIT));
+    landed = $realtime;
+    flush_active = 1;
+    new_epoch(0);
+    for (int e = 0; e < 8; e++) begin
+      wait_hold[e] = 1;
+      wait_hold_from[e] = $realtime + 64.0 * core_period + 2.0 * engine_period[e];
+    end
+    engine_resets(mask, 8);
+    while ($realtime < landed + 64.0 * core_period) begin
+      core_cycles(1);
+    end
+    flush_active = 0;
+    write_ctrl(ctrl_value & ~(32'h1 << FLUSH_BIT));
+    for (int e = 0; e < 8; e++) begin
+      if (!mask[e]) begin
+        wait_hold[e] = 0;
+      end
+    end
+  endtask
+
+  // power-on: every reset together, engines released after the core
+  task automatic power_on();
+    rst_core_n = 0;
+    presetn = 0;
+    rst_eng_n = 8'h00;
+    core_fall_time = $realtime;
+    #(80.0 * core_period + 4.0 * pclk_period);
+    presetn = 1;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    #(20.0 * core_period + 10.0 * slowest_engine());
+    rst_eng_n = 8'hff;
+    wait_live(8'hff);
+  endtask
+
+  task automatic check_reset_registers(logic [7:0] live);
+    logic [31:0] value;
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+    expect_register(REG_CTRL, 32'hffff_ffff, CTRL_RESET, "CTRL");
+    expect_register(REG_STATUS, 32'hffff_ffff, STATUS_RESET, "STATUS");
+    expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS");
+    expect_register(REG_ENGINE, 32'hffff_ffff, {24'h0, live}, "ENGINE");
+    for (int e = 0; e < 8; e++) begin
+      expect_register(REG_ABORT_SEQ + 12'(4 * e), 32'hffff_ffff, 32'h0, $sformatf("ABORT_SEQ%0d", e));
+    end
+  endtask
+
+  // descriptors
+  task automatic picture(bit vvc, bit ctu128, int init_type, int qp, int first, int width, int height, int slice_rows);
+    int slice;
+    slice = 0;
+    for (int y = 0; y < height; y++) begin
+      bit new_slice;
+      new_slice = y == 0 || (slice_rows > 0 && y % slice_rows == 0);
+      if (new_slice) begin
+        parser_queue.push_back(slice_word(vvc, ctu128, init_type, (qp + 5 * slice) % (vvc ? 64 : 52)));
+        slice++;
+      end
+      parser_queue.push_back(row_word(!new_slice, !new_slice && width >= 2, first, width, y));
+    end
+  endtask
+
+  // one tile: rows of a tile column within a tile row
+  task automatic tile(bit vvc, bit ctu128, int qp, int first, int width, int y0, int height);
+    parser_queue.push_back(slice_word(vvc, ctu128, 1, qp));
+    for (int y = 0; y < height; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0 && width >= 2, first, width, y0 + y));
+    end
+  endtask
+
+  function automatic bit epoch_done();
+    for (int uid = epoch_first; uid < row_count; uid++) begin
+      if (!rows[uid].finished) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic string unfinished();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int uid = epoch_first; uid < row_count && shown < 6; uid++) begin
+      if (!rows[uid].finished) begin
+        text = {text, $sformatf(" seq %0d (engine %0d, credits %0d, progress %0d/%0d, lines in %0d out %0d, ctx %0d, snap %0d)",
+                                rows[uid].seq, rows[uid].engine, rows[uid].credits, rows[uid].progress, rows[uid].width,
+                                rows[uid].lines_received, rows[uid].lines_sent, rows[uid].ctx_received, rows[uid].snap_sent)};
+        shown++;
+      end
+    end
+    return text;
+  endfunction
+
+  // wait for the parser queue to drain and every row of the epoch to finish
+  function automatic int activity();
+    int sum;
+    sum = words_accepted;
+    for (int e = 0; e < 8; e++) begin
+      sum += engine_upstream_beats[e] + engine_progress_total[e] + engine_beats_in[e] + engine_credits_in[e];
+    end
+    return sum;
+  endfunction
+
+  task automatic wait_rows(real limit_ns);
+    real start;
+    real moved;
+    int seen;
+    start = $realtime;
+    moved = $realtime;
+    seen = activity();
+    while ((parser_queue.size() > 0 || parser_valid || !epoch_done()) && $realtime < start + limit_ns) begin
+      core_cycles(32);
+      if (activity() != seen) begin
+        seen = activity();
+        moved = $realtime;
+      end else if ($realtime > moved + 10000.0) begin
+        fail("no engine activity for 10 us");
+        break;
+      end
+    end
+    if (parser_queue.size() > 0 || parser_valid) begin
+      fail($sformatf("%0d parser words not accepted after %0.0f ns", parser_queue.size(), limit_ns));
+    end
+    if (!epoch_done()) begin
+      fail($sformatf("rows not finished after %0.0f ns:%s", limit_ns, unfinished()));
+    end
+  endtask
+
+  // after a picture: the block goes idle and counts the rows
+  task automatic wait_idle();
+    logic [31:0] status;
+    status = '0;
+    for (int poll = 0; poll < 40; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+      core_cycles(32);
+    end
+    checks++;
+    if (!status[0]) begin
+      fail("STATUS.IDLE stays clear after every row finished");
+    end
+    checks++;
+    if (status[1] != 1'b0) begin
+      fail("STATUS.BARRIER_WAIT set while idle");
+    end
+    checks++;
+    if (status[2] != desc_error) begin
+      fail($sformatf("STATUS.DESC_ERROR is %0d, expected %0d", status[2], desc_error));
+    end
+    expect_register(REG_ROWS, 32'h0000_ffff, 32'(dealt), "ROWS");
+  endtask
+
+  task automatic run_picture(real limit_ns);
+    wait_rows(limit_ns);
+    wait_idle();
+  endtask
+
+  // engine behaviour for a whole run
+  task automatic knobs(int tx_ready_pct, int rx_gap_pct, int decode_min, int decode_max, int empty_pct, int late_pct);
+    for (int e = 0; e < 8; e++) begin
+      knob_tx_ready[e] = tx_ready_pct;
+      knob_rx_gap[e] = rx_gap_pct;
+      knob_decode_min[e] = decode_min;
+      knob_decode_max[e] = decode_max;
+      knob_empty[e] = empty_pct;
+      knob_progress_late[e] = late_pct;
+    end
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    if (latency_events > 0 && all_fast) begin
+      $display("FIGURE grant_latency_ps %0d", int'(1000.0 * latency_worst + 0.5));
+    end
+    if (snapshot_loads > 0) begin
+      $display("FIGURE snapshot_cycles %0d", snapshot_worst);
+    end
+    $display("run %s: %0d rows, %0d checks, %0d LINE and %0d snapshot payloads compared, %0d init payloads repeated, %0d barrier rows",
+             test_name, row_count, checks, lines_compared, snapshots_compared, inits_compared, barriers_checked);
+    $display("run %s: %0d line writes ahead of the upper row's, %0d snapshot loads timed, %0d grant latencies timed (worst %0.0f ps), %0.0f ns",
+             test_name, overtakes, snapshot_loads, latency_events, 1000.0 * latency_worst, $realtime);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void phase(string text);
+    $display("%0.3f ns: %s (rows %0d, epoch from %0d)", $realtime, text, row_count, epoch_first);
+  endfunction
+
+  // tests
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "pictures": test_pictures();
+      "widest": test_widest();
+      "slices": test_slices();
+      "tiles": test_tiles();
+      "ordering": test_ordering();
+      "engines": test_engines();
+      "clocks": test_clocks();
+      "reset_core": test_reset_core();
+      "reset_engine": test_reset_engine();
+      "reset_apb": test_reset_apb();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // sustained workload, all clocks at 900 MHz
+  task automatic test_workload();
+    watchdog_ns = 400000.0;
+    knobs(100, 5, 30, 80, 10, 50);
+    knob_snap_hold = 1;
+    snapshot_timing = 1;
+    pace_snapshots();
+    power_on();
+    check_reset_registers(8'hff);
+    picture(1, 0, 1, 32, 0, 16, 12, 0);
+    picture(0, 0, 2, 30, 0, 16, 12, 0);
+    picture(1, 1, 0, 37, 0, 8, 8, 0);
+    run_picture(300000.0);
+  endtask
+
+  // pictures one and two CTUs wide, and others, in both codecs
+  task automatic test_pictures();
+    knobs(80, 10, 2, 12, 15, 50);
+    power_on();
+    picture(0, 0, 0, 26, 0, 1, 5, 0);
+    picture(0, 0, 1, 40, 5, 2, 5, 0);
+    picture(1, 0, 2, 50, 127, 1, 5, 0);
+    picture(1, 0, 0, 22, 64, 2, 6, 3);
+    picture(1, 1, 1, 35, 10, 1, 4, 0);
+    picture(1, 1, 2, 44, 124, 2, 4, 0);
+    picture(0, 0, 2, 51, 3, 10, 5, 3);
+    picture(1, 0, 1, 63, 118, 10, 4, 0);
+    picture(0, 0, 1, 0, 100, 3, 9, 0);
+    run_picture(150000.0);
+  endtask
+
+  // the widest pictures with slow engines
+  task automatic test_widest();
+    watchdog_ns = 400000.0;
+    knobs(100, 5, 1, 3, 25, 50);
+    set_engine_period(1, 6.672);
+    knob_empty[1] = 85;
+    knob_decode_min[1] = 0;
+    knob_decode_max[1] = 1;
+    power_on();
+    picture(0, 0, 1, 30, 0, 128, 3, 0);
+    picture(1, 1, 2, 40, 0, 64, 2, 0);
+    run_picture(150000.0);
+  endtask
+
+  // back-to-back pictures and slices of four rows
+  task automatic test_slices();
+    knobs(90, 10, 2, 10, 0, 30);
+    for (int e = 0; e < 8; e += 3) begin
+      knob_payload_gap[e] = 4;
+      knob_progress_late[e] = 0;
+    end
+    power_on();
+    picture(0, 0, 1, 30, 20, 10, 4, 0);
+    picture(0, 0, 2, 31, 20, 10, 4, 0);
+    picture(0, 0, 0, 32, 20, 10, 4, 0);
+    picture(0, 0, 1, 33, 20, 10, 8, 4);
+    picture(1, 0, 1, 34, 20, 10, 4, 0);
+    picture(1, 0, 2, 35, 20, 10, 4, 2);
+    run_picture(150000.0);
+  endtask
+
+  // tile columns of unequal width
+  task automatic test_tiles();
+    knobs(90, 10, 2, 8, 10, 50);
+    for (int e = 0; e < 8; e += 2) begin
+      knob_decode_min[e] = 20;
+      knob_decode_max[e] = 40;
+    end
+    power_on();
+
+    phase("VVC tile columns of 12 and 4 CTUs, tile rows of 1, 2 and 2 CTU rows");
+    tile(1, 0, 30, 0, 12, 0, 1);
+    tile(1, 0, 30, 12, 4, 0, 1);
+    tile(1, 0, 31, 0, 12, 1, 2);
+    tile(1, 0, 31, 12, 4, 1, 2);
+    tile(1, 0, 32, 0, 12, 3, 2);
+    tile(1, 0, 32, 12, 4, 3, 2);
+
+    phase("HEVC tile columns of 10 and 6 CTUs");
+    tile(0, 0, 28, 0, 10, 0, 3);
+    tile(0, 0, 28, 10, 6, 0, 3);
+    tile(0, 0, 29, 0, 10, 3, 2);
+    tile(0, 0, 29, 10, 6, 3, 2);
+    run_picture(150000.0);
+  endtask
+
+  // a row without upper data after a row whose writes are slow
+  task automatic test_ordering();
+    knobs(100, 0, 1, 3, 0, 0);
+    for (int e = 0; e < 8; e++) begin
+      knob_payload_gap[e] = (e % 3 == 2) ? 10 : 0;
+    end
+    knob_snap_hold = 1;
+    power_on();
+    picture(0, 0, 1, 30, 0, 12, 18, 3);
+    picture(1, 0, 1, 30, 0, 12, 12, 2);
+    run_picture(200000.0);
+    if (overtakes == 0) begin
+      fail("no row without upper data sent a column ahead of the row before it");
+    end
+  endtask
+
+  // fewer engines, the registers and malformed input
+  task automatic test_engines();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    knobs(80, 10, 2, 10, 10, 50);
+    power_on();
+    check_reset_registers(8'hff);
+
+    phase("undefined addresses and read-only registers");
+    apb_access(0, 12'h014, '0, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a read of 014h");
+    end
+    apb_access(0, 12'h01c, '0, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a read of 01Ch");
+    end
+    apb_access(0, 12'h040, '0, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a read of 040h");
+    end
+    apb_access(1, 12'hffc, 32'hffff_ffff, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a write of FFCh");
+    end
+    apb_access(1, REG_ID, 32'h1234_5678, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a write of ID");
+    end
+    apb_access(1, REG_ROWS, 32'h0000_0055, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a write of ROWS");
+    end
+    apb_access(1, REG_ABORT_SEQ + 12'h8, 32'h0000_0055, rdata, slverr);
+    checks++;
+    if (!slverr) begin
+      fail("no pslverr on a write of ABORT_SEQ2");
+    end
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+    expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS after a write");
+    write_ctrl(32'hffff_fe5a);
+    expect_register(REG_CTRL, 32'hffff_ffff, 32'h0000_005a, "CTRL with undefined bits written");
+
+    phase("a row before any slice descriptor takes zero slice fields");
+    parser_queue.push_back(row_word(0, 0, 7, 3, 0));
+    parser_queue.push_back(row_word(1, 1, 7, 3, 1));
+    parser_queue.push_back(row_word(1, 1, 7, 3, 2));
+    picture(0, 0, 2, 45, 7, 6, 6, 0);
+    wait_rows(80000.0);
+
+    phase("disabled engines: rx_ready stays low and progress pulses are ignored");
+    for (int e = 0; e < 8; e++) begin
+      disabled_check[e] = !ctrl_value[e];
+      knob_disabled_progress[e] = ctrl_value[e] ? 0 : 5;
+    end
+    picture(1, 0, 1, 12, 7, 6, 6, 0);
+    run_picture(80000.0);
+    for (int e = 0; e < 8; e++) begin
+      disabled_check[e] = 0;
+      knob_disabled_progress[e] = 0;
+    end
+    core_cycles(50);
+
+    phase("one engine, then two at the ends");
+    write_ctrl(32'h0000_0001);
+    picture(0, 0, 0, 20, 30, 5, 4, 0);
+    wait_rows(80000.0);
+    for (int e = 0; e < 8; e++) begin
+      disabled_check[e] = !ctrl_value[e];
+      knob_disabled_progress[e] = ctrl_value[e] ? 0 : 3;
+    end
+    run_picture(80000.0);
+    for (int e = 0; e < 8; e++) begin
+      disabled_check[e] = 0;
+      knob_disabled_progress[e] = 0;
+    end
+    core_cycles(50);
+    write_ctrl(32'h0000_0081);
+    picture(1, 0, 2, 41, 30, 5, 6, 0);
+    run_picture(80000.0);
+
+    phase("all engines, with malformed words, junk bits and bad messages");
+    for (int e = 0; e < 8; e++) begin
+      knob_disabled_progress[e] = 0;
+      knob_junk_header[e] = 50;
+    end
+    write_ctrl(32'h0000_00ff);
+    parser_queue.push_back(32'h0000_0000);
+    parser_queue.push_back(slice_word(1, 1, 1, 30) | 32'h00c0_ffff);
+    parser_queue.push_back(row_word(0, 0, 100, 15, 0));
+    parser_queue.push_back(32'h3abc_def0);
+    parser_queue.push_back(row_word(0, 0, 40, 0, 0));
+    parser_queue.push_back(slice_word(0, 0, 1, 33) | 32'h00c0_1234);
+    parser_queue.push_back(row_word(0, 0, 120, 9, 0) | 32'h7);
+    for (int y = 0; y < 10; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 2, 9, y) | 32'(y % 8));
+    end
+    knob_unknown_msg[3] = 1;
+    knob_extra_snap[5] = 1;
+    run_picture(100000.0);
+    apb_read(REG_ENGINE, value);
+    checks++;
+    if (value[31:24] != 8'h28) begin
+      fail($sformatf("ENGINE.ERROR is %02h after bad messages from engines 3 and 5", value[31:24]));
+    end
+    checks++;
+    if (value[7:0] != 8'hff) begin
+      fail($sformatf("ENGINE.LIVE is %02h", value[7:0]));
+    end
+
+    phase("a flush clears the sticky bits and dealing starts at the first enabled engine");
+    for (int e = 0; e < 8; e++) begin
+      knob_junk_header[e] = 0;
+    end
+    write_ctrl(32'h0000_00fe);
+    flush(8'hff);
+    wait_live(8'hff);
+    expect_register(REG_STATUS, 32'h0000_0006, 32'h0, "STATUS error bits after flush");
+    expect_register(REG_ENGINE, 32'hffff_ff00, 32'h0, "ENGINE after flush");
+    expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS after flush");
+    picture(1, 0, 0, 50, 60, 7, 10, 0);
+    run_picture(80000.0);
+  endtask
+
+  // engines at different and slow clocks
+  task automatic test_clocks();
+    watchdog_ns = 400000.0;
+    knobs(85, 10, 3, 12, 10, 50);
+    knob_tx_ready[0] = 100;
+    knob_snap_hold = 1;
+    snapshot_timing = 1;
+    // multiples of one period share edges, which keeps the run short
+    set_engine_period(1, 6.672);
+    set_engine_period(2, 2.224);
+    set_engine_period(3, 8.896);
+    set_engine_period(4, 3.336);
+    set_engine_period(5, 4.448);
+    set_engine_period(6, 1.112);
+    set_engine_period(7, 6.672);
+    pace_snapshots();
+    power_on();
+    picture(1, 0, 1, 30, 0, 6, 9, 0);
+    picture(0, 0, 2, 30, 0, 6, 4, 0);
+    run_picture(200000.0);
+
+    phase("new speeds between pictures");
+    set_engine_period(0, 6.672);
+    set_engine_period(1, 1.112);
+    set_engine_period(2, 8.896);
+    set_engine_period(3, 1.112);
+    set_engine_period(4, 4.448);
+    set_engine_period(5, 2.224);
+    set_engine_period(6, 3.336);
+    set_engine_period(7, 1.112);
+    pace_snapshots();
+    knob_tx_ready[0] = 85;
+    knob_tx_ready[1] = 100;
+    knob_tx_ready[3] = 100;
+    knob_tx_ready[7] = 100;
+    picture(1, 1, 0, 40, 20, 3, 7, 0);
+    run_picture(200000.0);
+  endtask
+
+  // a core reset alone in mid-message
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    knobs(90, 10, 4, 12, 10, 50);
+    power_on();
+    picture(1, 0, 1, 30, 0, 8, 16, 0);
+
+    phase("wait until some engine is deep in a SNAP");
+    begin
+      int snapping;
+      snapping = -1;
+      for (int poll = 0; poll < 20000 && snapping < 0; poll++) begin
+        core_cycles(1);
+        for (int e = 0; e < 8; e++) begin
+          if (engine_snap_beats[e] >= 30 && snapping < 0) begin
+            snapping = e;
+          end
+        end
+      end
+      checks++;
+      if (snapping < 0) begin
+        fail("no engine reached beat 30 of a SNAP");
+      end
+    end
+
+    phase("an APB read in flight across the reset, and a parser word presented during it");
+    fork
+      begin
+        apb_access(0, REG_ID, '0, rdata, slverr);
+        checks++;
+        if (!(rdata == ID_VALUE && !slverr)) begin
+          fail($sformatf("ID read across the core reset returned %08h", rdata));
+        end
+      end
+    join_none
+    pclk_cycles(1);
+    core_reset(64, slice_word(0, 0, 2, 17), 1);
+    wait fork;
+
+    phase("engines wait for their own reset");
+    core_cycles(300);
+    apb_read(REG_ENGINE, value);
+    checks++;
+    if (value[15:8] != 8'hff) begin
+      fail($sformatf("ENGINE.WAIT_RESET is %02h after a core reset alone", value[15:8]));
+    end
+    engine_resets(8'hff, 8);
+    wait_live(8'hff);
+    expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after engine resets");
+    for (int row = 0; row < 8; row++) begin
+      parser_queue.push_back(row_word(row > 0, row > 0, 4, 7, row));
+    end
+    run_picture(80000.0);
+
+    phase("core reset at each cycle offset after a progress pulse");
+    for (int offset = 0; offset < 5; offset++) begin
+      picture(offset % 2, 0, 1, 20 + offset, 8 * offset, 6, 6, 0);
+      for (int poll = 0; poll < 20000 && engine_progress_total[3] == 0; poll++) begin
+        core_cycles(1);
+      end
+      begin
+        int previous;
+        previous = engine_progress_total[3];
+        for (int poll = 0; poll < 20000 && engine_progress_total[3] == previous; poll++) begin
+          engine_cycles(3, 1);
+        end
+      end
+      core_cycles(offset);
+      core_reset(64, slice_word(1, 0, 0, 40), 1);
+      fork
+        begin
+          apb_access(0, REG_STATUS, '0, rdata, slverr);
+        end
+      join_none
+      core_cycles(100);
+      wait fork;
+      engine_resets(8'hff, 8);
+      wait_live(8'hff);
+      for (int e = 0; e < 8; e++) begin
+        engine_progress_total[e] = 0;
+      end
+    end
+    picture(0, 0, 2, 33, 50, 9, 10, 0);
+    run_picture(80000.0);
+  endtask
+
+  // engine resets: mid-row with abort and flush, idle ports, and over the crossings
+  task automatic test_reset_engine();
+    logic [31:0] value;
+    knobs(90, 10, 3, 8, 10, 50);
+    power_on();
+
+    phase("mid-row abort of engine 2, then a flush");
+    picture(1, 0, 1, 30, 0, 10, 12, 0);
+    begin
+      int victim;
+      victim = -1;
+      for (int poll = 0; poll < 40000 && victim < 0; poll++) begin
+        core_cycles(1);
+        for (int uid = epoch_first; uid < row_count; uid++) begin
+          if (rows[uid].engine == 2 && rows[uid].progress >= 5 && !rows[uid].finished && uid >= epoch_first + 2) begin
+            victim = uid;
+          end
+        end
+      end
+      checks++;
+      if (victim < 0) begin
+        fail("engine 2 never reached CTU 5 of a row");
+      end
+      engine_reset_one(2, 8);
+      parser_queue.push_back(slice_word(1, 0, 0, 9));
+      wait_live(8'h04);
+      check_abort(2);
+
+      // rows ahead of the aborted row still finish
+      begin
+        real start;
+        start = $realtime;
+        while ($realtime < start + 60000.0) begin
+          bit pending;
+          pending = 0;
+          for (int uid = epoch_first; uid < victim; uid++) begin
+            if (!rows[uid].finished && !rows[uid].aborted) begin
+              pending = 1;
+            end
+          end
+          if (!pending) begin
+            break;
+          end
+          core_cycles(64);
+        end
+        for (int uid = epoch_first; uid < victim; uid++) begin
+          checks++;
+          if (!(rows[uid].finished || rows[uid].aborted)) begin
+            fail($sformatf("row seq %0d ahead of the aborted row did not finish", rows[uid].seq));
+          end
+        end
+      end
+      core_cycles(800);
+    end
+    parser_queue.push_back(row_word(0, 0, 0, 4, 0));
+    flush(8'hff);
+    wait_live(8'hff);
+    expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after flush");
+    expect_register(REG_ABORT_SEQ + 12'h8, 32'hffff_ffff, 32'h0, "ABORT_SEQ2 after flush");
+    expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS after flush");
+    picture(0, 0, 1, 30, 0, 8, 10, 0);
+    run_picture(80000.0);
+
+    phase("an idle port's engine reset leaves both FIFOs empty");
+    engine_reset_one(2, 8);
+    parser_queue.push_back(slice_word(1, 0, 2, 25));
+    for (int row = 0; row < 10; row++) begin
+      parser_queue.push_back(row_word(row > 0, row > 0, 0, 8, row));
+    end
+    wait_live(8'h04);
+    check_abort(2);
+    run_picture(80000.0);
+    apb_read(REG_ENGINE, value);
+    checks++;
+    if (value[31:24] != 8'h0) begin
+      fail($sformatf("ENGINE.ERROR is %02h after an idle engine reset", value[31:24]));
+    end
+    flush(8'hff);
+    wait_live(8'hff);
+
+    phase("engine reset at each cycle offset after a progress pulse of a row in mid-row");
+    for (int offset = 0; offset < 5; offset++) begin
+      int e;
+      e = (3 + offset) % 8;
+      picture(offset % 2, 0, 1, 20 + offset, 0, 6, 8, 0);
+      begin
+        int victim;
+        victim = -1;
+        for (int poll = 0; poll < 40000 && victim < 0; poll++) begin
+          engine_cycles(e, 1);
+          for (int uid = epoch_first; uid < row_count; uid++) begin
+            if (rows[uid].engine == e && rows[uid].progress >= 3 && rows[uid].progress < rows[uid].width - 1) begin
+              victim = uid;
+            end
+          end
+        end
+        checks++;
+        if (victim < 0) begin
+          fail($sformatf("engine %0d never reached CTU 3", e));
+        end
+      end
+      engine_cycles(e, offset);
+      engine_reset_one(e, 8);
+      wait_live(8'h1 << e);
+      check_abort(e);
+      core_cycles(300);
+      flush(8'hff);
+      wait_live(8'hff);
+    end
+
+    phase("engine reset at each cycle offset after the last upstream beat of a row");
+    for (int offset = 0; offset < 4; offset++) begin
+      int e;
+      int target;
+      e = offset % 8;
+      target = -1;
+      picture(1, 0, 2, 30, 40, 5, 6, 0);
+      for (int poll = 0; poll < 40000 && target < 0; poll++) begin
+        core_cycles(1);
+        for (int uid = epoch_first; uid < row_count; uid++) begin
+          if (rows[uid].engine == e) begin
+            target = uid;
+          end
+        end
+      end
+      checks++;
+      if (target < 0) begin
+        fail($sformatf("no row dealt to engine %0d", e));
+      end
+      for (int poll = 0; poll < 400000 && target >= 0 && !rows[target].finished; poll++) begin
+        engine_cycles(e, 1);
+      end
+      engine_cycles(e, offset);
+      engine_reset_one(e, 8);
+      wait_live(8'hff);
+      check_abort(e);
+      if (aborted_mask != 8'h00) begin
+        flush(8'hff);
+        wait_live(8'hff);
+      end else begin
+        run_picture(80000.0);
+      end
+    end
+    picture(0, 0, 0, 35, 40, 6, 9, 0);
+    run_picture(80000.0);
+  endtask
+
+  // presetn in mid-transfer, with traffic running
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    bit slverr;
+    knobs(90, 10, 4, 12, 10, 50);
+    power_on();
+    picture(0, 0, 1, 30, 0, 10, 14, 0);
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] previous;
+      logic [31:0] written;
+      previous = ctrl_value;
+      written = (offset % 2 == 0) ? 32'h0000_007f : 32'h0000_00ff;
+      fork
+        begin
+          apb_access(offset % 3 == 2 ? 0 : 1, offset % 3 == 2 ? REG_ID : REG_CTRL, written, rdata, slverr);
+        end
+      join_none
+      pclk_cycles(offset);
+      apb_reset(4);
+      wait fork;
+
+      // an access in the first cycle after presetn
+      apb_read(REG_CTRL, rdata);
+      checks++;
+      if (!(rdata == previous || (offset % 3 != 2 && rdata == written))) begin
+        fail($sformatf("CTRL reads %08h after presetn, expected %08h or %08h", rdata, previous, written));
+      end
+      ctrl_value = rdata;
+      ctrl_enable = rdata[7:0];
+      expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after presetn");
+      pclk_cycles(5 + 3 * offset);
+    end
+    write_ctrl(32'h0000_00ff);
+    run_picture(150000.0);
+    picture(1, 0, 2, 30, 0, 10, 6, 0);
+    run_picture(80000.0);
+  endtask
+
+  // every reset together, from random points of the traffic
+  task automatic test_reset_all();
+    logic [31:0] rdata;
+    bit slverr;
+    knobs(85, 10, 3, 14, 10, 50);
+    set_engine_period(6, 10.0);
+    set_engine_period(2, 2.5);
+    power_on();
+    for (int round = 0; round < 4; round++) begin
+      picture(round % 2, 0, round % 3, 20 + round, 4 * round, 9, 14, 5);
+      core_cycles($urandom_range(300, 3000));
+      parser_queue.delete();
+      fork
+        begin
+          apb_access(0, REG_ROWS, '0, rdata, slverr);
+        end
+      join_none
+      pclk_cycles($urandom_range(0, 2));
+
+      // together; each engine reset ends no earlier than the core reset's minimum length
+      fork
+        core_reset(64, slice_word(1, 0, 1, 44), 1);
+        apb_reset(4);
+        begin
+          #(real'($urandom_range(0, 3)) * core_period);
+          for (int e = 0; e < 8; e++) begin
+            automatic int f = e;
+            automatic int cycles = int'($ceil(64.0 * core_period / engine_period[e])) + 2;
+            fork
+              engine_reset_one(f, cycles < 8 ? 8 : cycles);
+            join_none
+          end
+          wait fork;
+        end
+      join
+      wait fork;
+      wait_live(8'hff);
+      expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after resets");
+      expect_register(REG_CTRL, 32'hffff_ffff, CTRL_RESET, "CTRL after resets");
+      expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after resets");
+      for (int e = 0; e < 8; e++) begin
+        expect_register(REG_ABORT_SEQ + 12'(4 * e), 32'hffff_ffff, 32'h0, $sformatf("ABORT_SEQ%0d after resets", e));
+        abort_expect[e] = 0;
+      end
+    end
+    picture(0, 0, 1, 28, 10, 9, 12, 0);
+    run_picture(80000.0);
+  endtask
+
+endmodule
