@@ -38,8 +38,43 @@
       "target_ns": 1.111
     },
     {
-      "port": "clk_eng",
-      "period_ns": 1.111,
+      "port": "clk_eng[0]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[1]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[2]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[3]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[4]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[5]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[6]",
+      "period_ns": 1.112,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_eng[7]",
+      "period_ns": 1.112,
       "target_ns": 1.111
     },
     {
@@ -99,7 +134,8 @@
   "model": "tb/wps_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "wps_port"
   ],
   "platform": "asap7",
   "flow": {
