@@ -103,7 +103,9 @@ Top-level ports
 
 A transfer on a valid/ready interface takes place on a rising clock edge at
 which both are high. Once raised, valid stays high with unchanged data until
-the transfer. Ready may rise and fall freely.
+the transfer, except that a reset of the sending side withdraws it (an
+engine side that sees a core reset drops ``eng<p>_tx_valid`` at once). Ready
+may rise and fall freely.
 
 Parser descriptors
 ------------------
@@ -376,8 +378,11 @@ upstream part is not complete is not idle. An engine finishes a CTU (pulses
 ``progress``) no earlier than it starts sending the CTU's LINE messages; the
 two may come in either order. A message that does not fit this order (a
 SNAP for a row without ``capture``, a second SNAP, a LINE message for a
-column outside the row, or an unknown type) is dropped with its payload and
-sets the port's ``ERROR`` status bit.
+column outside the row or after the row's last CTU-final LINE message, a
+length other than those in the table, or an unknown type) is dropped with its
+payload and sets the port's ``ERROR`` status bit. A capture row whose SNAP
+never arrives keeps its port from being idle, so the next barrier row waits
+until a flush.
 
 Grants and progress
 ~~~~~~~~~~~~~~~~~~~
@@ -518,7 +523,7 @@ clock must run while its reset is applied.
      - two synchronizer stages and one distribution stage in ``clk_core``, then the reset status crossing to the slowest engine clock (100 MHz), which takes up to three engine cycles and must be seen for one more
    * - ``rst_eng_n[p]``
      - 8 cycles of ``clk_eng[p]``
-     - two synchronizer stages and one distribution stage in ``clk_eng``, with margin; the rest of the recovery is a handshake and needs no length
+     - two synchronizer stages and one distribution stage in ``clk_eng``, and time for an acknowledge from before the reset to fall, which needs ``clk_eng`` no faster than ``clk_core``; the rest of the recovery is a handshake
    * - ``presetn``
      - 4 ``pclk`` cycles
      - two synchronizer stages and one distribution stage in ``pclk``
@@ -553,7 +558,10 @@ What each reset clears, alone:
   adds the count that it had frozen to the engine's new count, so
   ``prog_count`` continues from where it stopped, and the engine side takes
   the first stable grant count as its base, so no credit is issued twice or
-  lost. A port that held no row when its engine was reset is not aborted. An aborted port takes no
+  lost. A port that held no row when its engine was reset is not aborted.
+  A descriptor that the port takes in the cycle of the abort counts as held
+  by the aborted port, and its requests still in the port's output register
+  may be accepted and discarded after ``ABORTED`` is set. An aborted port takes no
   more rows, and the rows that depend on its row wait, until a flush.
 - ``presetn`` clears the APB side of the register handshake. A register
   write in flight may or may not be performed. ``pready`` is low during it.
