@@ -1,7 +1,7 @@
 module wps_port
   import wps_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   // clocks, resets and test
   input  logic                clk_core,

@@ -18,3 +18,8 @@ sdc = ["constraints/wps_port.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# only in the bench, which tests the partition where it stands in wps_top
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
