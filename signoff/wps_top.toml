@@ -7,6 +7,13 @@ synth = "build/flow/wps_top/results/asap7/wps_top/base/1_2_yosys.v"
 odb = "build/flow/wps_top/results/asap7/wps_top/base/6_final.odb"
 gds = "build/flow/wps_top/results/asap7/wps_top/base/6_final.gds"
 
+# test and reset inputs, and the scan ports in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_*", "presetn", "test_mode", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wps_top.func.sdc"]

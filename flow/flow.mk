@@ -1,0 +1,163 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD = $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# yosys's abc hangs on a long TMPDIR, and the platform sets DONT_USE_CELLS
+# itself, so the list goes on the command line
+flow_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# a stage runs again when the content of its inputs changes: its key is a
+# hash of the input files, the previous stage's outputs and the settings,
+# rewritten only when it differs, and its done file hashes its outputs.
+# $(1) level, $(2) stage, $(3) previous stage, $(4) ORFS targets,
+# $(5) input files, $(6) output files
+define flow_stage
+$(FLOW_BUILD)/$(1)/keys/$(2): FORCE $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3))
+	@mkdir -p $$(@D)
+	@{ cat $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3)); echo '$(FLOW_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+
+$(FLOW_BUILD)/$(1)/done/$(2): $(FLOW_BUILD)/$(1)/keys/$(2)
+	$(call flow_orfs,$(1)) $(4)
+	@mkdir -p $$(@D)
+	sha256sum $(6) > $$@
+endef
+
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+# the settings that a stage reads are its level's config up to the next
+# stage's section, so that later settings leave earlier stages alone
+flow_settings = $(FLOW_BUILD)/$(1)/keys/config.$(2)
+define flow_config
+$(FLOW_BUILD)/$(1)/keys/config.$(2): FORCE
+	@mkdir -p $$(@D)
+	@sed '/^# $(3)/,$$$$d' $(FLOW_ROOT)/flow/$(1)/config.mk > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+$(foreach level,wps_port wps_top,\
+	$(eval $(call flow_config,$(level),synth,floorplan))\
+	$(eval $(call flow_config,$(level),floorplan,placement))\
+	$(eval $(call flow_config,$(level),place,clock tree))\
+	$(eval $(call flow_config,$(level),cts,routing)))
+
+PORT_CONFIG = $(FLOW_ROOT)/flow/wps_port/config.mk
+PORT_RESULTS = $(call FLOW_RESULTS,wps_port)
+PORT_RTL = $(or $(WPS_PORT_RTL),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+PORT_SDC = $(FLOW_ROOT)/constraints/wps_port.func.sdc
+
+$(eval $(call flow_stage,wps_port,synth,,do-yosys-canonicalize do-yosys do-1_synth,\
+	$(call flow_settings,wps_port,synth) $(PORT_RTL) $(PORT_SDC),\
+	$(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_synth.sdc))
+$(eval $(call flow_stage,wps_port,floorplan,synth,do-floorplan,\
+	$(call flow_settings,wps_port,floorplan) $(FLOW_SCRIPTS)/port_macros.tcl $(FLOW_SCRIPTS)/port_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,\
+	$(PORT_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_stage,wps_port,place,floorplan,do-place,\
+	$(call flow_settings,wps_port,place) $(FLOW_SCRIPTS)/port_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
+	$(PORT_RESULTS)/3_place.odb))
+$(eval $(call flow_stage,wps_port,cts,place,do-cts,\
+	$(call flow_settings,wps_port,cts) $(FLOW_SCRIPTS)/post_cts.tcl $(PORT_SDC),\
+	$(PORT_RESULTS)/4_cts.odb))
+$(eval $(call flow_stage,wps_port,route,cts,do-route,\
+	$(PORT_CONFIG),\
+	$(PORT_RESULTS)/5_route.odb))
+$(eval $(call flow_stage,wps_port,final,route,do-finish,\
+	$(PORT_CONFIG),\
+	$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds))
+
+# abstract views from the final database, or an earlier one while the
+# partition is still being closed; one session for each corner, so that each
+# view keeps its own clock-to-output times
+PORT_ABSTRACT_FROM ?= final
+PORT_ABSTRACT_STEM = $(patsubst $(PORT_ABSTRACT_FROM)=%,%,$(filter $(PORT_ABSTRACT_FROM)=%,place=3_place cts=4_cts final=6_final))
+
+$(FLOW_BUILD)/wps_port/keys/abstract: FORCE $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM)
+	@mkdir -p $(@D)
+	@{ cat $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM); echo $(PORT_ABSTRACT_FROM); } | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+PORT_VIEWS = $(FLOW_BUILD)/wps_port/views
+port_abstract = $(call flow_orfs,wps_port) CORNERS=$(1) ABSTRACT_SOURCE=$(PORT_ABSTRACT_STEM) \
+	WPS_VIEWS=$(PORT_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/port_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
+
+$(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLOW_SCRIPTS)/port_abstract.tcl
+	$(call port_abstract,slow)
+	$(call port_abstract,typical)
+	$(call port_abstract,fast)
+	sha256sum $(PORT_VIEWS)/wps_port.lef $(PORT_VIEWS)/wps_port_*.lib > $@
+
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract
+port-synth: $(FLOW_BUILD)/wps_port/done/synth
+port-floorplan: $(FLOW_BUILD)/wps_port/done/floorplan
+port-place: $(FLOW_BUILD)/wps_port/done/place
+port-cts: $(FLOW_BUILD)/wps_port/done/cts
+port-route: $(FLOW_BUILD)/wps_port/done/route
+port-final: $(FLOW_BUILD)/wps_port/done/final
+port-abstract: $(FLOW_BUILD)/wps_port/done/abstract
+
+TOP_CONFIG = $(FLOW_ROOT)/flow/wps_top/config.mk
+TOP_RESULTS = $(call FLOW_RESULTS,wps_top)
+TOP_RTL = $(or $(WPS_TOP_RTL),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+TOP_SDC = $(FLOW_ROOT)/constraints/wps_top.func.sdc
+
+# the top's netlist needs no partition views; its database does
+$(eval $(call flow_stage,wps_top,synth,,do-yosys-canonicalize do-yosys,\
+	$(call flow_settings,wps_top,synth) $(TOP_RTL) $(TOP_SDC) $(FLOW_SCRIPTS)/top_canonicalize.tcl,\
+	$(TOP_RESULTS)/1_2_yosys.v))
+$(FLOW_BUILD)/wps_top/keys/floorplan: $(FLOW_BUILD)/wps_port/done/abstract
+$(eval $(call flow_stage,wps_top,floorplan,synth,do-1_synth do-floorplan,\
+	$(call flow_settings,wps_top,floorplan) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,\
+	$(TOP_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_stage,wps_top,place,floorplan,do-place,\
+	$(call flow_settings,wps_top,place) $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
+	$(TOP_RESULTS)/3_place.odb))
+$(eval $(call flow_stage,wps_top,cts,place,do-cts,\
+	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/post_cts.tcl $(TOP_SDC),\
+	$(TOP_RESULTS)/4_cts.odb))
+$(eval $(call flow_stage,wps_top,route,cts,do-route,\
+	$(TOP_CONFIG),\
+	$(TOP_RESULTS)/5_route.odb))
+$(eval $(call flow_stage,wps_top,final,route,do-finish,\
+	$(TOP_CONFIG),\
+	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth: $(FLOW_BUILD)/wps_top/done/synth
+top-floorplan: $(FLOW_BUILD)/wps_top/done/floorplan
+top-place: $(FLOW_BUILD)/wps_top/done/place
+top-cts: $(FLOW_BUILD)/wps_top/done/cts
+top-route: $(FLOW_BUILD)/wps_top/done/route
+top-final: $(FLOW_BUILD)/wps_top/done/final
+
+# floorplan and scan plan on a placed database
+check_floorplan = $(call flow_orfs,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	RUN_LOG_NAME_STEM=check_floorplan WPS_CHECK_ODB=$(2) run
+
+.PHONY: port-check-floorplan top-check-floorplan check-floorplan-selftest ci-flow
+port-check-floorplan: port-place
+	$(call check_floorplan,wps_port,$(PORT_RESULTS)/3_place.odb)
+top-check-floorplan: top-place
+	$(call check_floorplan,wps_top,$(TOP_RESULTS)/3_place.odb)
+
+# the check must fail on a copy of the placed partition with one FIFO macro
+# mirrored the wrong way
+FLOW_SELFTEST = $(FLOW_BUILD)/selftest
+check-floorplan-selftest: port-place
+	rm -rf $(FLOW_SELFTEST) && mkdir -p $(FLOW_SELFTEST)
+	cp $(PORT_RESULTS)/3_place.sdc $(FLOW_SELFTEST)/
+	WPS_SOURCE_ODB=$(PORT_RESULTS)/3_place.odb WPS_FLIPPED_ODB=$(FLOW_SELFTEST)/3_place.odb \
+		openroad -exit -no_init -no_splash -threads 1 $(FLOW_SCRIPTS)/selftest_flip_macro.tcl
+	! $(call check_floorplan,wps_port,$(FLOW_SELFTEST)/3_place.odb) > $(FLOW_SELFTEST)/check.log 2>&1
+	grep -q "^FAIL  macro_orientation  .*fifo_down.* MY" $(FLOW_SELFTEST)/check.log
+
+ci-flow:
+	$(FLOW_ROOT)/scripts/ci_flow.sh
+
+.PHONY: FORCE
+FORCE:

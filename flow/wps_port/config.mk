@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = wps_port
+export DESIGN_NICKNAME = wps_port
+
+export WPS_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+WPS_SCRIPTS = $(WPS_HOME)/flow/scripts
+KIT = $(PLATFORM_HOME)/asap7
+
+# synthesis
+export WPS_PORT_RTL ?= $(WPS_HOME)/rtl/wps_pkg.sv $(filter-out %/wps_pkg.sv,$(sort $(wildcard $(WPS_HOME)/rtl/*.sv)))
+export VERILOG_FILES = $(WPS_PORT_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(WPS_HOME)/constraints/wps_port.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# timing repair at the slow and the fast corner; the FIFO macro has one view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+
+# floorplan: 46 x 128 um, rows and M5 tracks on a 0.432 um grid
+export DIE_AREA = 0 0 46.224 128.52
+export CORE_AREA = 0.432 0.54 45.792 127.98
+export MACRO_PLACEMENT_TCL = $(WPS_SCRIPTS)/port_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(WPS_SCRIPTS)/port_pdn.tcl
+export POST_FLOORPLAN_TCL = $(WPS_SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(WPS_SCRIPTS)/port_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WPS_SCRIPTS)/scan_stitch.tcl
+export WPS_SCAN_CHAINS = {clk_core 2} {clk_eng 2}
+export POST_DETAIL_PLACE_TCL = $(WPS_SCRIPTS)/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# clock tree: timing is repaired after the SDC is read again, so that the
+# port budgets count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
+export WPS_SDC = $(WPS_HOME)/constraints/wps_port.func.sdc

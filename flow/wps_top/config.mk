@@ -1,0 +1,58 @@
+export PLATFORM = asap7
+export DESIGN_NAME = wps_top
+export DESIGN_NICKNAME = wps_top
+
+export WPS_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+WPS_SCRIPTS = $(WPS_HOME)/flow/scripts
+KIT = $(PLATFORM_HOME)/asap7
+PORT_VIEWS ?= $(WPS_HOME)/build/flow/wps_port/views
+
+# synthesis; the partition is a hard macro
+export WPS_TOP_RTL ?= $(WPS_HOME)/rtl/wps_pkg.sv $(filter-out %/wps_pkg.sv,$(sort $(wildcard $(WPS_HOME)/rtl/*.sv)))
+export VERILOG_FILES = $(WPS_TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = wps_port
+export SYNTH_CANONICALIZE_TCL = $(WPS_SCRIPTS)/top_canonicalize.tcl
+export SDC_FILE = $(WPS_HOME)/constraints/wps_top.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef $(PORT_VIEWS)/wps_port.lef
+# the partition's FIFO macro is known only so that its wrapper elaborates
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# timing repair at the slow and the fast corner; the SRAMs have one view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/wps_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/wps_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/wps_port_typical.lib
+export HOLD_SLACK_MARGIN = 10
+
+# floorplan: eight partitions of 46.224 um with 11.664 um channels give
+# 451.44 um, so the die is 460.08 x 230.04 um
+export DIE_AREA = 0 0 460.08 230.04
+export CORE_AREA = 2.16 2.16 457.92 227.88
+export MACRO_PLACEMENT_TCL = $(WPS_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(WPS_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(WPS_SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(WPS_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WPS_SCRIPTS)/scan_stitch.tcl
+export WPS_SCAN_CHAINS = {clk_core 3} {pclk 1}
+export POST_DETAIL_PLACE_TCL = $(WPS_SCRIPTS)/connect_supplies.tcl
+export PLACE_DENSITY = 0.55
+
+# clock tree: timing is repaired after the SDC is read again, so that the
+# port budgets count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
+export WPS_SDC = $(WPS_HOME)/constraints/wps_top.func.sdc
