@@ -27,11 +27,12 @@ test ci:
 function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.function
 
+# constraints and taps before routing
 early-port: port-place
-	$(SIGNOFF) run signoff/wps_port.toml -j $(JOBS) --early $(PORT_PLACED_ODB) --out build/signoff/wps_port.early
+	$(SIGNOFF) run signoff/wps_port.toml -j $(JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/wps_port.early
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) --early $(TOP_SYNTH_V) --out build/signoff/wps_top.early
+	$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/wps_top.early
 
 clean:
 	rm -rf build/*

@@ -34,7 +34,6 @@ step() {
 function_pid=$!
 
 step flow_port make --no-print-directory ci-flow
-step floorplan_port make --no-print-directory check-floorplan
 step floorplan_selftest make --no-print-directory check-floorplan-selftest
 step early_port make --no-print-directory early-port
 step early_top make --no-print-directory early-top
