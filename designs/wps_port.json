@@ -64,6 +64,7 @@
     ],
     "inc": [],
     "instance": "dut.u_port0",
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=pictures",

@@ -43,9 +43,12 @@ clocks run at 1.112 ns unless a run sets them, so that their phase against
 ``clk_core`` drifts through a whole period every 1,111 cycles. Engines of one
 period share a phase, because every distinct edge costs a full evaluation of
 the design, and a run with slow engines uses multiples of 1.112 ns (150 MHz is
-6.672 ns) for the same reason. ``test_mode``, ``scan_en`` and ``scan_in`` are
-held at 0. The bench drives every input at the falling edge of its clock and
-samples outputs at the rising edge.
+6.672 ns) for the same reason. One process generates all eight engine clocks
+from edge times kept in whole picoseconds. ``scan_en`` and ``scan_in`` are
+held at 0, and ``test_mode`` is 0 except in the last part of ``reset_all``,
+where ``scan_clk`` runs at 100 MHz and the bench stops its own clocks and
+drives each of them from ``scan_clk``. The bench drives every input at the
+falling edge of its clock and samples outputs at the rising edge.
 
 Each engine model keeps the rows that the reference model deals to it. It
 accepts downstream beats with random ``tx_ready``, decodes CTU x of a row only
@@ -57,7 +60,17 @@ CTU's first LINE header or its last LINE beat. Upstream data is derived from
 the row's number, the column and the word index, so that every word written
 is distinct. ``rx_valid`` has random gaps, and some runs add gaps inside the
 payload of LINE messages so that a row's writes reach the block long after
-its progress. Engine resets clear the model, as they clear a real engine.
+its progress. In ``pictures`` and ``engines`` every engine takes no beat for
+200 ns after the first payload beat of a snapshot CTX, so that the port's
+buffer ahead of its downstream FIFO fills. Engine resets clear the model, as
+they clear a real engine.
+
+On request an engine also sends one message that the block must drop: a LINE
+of 5 beats, a SNAP of 7 beats ahead of the real one, a LINE for the column
+just outside the row, a LINE after the row's last CTU-final LINE, a SNAP for
+a row without ``capture``, a second SNAP, or a message of type 15h. Their
+payloads are words that no row writes, so a dropped message that reached a
+store shows in a later LINE or CTX comparison.
 
 Checks
 ------
@@ -88,8 +101,12 @@ Checks
        slots that the context tables leave without an initType 0 value; no
        other VVC context zero; the first six HEVC contexts
        (``sao_merge_left_flag`` to ``cu_transquant_bypass_flag``) computed
-       from their initValues; bit 7 zero and HEVC ``pStateIdx`` never 63;
-       identical contents for every row of one codec, init type and QP
+       from their initValues; the contexts of the spot values in the
+       context tables computed from their initValues at the row's QP (HEVC
+       slots 14 and 165, VVC slots 20, 46 and 142) and word 0 for initType 0
+       and QP 26; bit 7 zero and HEVC ``pStateIdx`` never 63; identical
+       contents for every row of one codec, init type and QP, whichever port
+       computed them
    * - LINE data
      - every word equal to the data of the last row before this one that
        wrote the column with a payload (an empty LINE leaves it unchanged);
@@ -105,14 +122,21 @@ Checks
        dealt; a count that jumped or stepped back shows as extra credits
    * - progress to grant
      - each timed latency is at most 6 ``clk_core`` plus 5 ``clk_eng``
-       periods (the slower of the two engines)
+       periods (the slower of the two engines); a timed credit that has not
+       come by then fails, so a credit that the block withholds is found as
+       well as a late one
    * - completion
      - every row of the epoch finishes, ``STATUS.IDLE`` rises, ``ROWS``
        equals the rows dealt and ``DESC_ERROR`` matches the words sent
+   * - dropped messages
+     - ``ENGINE.ERROR`` set for exactly the engines that sent a message
+       outside the expected order, and every later LINE and CTX comparison
+       still holds
    * - registers
      - reset values, ``pslverr`` on undefined addresses and on writes to
        read-only registers, undefined bits read as zero, ``ENGINE`` and
-       ``ABORT_SEQ`` after each reset and flush
+       ``ABORT_SEQ`` after each reset and flush; ``ABORT_SEQ`` zero for a
+       port that was never aborted
    * - ports in reset
      - ``parser_ready`` low from the fifth ``clk_core`` edge of
        ``rst_core_n``; ``apb_pready`` low from the fifth ``pclk`` edge of
@@ -120,8 +144,10 @@ Checks
        ``rst_core_n`` falls, until it rises; ``tx_valid``, ``rx_ready`` and
        ``grant`` low from the fifth edge of ``rst_eng_n[p]``, and from 64
        ``clk_core`` plus 2 ``clk_eng`` periods after a core reset or flush
-       until the engine's own reset ends; ``rx_ready`` low on a disabled
-       engine; no parser word taken while ``FLUSH`` is set
+       until the engine's own reset ends, and on after that reset while
+       ``rst_core_n`` is still low or ``FLUSH`` still set, because the engine
+       side opens only on the core side's acknowledge; ``rx_ready`` low on a
+       disabled engine; no parser word taken while ``FLUSH`` is set
 
 Figures
 -------
@@ -131,37 +157,62 @@ which the upper row's engine presents a ``progress`` pulse to its port's
 input register, to the ``clk_eng`` edge at which the next row's port presents
 the grant pulse that the progress released. A pulse is timed only when it
 raises the grant rule's count, the next row already holds every credit
-allowed before it and at least one (so its port is granting that row), and
-no earlier measurement on that engine is open. These are edge times at the
-pins, so the figure is exact for the events timed. It is printed in runs
-where every engine clock is within 0.15% of ``clk_core``.
+allowed before it, its port is granting that row, and no earlier measurement
+on that engine is open. The port is taken to be granting the row when the
+engine holds one of its credits, or when the engine received the row's ROW,
+and every credit and LINE message of its earlier rows, at least 16
+``clk_core`` cycles before the pulse. These are edge times at the pins, so
+the figure is exact for the events timed. It is printed in runs where every
+engine clock is within 0.15% of ``clk_core``.
 
 ``FIGURE snapshot_cycles`` is the worst snapshot load in ``clk_core``
-cycles, timed from the pins. It starts when the block accepts the last SNAP
-beat of row ``seq`` - 1 and ends when the consumer engine accepts the last
-CTX beat of row ``seq``. The specified interval starts at the later of the
-slot becoming valid and the consumer port becoming idle with the descriptor,
-and ends when the port has accepted the last word. The measured interval
-contains it for these reasons:
+cycles, rounded up, measured at the pins. It starts at the ``clk_eng`` edge
+at which the block accepts the last SNAP beat of row ``seq`` - 1 and ends at
+the ``clk_eng`` edge at which the consumer engine accepts the last CTX beat
+of row ``seq``.
+
+The interval that the 180-cycle bound of the interface specification
+("Throughput") covers is a different one. It starts at the later of two
+events inside the block, the slot becoming valid with tag ``seq`` - 1 and the
+consumer port becoming idle with row ``seq``'s descriptor, and it ends when
+that port has accepted the last word of the CTX message, ahead of its
+downstream FIFO. Neither end is visible at the pins. The measured interval
+contains the specified one:
 
 - the slot can become valid only after its last word has been accepted at
-  the pins, so the start is no later than slot valid;
+  the pins, so the measured start is no later than the slot becoming valid;
 - the SNAP of row ``seq`` - 1 is held by its engine until the consumer
-  engine has received row ``seq``'s ROW, so the consumer port was idle with
-  the descriptor before the start;
+  engine has received row ``seq``'s ROW, and that ROW leaves the block only
+  after every earlier message to the engine, so the consumer port was idle
+  with the descriptor before the measured start;
 - the engine can accept a CTX word only after the port has accepted it, so
-  the end is no earlier than the specified end.
+  the measured end is no earlier than the specified end.
 
-The measured interval therefore also holds the upstream FIFO crossing and the
-store write of the last SNAP word, and the downstream crossing of the last CTX
-word, about 15 to 20 cycles in all. To keep the block's SNAP write from
-trailing far behind the pins, SNAP payload beats are paced to about one
-64-bit word per four ``clk_core`` cycles. A load is timed only when the
-consumer's clock is within 0.15% of ``clk_core`` and its ``tx_ready`` stayed
-high from the ROW to the last CTX beat. At slower engine clocks the end of the
-specified interval is not visible at the pins, because the port buffers the
-message while the engine drains it. The figure is printed by ``workload`` and
-``clocks`` (loads to the fast engines there).
+The figure is therefore an upper bound on the specified interval. It adds,
+at the start, the producer port's path for the last SNAP word: the engine-side
+input register and 128-to-64 conversion, the upstream FIFO write, its Gray
+pointer crossing into ``clk_core``, the FIFO read, the upstream parser, the
+port request register, the fabric register and arbiter, and the store write
+that tags the slot, together with any SNAP words still queued on that path.
+At the end it adds the consumer's path for the last CTX word: the downstream
+FIFO write, its Gray pointer crossing into ``clk_eng``, the FIFO read, the
+64-to-128 conversion and the engine-side output register. By the stages that
+the plan lists these come to about 15 to 20 cycles, an estimate that the pins
+cannot confirm. A reading above 180 therefore does not by itself show a
+missed bound, and a reading at or below 180 shows that the bound is met for
+the loads timed.
+
+The bench keeps the queued SNAP words few by pacing SNAP payload beats to
+one 64-bit word per four ``clk_core`` cycles in the runs that print the
+figure. Sent as fast as the port takes it, one word per cycle, a VVC SNAP is
+written at about one word per three cycles, and the same loads then read
+about 440 cycles. A load is timed only when the consumer's clock is
+within 0.15% of ``clk_core`` and its ``tx_ready`` stayed high from the ROW to
+the last CTX beat. At slower consumer clocks the end of the specified
+interval is further from the pins, because the port buffers the message while
+the engine drains it. The figure is printed by ``workload`` over its VVC and
+HEVC loads, and by ``clocks`` over loads to its 900 MHz engines, whose
+producers run as slow as 112 MHz.
 
 Runs
 ----
@@ -174,30 +225,38 @@ Runs
      - what it does
      - covers
    * - ``workload``
-     - every clock at 900 MHz, eight engines, VVC pictures of 16 CTUs by 12
-       rows, HEVC 16 by 12 and VVC 128x128 8 by 8 back to back, no
-       ``tx_ready`` back pressure, SNAP held for timing; reset register
-       values
+     - every clock at 900 MHz, eight engines, a VVC picture of 16 CTUs by 8
+       rows, HEVC 16 by 6 and VVC 128x128 8 by 4 back to back, decoding 20
+       to 50 cycles a CTU, no ``tx_ready`` back pressure, SNAP paced and held
+       for timing; reset register values
      - both figures, R1, R4, R10, sustained activity for power
    * - ``pictures``
      - HEVC and VVC pictures one and two CTUs wide, VVC 128x128 pictures one
-       and two CTUs wide, pictures at the left and right edge, 10-CTU rows,
-       slices of three and four rows
-     - R9, R1, dispatch table
+       and two CTUs wide, pictures at the left and right edge, a 10-CTU HEVC
+       picture in slices of three rows, a VVC slice of four rows, QP 0 and
+       the highest QP of each codec, a SNAP for a row without ``capture``;
+       then, for each codec and initType, a slice of eight one-CTU rows
+       without upper data, so that every port computes the same init
+       contexts
+     - R9, R1, dispatch table, init contexts on every port
    * - ``widest``
-     - an HEVC picture of 128 CTUs (8,192 pixels) whose second row runs on a
-       150 MHz engine, then a VVC 128x128 picture 64 CTUs wide
+     - an HEVC picture of 128 CTUs (8,192 pixels) in three rows, whose second
+       row runs on a 300 MHz engine, then a VVC 128x128 row 64 CTUs wide
      - R5
    * - ``slices``
-     - back-to-back pictures of four rows with one geometry, slices of four
-       rows, a change of codec, some engines with slow payloads
+     - back-to-back HEVC pictures of four rows with one geometry, a picture
+       in slices of four rows, a change of codec to VVC slices of two rows;
+       each engine decodes faster than the one before it, so most rows wait
+       on the grant rule; engines 0, 3 and 6 send slow payloads
      - R2, R12
    * - ``tiles``
      - VVC tile columns of 12 and 4 CTUs with tile rows of 1, 2 and 2 CTU
-       rows, HEVC tile columns of 10 and 6, slow engines on the wide tile
+       rows, HEVC tile columns of 10 and 6 with tile rows of 2 and 2, slow
+       decoding on the even engines
      - R11, R1, barrier rows
    * - ``ordering``
-     - slices of three and two rows; the engine of every third row pulses
+     - an HEVC picture 12 CTUs by 9 rows in slices of three, a VVC picture
+       12 by 6 in slices of two; the engine of every third row pulses
        progress at its LINE headers and sends the payload slowly, while the
        next row, without upper data, decodes at once; fails unless some line
        write was sent ahead of the upper row's
@@ -205,27 +264,33 @@ Runs
    * - ``engines``
      - register map and ``pslverr``, rows before any slice descriptor,
        ENABLE masks 5Ah, 01h, 81h and FFh taking effect at barrier rows,
-       disabled engines pulsing ``progress``, malformed descriptors and
-       unused bits, junk header bits from engines, an unknown message and a
-       second SNAP (``ERROR``), a flush that clears the sticky bits and
-       restarts at the first enabled engine
+       disabled engines pulsing ``progress``, 18 rows dealt to engine 0
+       alone while it takes no beat, so that its descriptor queue fills,
+       malformed descriptors and unused bits, junk header bits from engines,
+       a message that must be dropped from every engine (each kind at least
+       once but the SNAP for a row without ``capture``), a flush that clears
+       the sticky bits and restarts at the first enabled engine
      - R3 (one and two engines), dispatch, registers, errors
    * - ``clocks``
      - engines from 112 to 900 MHz, including 150 MHz, each at its own
-       speed, changed between pictures; VVC and HEVC
+       speed, changed between pictures; a VVC picture 4 CTUs by 5 rows, HEVC
+       4 by 3, then VVC 128x128 2 by 4
      - R3, R6
    * - ``reset_core``
      - ``rst_core_n`` for 64 cycles while an engine is past beat 30 of an
        81-beat SNAP, with an APB read across it and a parser word held from
        inside it; ``WAIT_RESET``; engine resets; then a core reset at each
-       of five ``clk_core`` offsets after a progress pulse
+       of five ``clk_core`` offsets after a progress pulse of engine 0
      - R7, resets alone and at each cycle of a crossing
    * - ``reset_engine``
      - ``rst_eng_n[2]`` for 8 cycles in mid-row, ``ABORTED`` and
        ``ABORT_SEQ``, rows ahead still finish, no further credits for the row
-       behind, flush; reset of an idle port followed at once by rows; engine
-       resets at five ``clk_eng`` offsets after a progress pulse and four
-       after a row's last upstream beat
+       behind, flush; all eight engines reset while idle, with rows dealt
+       during the resets and grant counts of 11 and 0 to rebase on; engine 0
+       reset while its port delivers a snapshot, and again as soon as it
+       opens; engine resets at five ``clk_eng`` offsets after a progress
+       pulse (engines 0 to 4) and four after a row's last upstream beat
+       (engines 0 to 3)
      - R8, R13, R14, R15
    * - ``reset_apb``
      - ``presetn`` for 4 cycles at eight offsets within a CTRL write or ID
@@ -234,8 +299,154 @@ Runs
      - ``presetn`` alone
    * - ``reset_all``
      - all resets together at four random points of the traffic, a 100 MHz
-       engine, the APB read and a parser word across them
-     - resets together, random start state
+       engine, the APB read and a parser word across them; then test mode
+       with ``scan_en`` low and ``scan_clk`` at 100 MHz for every clock:
+       all resets, reset register values, a VVC and an HEVC picture
+     - resets together, random start state, the test clock selection
+
+Results
+-------
+
+The table gives each run's simulated time, its processor time in the bench
+check of ``signoff run signoff/wps_top.toml --only lock,design,bench`` with
+two mutant checks running on the same machine (load about 13), and the
+figures that it prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - run
+     - simulated
+     - processor
+     - figures
+   * - ``workload``
+     - 21 us
+     - 2.4 s
+     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 184 (15 loads, 10 of them VVC)
+   * - ``pictures``
+     - 25 us
+     - 2.5 s
+     - ``grant_latency_ps`` 8,897
+   * - ``widest``
+     - 16 us
+     - 1.8 s
+     -
+   * - ``slices``
+     - 12 us
+     - 1.1 s
+     - ``grant_latency_ps`` 8,897
+   * - ``tiles``
+     - 14 us
+     - 1.5 s
+     - ``grant_latency_ps`` 8,897
+   * - ``ordering``
+     - 9 us
+     - 1.1 s
+     - ``grant_latency_ps`` 8,897
+   * - ``engines``
+     - 22 us
+     - 2.0 s
+     - ``grant_latency_ps`` 8,897
+   * - ``clocks``
+     - 24 us
+     - 2.4 s
+     - ``snapshot_cycles`` 197 (2 loads)
+   * - ``reset_core``
+     - 9 us
+     - 0.8 s
+     - ``grant_latency_ps`` 8,897
+   * - ``reset_engine``
+     - 30 us
+     - 2.9 s
+     - ``grant_latency_ps`` 8,897
+   * - ``reset_apb``
+     - 7 us
+     - 0.9 s
+     - ``grant_latency_ps`` 8,897
+   * - ``reset_all``
+     - 39 us
+     - 1.3 s
+     - none (engines at 100 MHz, then test mode)
+   * - all
+     - 228 us
+     - 20.7 s
+     -
+
+The grant latency bound is 12,222 ps, and the worst latency timed is 8,897
+ps. The snapshot figure is discussed under "Figures".
+
+The mutant checks (``signoff run signoff/NAME.toml --only mutants``) with
+this bench give these results. Mutants proved equivalent are replaced by the
+check and not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - random mutants caught (bar 26 of 30)
+     - control mutants caught (bar 14 of 20)
+   * - ``wps_top``
+     - 26 of 30
+     - 20 of 20
+   * - ``wps_port`` (as ``dut.u_port0``)
+     - 27 of 30
+     - 18 of 20
+
+These mutants survive, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - level
+     - change
+     - why no run fails
+   * - top
+     - ``wps_port_buffer.sv:57``, ``direct`` stuck at 0 (port 4)
+     - every CTX word goes through the buffer registers, one ``clk_core``
+       cycle later; the workload load through port 4 reads 185 cycles
+       instead of 184, inside the allowance for the crossings
+   * - top
+     - ``wps_port.sv:338``, the upstream parser left out of the link's
+       ``busy`` (port 4)
+     - no effect seen at the pins, also with an engine reset in mid-SNAP on
+       that port
+   * - top
+     - ``wps_fifo_ram_128x64.sv:12``, write clock of a downstream FIFO macro
+       inverted
+     - the macro writes the same address and data half a cycle later, long
+       before the reader can see the new pointer; a timing margin only
+   * - top
+     - ``wps_scoreboard.sv:77``, bit 4 forced to 0 in a 10-bit sum compared
+       with 512
+     - the comparison depends on bit 9 alone, so the mutant is equivalent;
+       its proof did not end in time
+   * - port
+     - ``wps_port_link.sv:89``, bit 1 of ``drain_count`` stuck at 1
+     - the drain ends sooner, but within every engine reset tried (in
+       mid-row, during a snapshot delivery, idle, twice in a row) it still
+       ends before the engine side opens
+   * - port
+     - ``wps_async_fifo.sv:100``, ``!ram_valid`` stuck at 0 (upstream FIFO)
+     - the FIFO reads only when its output is taken, so the upstream path
+       drains more slowly (``widest`` ends 0.35 us later); no throughput of
+       that path is specified
+   * - port
+     - ``wps_sync.sv:12``, engine-side acknowledge synchronizer stuck at 1
+     - in every case tried the engine side still stayed closed until the
+       core side was out of reset or flush and had cleared its FIFO side
+   * - port
+     - ``wps_port_up.sv:231``, ``!aborted`` stuck at 1 in ``write_valid``
+       (control)
+     - the store side accepts and discards the requests of an aborted port,
+       so the extra writes change nothing
+   * - port
+     - ``wps_port_request.sv:78``, request valid not cleared by the core
+       reset (control)
+     - shows only when the request left in the output register at a core
+       reset or flush is a commit or a read, which no reset in the runs hit
 
 Review findings
 ---------------
@@ -306,9 +517,9 @@ Interpretations
 The bench follows these readings where the specification leaves a choice.
 
 - When the capture CTU is the row's last CTU (VVC one CTU wide, HEVC two
-  CTUs wide), the SNAP cannot come both after that CTU's LINE messages and
-  before the row's last LINE message. The engine sends it just before the
-  CTU's last LINE message.
+  CTUs wide), the engine sends the SNAP just before that CTU's last LINE
+  message, except in the first part of ``pictures``, where it follows the
+  row's last LINE message as the specification also allows.
 - Round robin continues from the last engine dealt when the enable mask
   changes at a barrier row, and waits for queue space rather than skipping
   a full port.
@@ -321,3 +532,9 @@ The bench follows these readings where the specification leaves a choice.
 - Words accepted while ``rst_core_n`` is low are taken as lost.
 - Engines pulse ``progress`` only for their own rows, and a disabled engine
   pulses only while the mask that disables it is in effect.
+- An engine side whose own reset ends while ``rst_core_n`` is low or
+  ``FLUSH`` is set stays closed until the core side is out of it, because it
+  opens only on the core side's acknowledge, and the core side does not act
+  while it is in reset.
+- With ``test_mode`` high and ``scan_en`` low, the block works as in
+  functional operation with ``scan_clk`` as every clock, the resets included.

@@ -39,6 +39,7 @@ module wps_engine (
   bit in_reset;
   int credits;
   real last_edge;
+  real stall_until;
 
   // receive side
   int rx_row;
@@ -78,6 +79,7 @@ module wps_engine (
     p = 0;
     in_reset = 0;
     last_edge = 0.0;
+    stall_until = 0.0;
     clear_state();
     next_tx_ready = 1;
     next_rx_valid = 0;
@@ -95,6 +97,7 @@ module wps_engine (
 
   function automatic void clear_state();
     credits = 0;
+    stall_until = 0.0;
     rx_row = 0;
     rx_stage = 0;
     in_message = 0;
@@ -136,6 +139,7 @@ module wps_engine (
     end
     uid = engine_rows[p][grant_row];
     rows[uid].credits++;
+    rows[uid].credits_time = now;
     checks++;
     if (rows[uid].credits > allowed_credits(uid)) begin
       fail($sformatf("%s: credit for CTU %0d of row seq %0d, but the upper row has finished only %0d CTUs (rule allows %0d)",
@@ -286,6 +290,12 @@ module wps_engine (
     if (verbose && message_type == TYPE_CTX && (word_count % 40 == 0 || beats_left == 1)) begin
       $display("%0.3f %s: CTX word %0d", now, who(), word_count);
     end
+    if (message_type == TYPE_CTX && message_uid >= 0 && rows[message_uid].ctx_snapshot) begin
+      engine_snapshot_beats[p]++;
+      if (word_count == 0) begin
+        stall_until = now + knob_ctx_stall[p];
+      end
+    end
     if (word_count < 159) begin
       words[word_count] = beat[63:0];
       words[word_count + 1] = beat[127:64];
@@ -325,6 +335,7 @@ module wps_engine (
         check_init(uid, words, word_count);
       end
       rows[uid].ctx_received = 1;
+      rows[uid].downstream_time = now;
       if (rows[uid].no_upper) begin
         rx_stage = 0;
         rx_row++;
@@ -345,6 +356,7 @@ module wps_engine (
         end
       end
       rows[uid].lines_received++;
+      rows[uid].downstream_time = now;
       if (rows[uid].lines_received >= rows[uid].columns) begin
         rx_stage = 0;
         rx_row++;
@@ -401,6 +413,11 @@ module wps_engine (
     logic [127:0] header;
     int beats;
     beats = snap_beats(uid);
+    if (counted && knob_bad_kind[p] == BAD_SNAP_LENGTH) begin
+      knob_bad_kind[p] = 0;
+      engine_extra_sent[p]++;
+      push_bad_snap(uid, 7);
+    end
     header = '0;
     header[7:0] = TYPE_SNAP;
     header[15:8] = 8'(beats);
@@ -423,6 +440,39 @@ module wps_engine (
     push_beat({2{snap_word(uid, 201)}}, -1, -1, 1, 0, 0, 0, 1, 0, 0);
   endfunction
 
+  // messages that the block must drop
+  function automatic void push_bad_line(int uid, int column, int beats, bit final_line);
+    logic [127:0] header;
+    header = '0;
+    header[7:0] = TYPE_LINE_UP;
+    header[15:8] = 8'(beats);
+    header[31:16] = 16'(rows[uid].seq);
+    header[38:32] = 7'(column);
+    header[40] = final_line;
+    push_beat(header, -1, -1, 1, 0, 0, 1, beats == 0, 0, 0);
+    for (int b = 0; b < beats; b++) begin
+      push_beat({2{snap_word(uid, 300 + b)}}, -1, -1, 1, 0, 0, 0, b == beats - 1, 0, 0);
+    end
+  endfunction
+
+  function automatic void push_bad_snap(int uid, int beats);
+    logic [127:0] header;
+    header = '0;
+    header[7:0] = TYPE_SNAP;
+    header[15:8] = 8'(beats);
+    header[31:16] = 16'(rows[uid].seq);
+    push_beat(header, -1, -1, 1, 0, 0, 1, 0, 0, 0);
+    for (int b = 0; b < beats; b++) begin
+      push_beat({2{snap_word(uid, 400 + b)}}, -1, -1, 1, 0, 0, 0, b == beats - 1, 0, 0);
+    end
+  endfunction
+
+  function automatic int outside_column(int uid);
+    int after;
+    after = rows[uid].first_col + rows[uid].columns;
+    return after < COLUMNS ? after : rows[uid].first_col - 1;
+  endfunction
+
   // one CTU decoded: its LINE messages, the SNAP after the capture CTU, progress
   function automatic void finish_ctu(int uid, int ctu);
     int per;
@@ -437,6 +487,12 @@ module wps_engine (
     late = chance(knob_progress_late[p]);
     gap = knob_payload_gap[p];
     snap_done = 0;
+    if (knob_bad_kind[p] == BAD_LINE_LENGTH && ctu == 0) begin
+      knob_bad_kind[p] = 0;
+      engine_extra_sent[p]++;
+      push_bad_line(uid, rows[uid].first_col, 5, 1);
+    end
+
     for (int j = 0; j < per; j++) begin
       int column;
       bit final_line;
@@ -460,6 +516,21 @@ module wps_engine (
       knob_unknown_msg[p]--;
       engine_extra_sent[p]++;
       push_unknown(uid);
+    end
+    if (knob_bad_kind[p] == BAD_LINE_OUTSIDE && ctu == 0 && rows[uid].width > 1) begin
+      knob_bad_kind[p] = 0;
+      engine_extra_sent[p]++;
+      push_bad_line(uid, outside_column(uid), 12, 0);
+    end
+    if (knob_bad_kind[p] == BAD_LINE_AFTER && last_ctu && rows[uid].width > 1) begin
+      knob_bad_kind[p] = 0;
+      engine_extra_sent[p]++;
+      push_bad_line(uid, rows[uid].first_col + rows[uid].columns - 1, 12, 1);
+    end
+    if (knob_bad_kind[p] == BAD_SNAP_UNASKED && !rows[uid].capture) begin
+      knob_bad_kind[p] = 0;
+      engine_extra_sent[p]++;
+      push_bad_snap(uid, snap_beats(uid));
     end
   endfunction
 
@@ -540,6 +611,7 @@ module wps_engine (
         engine_credits_in[p]++;
         take_credit(now);
       end
+      latency_overdue(p, last_edge);
       if (!tx_ready) begin
         steady = 0;
       end
@@ -615,7 +687,7 @@ module wps_engine (
         end
       end
 
-      next_tx_ready = chance(knob_tx_ready[p]);
+      next_tx_ready = now >= stall_until && chance(knob_tx_ready[p]);
     end
     last_edge = now;
   end

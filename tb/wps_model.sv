@@ -19,6 +19,13 @@ package wps_model;
   localparam logic [31:0] CTRL_MASK = 32'h0000_01ff;
   localparam int FLUSH_BIT = 8;
 
+  // malformed upstream messages
+  localparam int BAD_LINE_LENGTH = 1;
+  localparam int BAD_SNAP_LENGTH = 2;
+  localparam int BAD_LINE_OUTSIDE = 3;
+  localparam int BAD_LINE_AFTER = 4;
+  localparam int BAD_SNAP_UNASKED = 5;
+
   // message types
   localparam logic [7:0] TYPE_ROW = 8'h01;
   localparam logic [7:0] TYPE_CTX = 8'h02;
@@ -47,7 +54,9 @@ package wps_model;
     real row_time;
     bit ctx_received;
     int lines_received;
+    real downstream_time;
     int credits;
+    real credits_time;
     int progress;
     int lines_sent;
     bit snap_sent;
@@ -115,6 +124,8 @@ package wps_model;
   int knob_extra_snap [ENGINES];
   int knob_unknown_msg [ENGINES];
   int knob_disabled_progress [ENGINES];
+  int knob_bad_kind [ENGINES];
+  real knob_ctx_stall [ENGINES];
 
   // what the engines are doing, for tests that act at a point
   int engine_snap_beats [ENGINES];
@@ -125,6 +136,7 @@ package wps_model;
   int engine_progress_total [ENGINES];
   int engine_extra_sent [ENGINES];
   int engine_beats_in [ENGINES];
+  int engine_snapshot_beats [ENGINES];
   int engine_credits_in [ENGINES];
 
   // figures
@@ -186,6 +198,8 @@ package wps_model;
       knob_extra_snap[p] = 0;
       knob_unknown_msg[p] = 0;
       knob_disabled_progress[p] = 0;
+      knob_bad_kind[p] = 0;
+      knob_ctx_stall[p] = 0.0;
       knob_snap_gap[p] = 0;
       engine_snap_beats[p] = 0;
       engine_snap_uid[p] = -1;
@@ -195,6 +209,7 @@ package wps_model;
       engine_progress_total[p] = 0;
       engine_extra_sent[p] = 0;
       engine_beats_in[p] = 0;
+      engine_snapshot_beats[p] = 0;
       engine_credits_in[p] = 0;
       latency_pending[p] = 0;
       engine_base[p] = 0;
@@ -444,7 +459,9 @@ package wps_model;
     end
     engine_rows[p].delete();
     engine_base[p] = 0;
-    latency_pending[p] = 0;
+    for (int q = 0; q < ENGINES; q++) begin
+      latency_pending[q] = 0;
+    end
   endfunction
 
   // expected writer of a column for a reader, -1 when unknown
@@ -500,6 +517,40 @@ package wps_model;
     return {2'b00, 6'(63 - state)};
   endfunction
 
+  // VVC context state from an initValue, as the interface specification gives it
+  function automatic logic [7:0] vvc_state(int init_value, int qp);
+    int m;
+    int n;
+    int q;
+    int state;
+    m = init_value / 8 - 4;
+    n = (init_value % 8) * 18 + 1;
+    q = qp > 63 ? 63 : qp;
+    state = ((m * (q - 16)) >>> 1) + n;
+    state = state < 1 ? 1 : (state > 127 ? 127 : state);
+    return 8'(state);
+  endfunction
+
+  // initValues of the spot values in the context tables, -1 where none is given
+  function automatic int spot_init_value(bit vvc, int k, int init_type);
+    if (!vvc) begin
+      if (init_type != 0) begin
+        return -1;
+      end
+      case (k)
+        14: return 184;
+        165: return 122;
+        default: return -1;
+      endcase
+    end
+    case (k)
+      20: return init_type == 0 ? 19 : (init_type == 2 ? 18 : -1);
+      46: return init_type == 0 ? 0 : -1;
+      142: return 35;
+      default: return -1;
+    endcase
+  endfunction
+
   // initValues of the first six HEVC slots (H.265 tables 9-5 to 9-8), by initType
   function automatic int hevc_init_value(int k, int init_type);
     int split [3][3];
@@ -518,7 +569,7 @@ package wps_model;
     int t;
     int q;
     v = rows[uid].vvc ? 1 : 0;
-    t = rows[uid].init_type;
+    t = rows[uid].init_type > 2 ? 2 : rows[uid].init_type;
     q = rows[uid].qp;
     checks++;
     if (words[count - 1] != 64'h0) begin
@@ -537,6 +588,15 @@ package wps_model;
         fail($sformatf("row seq %0d: VVC init context %0d is zero", rows[uid].seq, k));
         break;
       end
+      if (spot_init_value(rows[uid].vvc, k, t) >= 0) begin
+        logic [7:0] expected;
+        expected = rows[uid].vvc ? vvc_state(spot_init_value(1, k, t), q) : hevc_state(spot_init_value(0, k, t), q);
+        if (value != expected) begin
+          fail($sformatf("row seq %0d: %s init context %0d is %02h, expected %02h for init type %0d and qp %0d",
+                         rows[uid].seq, rows[uid].vvc ? "VVC" : "HEVC", k, value, expected, t, q));
+          break;
+        end
+      end
       if (!rows[uid].vvc && k < 6 && value != hevc_state(hevc_init_value(k, t), q)) begin
         fail($sformatf("row seq %0d: HEVC init context %0d is %02h, expected %02h for init type %0d and qp %0d",
                        rows[uid].seq, k, value, hevc_state(hevc_init_value(k, t), q), t, q));
@@ -549,6 +609,12 @@ package wps_model;
       if (!rows[uid].vvc && value[5:0] == 6'd63) begin
         fail($sformatf("row seq %0d: HEVC init context %0d has pStateIdx 63", rows[uid].seq, k));
         break;
+      end
+    end
+    if (t == 0 && q == 26) begin
+      checks++;
+      if (words[0] != (rows[uid].vvc ? 64'h7f7a_7f7f_777f_7f7c : 64'h0000_4058_4f00_4807)) begin
+        fail($sformatf("row seq %0d: init word 0 is %016h for init type 0 and qp 26", rows[uid].seq, words[0]));
       end
     end
     if (init_known[v][t][q]) begin
@@ -567,6 +633,35 @@ package wps_model;
     end
   endfunction
 
+  // the port is granting row uid: its ROW came, and the engine's earlier rows have every credit and LINE message
+  function automatic bit granting(int uid, real now);
+    int p;
+    int earlier;
+    real margin;
+    p = rows[uid].engine;
+    margin = 16.0 * core_period;
+    if (!rows[uid].row_received || now - rows[uid].row_time < margin) begin
+      return 0;
+    end
+    earlier = -1;
+    for (int i = 0; i < engine_rows[p].size(); i++) begin
+      if (engine_rows[p][i] == uid) begin
+        earlier = i - 1;
+      end
+    end
+    if (earlier < 0) begin
+      return 1;
+    end
+    earlier = engine_rows[p][earlier];
+    if (rows[earlier].credits < rows[earlier].width || !rows[earlier].ctx_received) begin
+      return 0;
+    end
+    if (!rows[earlier].no_upper && rows[earlier].lines_received < rows[earlier].columns) begin
+      return 0;
+    end
+    return now - rows[earlier].credits_time >= margin && now - rows[earlier].downstream_time >= margin;
+  endfunction
+
   // progress of row uid was sampled by the block at time now
   function automatic void latency_from_progress(int uid, real now, real period_upper);
     int next;
@@ -576,7 +671,7 @@ package wps_model;
     int done;
     int width;
     next = uid + 1;
-    if (next >= row_count || rows[next].epoch != rows[uid].epoch || rows[next].barrier || rows[next].aborted || rows[uid].aborted) begin
+    if (next >= row_count || rows[uid].epoch != epoch || rows[next].epoch != epoch || rows[next].barrier || rows[next].aborted || rows[uid].aborted) begin
       return;
     end
     width = rows[next].width;
@@ -584,7 +679,10 @@ package wps_model;
     after = (done >= width) ? width : ((done > 1) ? done - 1 : 0);
     previous = (done - 1 >= width) ? width : ((done - 1 > 1) ? done - 2 : 0);
     p = rows[next].engine;
-    if (after <= previous || previous < 1 || rows[next].credits != previous || latency_pending[p]) begin
+    if (after <= previous || rows[next].credits != previous || latency_pending[p]) begin
+      return;
+    end
+    if (previous < 1 && !granting(next, now)) begin
       return;
     end
     latency_pending[p] = 1;
@@ -592,6 +690,15 @@ package wps_model;
     latency_target[p] = previous + 1;
     latency_start[p] = now;
     latency_bound[p] = 6.0 * core_period + 5.0 * ((engine_period[p] > period_upper) ? engine_period[p] : period_upper);
+  endfunction
+
+  // a timed credit that never came
+  function automatic void latency_overdue(int p, real shown);
+    if (latency_pending[p] && shown > latency_start[p] + latency_bound[p] + 0.001) begin
+      latency_pending[p] = 0;
+      fail($sformatf("engine %0d: no credit for CTU %0d of row seq %0d within %0.0f ps of the progress that allowed it",
+                     p, latency_target[p] - 1, rows[latency_uid[p]].seq, 1000.0 * latency_bound[p]));
+    end
   endfunction
 
   // a grant of row uid, presented at time shown

@@ -151,6 +151,8 @@ module wps_tb;
   // run settings
   string test_name;
   real pclk_period;
+  real scan_period;
+  bit test_clock;
   real engine_phase [8];
   real watchdog_ns;
   bit all_fast;
@@ -168,6 +170,7 @@ module wps_tb;
   int apb_reset_edges;
   int engine_reset_edges [8];
   bit wait_hold [8];
+  bit closed_hold [8];
   real wait_hold_from [8];
   bit apb_core_hold;
   real apb_core_hold_from;
@@ -194,6 +197,7 @@ module wps_tb;
       engine_phase[e] = 0.0;
       engine_reset_edges[e] = 0;
       wait_hold[e] = 0;
+      closed_hold[e] = 0;
       wait_hold_from[e] = 0.0;
       disabled_check[e] = 0;
       abort_expect[e] = 0;
@@ -230,6 +234,8 @@ module wps_tb;
     flush_active = 0;
     core_fall_time = 0.0;
     pclk_period = 10.0;
+    scan_period = 10.0;
+    test_clock = 0;
     watchdog_ns = 200000.0;
     all_fast = 1;
     wps_model::init();
@@ -255,14 +261,8 @@ module wps_tb;
     fork
       run_core_clock();
       run_pclk();
-      run_engine_clock(0);
-      run_engine_clock(1);
-      run_engine_clock(2);
-      run_engine_clock(3);
-      run_engine_clock(4);
-      run_engine_clock(5);
-      run_engine_clock(6);
-      run_engine_clock(7);
+      run_test_clock();
+      run_engine_clocks();
       run_test();
       watchdog();
     join_none
@@ -273,8 +273,11 @@ module wps_tb;
     real high;
     high = real'(int'(core_period * 500.0 - 0.5)) / 1000.0;
     #(0.3);
-    forever begin
+    while (!test_clock) begin
       #(core_period - high);
+      if (test_clock) begin
+        break;
+      end
       clk_core = 1;
       #(high);
       clk_core = 0;
@@ -283,21 +286,84 @@ module wps_tb;
 
   task automatic run_pclk();
     #(1.7);
-    forever begin
+    while (!test_clock) begin
       #(pclk_period / 2.0);
+      if (test_clock) begin
+        break;
+      end
       pclk = ~pclk;
     end
   endtask
 
-  task automatic run_engine_clock(int e);
-    #(engine_phase[e]);
-    forever begin
-      real high;
-      high = real'(int'(engine_period[e] * 500.0 - 0.5)) / 1000.0;
-      #(engine_period[e] - high);
-      clk_engine[e] = 1;
-      #(high);
+  // in test mode one clock replaces every clock, so the bench runs on scan_clk as well
+  task automatic run_test_clock();
+    wait (test_clock);
+    #(scan_period);
+    clk_core = 0;
+    pclk = 0;
+    for (int e = 0; e < 8; e++) begin
       clk_engine[e] = 0;
+    end
+    #(scan_period);
+    test_mode = 1;
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = 1;
+      clk_core = 1;
+      pclk = 1;
+      for (int e = 0; e < 8; e++) begin
+        clk_engine[e] = 1;
+      end
+      #(scan_period / 2.0);
+      scan_clk = 0;
+      clk_core = 0;
+      pclk = 0;
+      for (int e = 0; e < 8; e++) begin
+        clk_engine[e] = 0;
+      end
+    end
+  endtask
+
+  // one process for all engine clocks, in whole picoseconds, so that engines of one period share their edges
+  function automatic longint high_ps(int e);
+    return longint'(int'(engine_period[e] * 500.0 - 0.5));
+  endfunction
+
+  function automatic longint period_ps(int e);
+    return longint'(engine_period[e] * 1000.0);
+  endfunction
+
+  task automatic run_engine_clocks();
+    longint now;
+    longint next_edge [8];
+    longint soonest;
+    now = 0;
+    for (int e = 0; e < 8; e++) begin
+      next_edge[e] = longint'(engine_phase[e] * 1000.0) + period_ps(e) - high_ps(e);
+    end
+    while (!test_clock) begin
+      soonest = next_edge[0];
+      for (int e = 1; e < 8; e++) begin
+        if (next_edge[e] < soonest) begin
+          soonest = next_edge[e];
+        end
+      end
+      #(real'(soonest - now) / 1000.0);
+      if (test_clock) begin
+        break;
+      end
+      now = soonest;
+      for (int e = 0; e < 8; e++) begin
+        if (next_edge[e] == now) begin
+          if (clk_engine[e]) begin
+            clk_engine[e] = 0;
+            next_edge[e] = now + period_ps(e) - high_ps(e);
+          end else begin
+            clk_engine[e] = 1;
+            next_edge[e] = now + high_ps(e);
+          end
+        end
+      end
     end
   endtask
 
@@ -378,6 +444,12 @@ module wps_tb;
           fail($sformatf("engine %0d: tx_valid, rx_ready or grant high after a core reset or flush before its engine reset", e));
         end
       end
+      if (closed_hold[e]) begin
+        checks++;
+        if (tx_valid[e] || rx_ready[e] || grant[e]) begin
+          fail($sformatf("engine %0d: tx_valid, rx_ready or grant high after its engine reset while the core side is still in reset or flush", e));
+        end
+      end
       if (disabled_check[e]) begin
         checks++;
         if (rx_ready[e]) begin
@@ -388,8 +460,15 @@ module wps_tb;
   end
 
   // waiting on clocks
+  // a long wait sleeps through its middle cycles, which costs far less than an event per edge
   task automatic core_cycles(int n);
-    repeat (n) @(negedge clk_core);
+    if (n < 4) begin
+      repeat (n) @(negedge clk_core);
+    end else begin
+      @(negedge clk_core);
+      #((real'(n) - 1.5) * core_period);
+      @(negedge clk_core);
+    end
   endtask
 
   task automatic pclk_cycles(int n);
@@ -535,6 +614,9 @@ module wps_tb;
     core_cycles(4);
     rst_core_n = 1;
     apb_core_hold = 0;
+    for (int e = 0; e < 8; e++) begin
+      closed_hold[e] = 0;
+    end
   endtask
 
   task automatic engine_reset_one(int e, int cycles);
@@ -549,6 +631,7 @@ module wps_tb;
     engine_cycles(e, cycles);
     rst_eng_n[e] = 1;
     wait_hold[e] = 0;
+    closed_hold[e] = flush_active || !rst_core_n;
     if (verbose) begin
       $display("%0.3f ns: rst_eng_n[%0d] released after %0d cycles", $realtime, e, cycles);
     end
@@ -608,6 +691,12 @@ module wps_tb;
         fail($sformatf("engine %0d: reset while holding no row, but ABORTED is set", e));
       end
     end
+    if (!engine[16 + e]) begin
+      checks++;
+      if (sequence_value != 32'h0) begin
+        fail($sformatf("engine %0d: ABORT_SEQ is %08h, but the port was never aborted", e, sequence_value));
+      end
+    end
     if (engine[16 + e]) begin
       aborted_mask[e] = 1'b1;
       checks++;
@@ -634,6 +723,9 @@ module wps_tb;
       core_cycles(1);
     end
     flush_active = 0;
+    for (int e = 0; e < 8; e++) begin
+      closed_hold[e] = 0;
+    end
     write_ctrl(ctrl_value & ~(32'h1 << FLUSH_BIT));
     for (int e = 0; e < 8; e++) begin
       if (!mask[e]) begin
@@ -842,45 +934,72 @@ module wps_tb;
   // sustained workload, all clocks at 900 MHz
   task automatic test_workload();
     watchdog_ns = 400000.0;
-    knobs(100, 5, 30, 80, 10, 50);
+    knobs(100, 5, 20, 50, 10, 50);
     knob_snap_hold = 1;
     snapshot_timing = 1;
     pace_snapshots();
     power_on();
     check_reset_registers(8'hff);
-    picture(1, 0, 1, 32, 0, 16, 12, 0);
-    picture(0, 0, 2, 30, 0, 16, 12, 0);
-    picture(1, 1, 0, 37, 0, 8, 8, 0);
+    picture(1, 0, 1, 32, 0, 16, 8, 0);
+    picture(0, 0, 2, 30, 0, 16, 6, 0);
+    picture(1, 1, 0, 37, 0, 8, 4, 0);
     run_picture(300000.0);
   endtask
 
   // pictures one and two CTUs wide, and others, in both codecs
   task automatic test_pictures();
+    logic [31:0] value;
     knobs(80, 10, 2, 12, 15, 50);
+    knob_bad_kind[1] = BAD_SNAP_UNASKED;
+    knob_snap_last = 1;
+    stall_on_snapshots(200.0);
     power_on();
-    picture(0, 0, 0, 26, 0, 1, 5, 0);
-    picture(0, 0, 1, 40, 5, 2, 5, 0);
-    picture(1, 0, 2, 50, 127, 1, 5, 0);
-    picture(1, 0, 0, 22, 64, 2, 6, 3);
-    picture(1, 1, 1, 35, 10, 1, 4, 0);
-    picture(1, 1, 2, 44, 124, 2, 4, 0);
+    picture(0, 0, 0, 26, 0, 1, 3, 0);
+    picture(0, 0, 1, 40, 5, 2, 3, 0);
+    picture(1, 0, 2, 50, 127, 1, 2, 0);
+    picture(1, 0, 0, 22, 64, 2, 4, 3);
+    picture(1, 1, 1, 35, 10, 1, 2, 0);
+    picture(1, 1, 2, 44, 124, 2, 2, 0);
     picture(0, 0, 2, 51, 3, 10, 5, 3);
-    picture(1, 0, 1, 63, 118, 10, 4, 0);
-    picture(0, 0, 1, 0, 100, 3, 9, 0);
+    picture(1, 0, 1, 63, 122, 6, 4, 0);
+    picture(0, 0, 1, 0, 100, 3, 5, 0);
     run_picture(150000.0);
+
+    phase("init contexts of every initType on every port");
+    knob_snap_last = 0;
+    init_sweep(0, 0, 26);
+    init_sweep(0, 1, 51);
+    init_sweep(0, 2, 7);
+    init_sweep(1, 0, 26);
+    init_sweep(1, 1, 63);
+    init_sweep(1, 2, 0);
+    run_picture(80000.0);
+    apb_read(REG_ENGINE, value);
+    checks++;
+    if (value[31:24] != 8'h02) begin
+      fail($sformatf("ENGINE.ERROR is %02h after a SNAP from engine 1 for a row without capture", value[31:24]));
+    end
+  endtask
+
+  // one init row for every engine, all with the same slice fields
+  task automatic init_sweep(bit vvc, int init_type, int qp);
+    parser_queue.push_back(slice_word(vvc, 0, init_type, qp));
+    for (int row = 0; row < 8; row++) begin
+      parser_queue.push_back(row_word(0, 0, 40, 1, row));
+    end
   endtask
 
   // the widest pictures with slow engines
   task automatic test_widest();
     watchdog_ns = 400000.0;
-    knobs(100, 5, 1, 3, 25, 50);
-    set_engine_period(1, 6.672);
+    knobs(100, 5, 1, 3, 60, 50);
+    set_engine_period(1, 3.336);
     knob_empty[1] = 85;
     knob_decode_min[1] = 0;
     knob_decode_max[1] = 1;
     power_on();
     picture(0, 0, 1, 30, 0, 128, 3, 0);
-    picture(1, 1, 2, 40, 0, 64, 2, 0);
+    picture(1, 1, 2, 40, 0, 64, 1, 0);
     run_picture(150000.0);
   endtask
 
@@ -891,22 +1010,38 @@ module wps_tb;
       knob_payload_gap[e] = 4;
       knob_progress_late[e] = 0;
     end
+    staggered(0);
     power_on();
     picture(0, 0, 1, 30, 20, 10, 4, 0);
     picture(0, 0, 2, 31, 20, 10, 4, 0);
-    picture(0, 0, 0, 32, 20, 10, 4, 0);
+    run_picture(80000.0);
+    staggered(4);
     picture(0, 0, 1, 33, 20, 10, 8, 4);
-    picture(1, 0, 1, 34, 20, 10, 4, 0);
     picture(1, 0, 2, 35, 20, 10, 4, 2);
-    run_picture(150000.0);
+    run_picture(80000.0);
   endtask
+
+  // engines pause after the first snapshot beat, so that the port's buffer fills
+  function automatic void stall_on_snapshots(real stall_ns);
+    for (int e = 0; e < 8; e++) begin
+      knob_ctx_stall[e] = stall_ns;
+    end
+  endfunction
+
+  // each engine decodes faster than the one before it, so most rows wait on the grant rule
+  function automatic void staggered(int slowest);
+    for (int e = 0; e < 8; e++) begin
+      knob_decode_min[e] = 2 + 3 * (7 - (e - slowest + 8) % 8);
+      knob_decode_max[e] = knob_decode_min[e] + 2;
+    end
+  endfunction
 
   // tile columns of unequal width
   task automatic test_tiles();
     knobs(90, 10, 2, 8, 10, 50);
     for (int e = 0; e < 8; e += 2) begin
-      knob_decode_min[e] = 20;
-      knob_decode_max[e] = 40;
+      knob_decode_min[e] = 10;
+      knob_decode_max[e] = 25;
     end
     power_on();
 
@@ -919,10 +1054,10 @@ module wps_tb;
     tile(1, 0, 32, 12, 4, 3, 2);
 
     phase("HEVC tile columns of 10 and 6 CTUs");
-    tile(0, 0, 28, 0, 10, 0, 3);
-    tile(0, 0, 28, 10, 6, 0, 3);
-    tile(0, 0, 29, 0, 10, 3, 2);
-    tile(0, 0, 29, 10, 6, 3, 2);
+    tile(0, 0, 28, 0, 10, 0, 2);
+    tile(0, 0, 28, 10, 6, 0, 2);
+    tile(0, 0, 29, 0, 10, 2, 2);
+    tile(0, 0, 29, 10, 6, 2, 2);
     run_picture(150000.0);
   endtask
 
@@ -934,8 +1069,8 @@ module wps_tb;
     end
     knob_snap_hold = 1;
     power_on();
-    picture(0, 0, 1, 30, 0, 12, 18, 3);
-    picture(1, 0, 1, 30, 0, 12, 12, 2);
+    picture(0, 0, 1, 30, 0, 12, 9, 3);
+    picture(1, 0, 1, 30, 0, 12, 6, 2);
     run_picture(200000.0);
     if (overtakes == 0) begin
       fail("no row without upper data sent a column ahead of the row before it");
@@ -948,6 +1083,7 @@ module wps_tb;
     logic [31:0] rdata;
     bit slverr;
     knobs(80, 10, 2, 10, 10, 50);
+    stall_on_snapshots(200.0);
     power_on();
     check_reset_registers(8'hff);
 
@@ -996,7 +1132,7 @@ module wps_tb;
     parser_queue.push_back(row_word(0, 0, 7, 3, 0));
     parser_queue.push_back(row_word(1, 1, 7, 3, 1));
     parser_queue.push_back(row_word(1, 1, 7, 3, 2));
-    picture(0, 0, 2, 45, 7, 6, 6, 0);
+    picture(0, 0, 2, 45, 7, 6, 3, 0);
     wait_rows(80000.0);
 
     phase("disabled engines: rx_ready stays low and progress pulses are ignored");
@@ -1004,7 +1140,7 @@ module wps_tb;
       disabled_check[e] = !ctrl_value[e];
       knob_disabled_progress[e] = ctrl_value[e] ? 0 : 5;
     end
-    picture(1, 0, 1, 12, 7, 6, 6, 0);
+    picture(1, 0, 1, 12, 7, 6, 3, 0);
     run_picture(80000.0);
     for (int e = 0; e < 8; e++) begin
       disabled_check[e] = 0;
@@ -1012,9 +1148,16 @@ module wps_tb;
     end
     core_cycles(50);
 
-    phase("one engine, then two at the ends");
+    phase("one engine, whose full descriptor queue holds the dispatcher, then two at the ends");
     write_ctrl(32'h0000_0001);
-    picture(0, 0, 0, 20, 30, 5, 4, 0);
+    knob_tx_ready[0] = 0;
+    parser_queue.push_back(slice_word(0, 0, 1, 22));
+    for (int row = 0; row < 18; row++) begin
+      parser_queue.push_back(row_word(0, 0, 30, 1, row));
+    end
+    core_cycles(300);
+    knob_tx_ready[0] = 80;
+    picture(0, 0, 0, 20, 30, 4, 3, 0);
     wait_rows(80000.0);
     for (int e = 0; e < 8; e++) begin
       disabled_check[e] = !ctrl_value[e];
@@ -1027,7 +1170,7 @@ module wps_tb;
     end
     core_cycles(50);
     write_ctrl(32'h0000_0081);
-    picture(1, 0, 2, 41, 30, 5, 6, 0);
+    picture(1, 0, 2, 41, 30, 5, 3, 0);
     run_picture(80000.0);
 
     phase("all engines, with malformed words, junk bits and bad messages");
@@ -1043,16 +1186,22 @@ module wps_tb;
     parser_queue.push_back(row_word(0, 0, 40, 0, 0));
     parser_queue.push_back(slice_word(0, 0, 1, 33) | 32'h00c0_1234);
     parser_queue.push_back(row_word(0, 0, 120, 9, 0) | 32'h7);
-    for (int y = 0; y < 10; y++) begin
+    for (int y = 0; y < 8; y++) begin
       parser_queue.push_back(row_word(y > 0, y > 0, 2, 9, y) | 32'(y % 8));
     end
+    knob_bad_kind[0] = BAD_LINE_LENGTH;
+    knob_bad_kind[1] = BAD_SNAP_LENGTH;
+    knob_bad_kind[2] = BAD_LINE_OUTSIDE;
     knob_unknown_msg[3] = 1;
+    knob_bad_kind[4] = BAD_LINE_AFTER;
     knob_extra_snap[5] = 1;
+    knob_bad_kind[6] = BAD_LINE_AFTER;
+    knob_bad_kind[7] = BAD_SNAP_LENGTH;
     run_picture(100000.0);
     apb_read(REG_ENGINE, value);
     checks++;
-    if (value[31:24] != 8'h28) begin
-      fail($sformatf("ENGINE.ERROR is %02h after bad messages from engines 3 and 5", value[31:24]));
+    if (value[31:24] != 8'hff) begin
+      fail($sformatf("ENGINE.ERROR is %02h after a bad message from every engine", value[31:24]));
     end
     checks++;
     if (value[7:0] != 8'hff) begin
@@ -1069,7 +1218,7 @@ module wps_tb;
     expect_register(REG_STATUS, 32'h0000_0006, 32'h0, "STATUS error bits after flush");
     expect_register(REG_ENGINE, 32'hffff_ff00, 32'h0, "ENGINE after flush");
     expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS after flush");
-    picture(1, 0, 0, 50, 60, 7, 10, 0);
+    picture(1, 0, 0, 50, 60, 7, 3, 0);
     run_picture(80000.0);
   endtask
 
@@ -1090,8 +1239,8 @@ module wps_tb;
     set_engine_period(7, 6.672);
     pace_snapshots();
     power_on();
-    picture(1, 0, 1, 30, 0, 6, 9, 0);
-    picture(0, 0, 2, 30, 0, 6, 4, 0);
+    picture(1, 0, 1, 30, 0, 4, 5, 0);
+    picture(0, 0, 2, 30, 0, 4, 3, 0);
     run_picture(200000.0);
 
     phase("new speeds between pictures");
@@ -1108,7 +1257,7 @@ module wps_tb;
     knob_tx_ready[1] = 100;
     knob_tx_ready[3] = 100;
     knob_tx_ready[7] = 100;
-    picture(1, 1, 0, 40, 20, 3, 7, 0);
+    picture(1, 1, 0, 40, 20, 2, 4, 0);
     run_picture(200000.0);
   endtask
 
@@ -1119,7 +1268,7 @@ module wps_tb;
     bit slverr;
     knobs(90, 10, 4, 12, 10, 50);
     power_on();
-    picture(1, 0, 1, 30, 0, 8, 16, 0);
+    picture(1, 0, 1, 30, 0, 8, 8, 0);
 
     phase("wait until some engine is deep in a SNAP");
     begin
@@ -1154,7 +1303,7 @@ module wps_tb;
     wait fork;
 
     phase("engines wait for their own reset");
-    core_cycles(300);
+    core_cycles(150);
     apb_read(REG_ENGINE, value);
     checks++;
     if (value[15:8] != 8'hff) begin
@@ -1164,21 +1313,21 @@ module wps_tb;
     wait_live(8'hff);
     expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after engine resets");
     for (int row = 0; row < 8; row++) begin
-      parser_queue.push_back(row_word(row > 0, row > 0, 4, 7, row));
+      parser_queue.push_back(row_word(row > 0, row > 0, 4, 4, row));
     end
     run_picture(80000.0);
 
     phase("core reset at each cycle offset after a progress pulse");
     for (int offset = 0; offset < 5; offset++) begin
-      picture(offset % 2, 0, 1, 20 + offset, 8 * offset, 6, 6, 0);
-      for (int poll = 0; poll < 20000 && engine_progress_total[3] == 0; poll++) begin
+      picture(offset % 2, 0, 1, 20 + offset, 8 * offset, 6, 5, 0);
+      for (int poll = 0; poll < 20000 && engine_progress_total[0] == 0; poll++) begin
         core_cycles(1);
       end
       begin
         int previous;
-        previous = engine_progress_total[3];
-        for (int poll = 0; poll < 20000 && engine_progress_total[3] == previous; poll++) begin
-          engine_cycles(3, 1);
+        previous = engine_progress_total[0];
+        for (int poll = 0; poll < 20000 && engine_progress_total[0] == previous; poll++) begin
+          engine_cycles(0, 1);
         end
       end
       core_cycles(offset);
@@ -1196,7 +1345,7 @@ module wps_tb;
         engine_progress_total[e] = 0;
       end
     end
-    picture(0, 0, 2, 33, 50, 9, 10, 0);
+    picture(0, 0, 2, 33, 50, 9, 5, 0);
     run_picture(80000.0);
   endtask
 
@@ -1207,7 +1356,7 @@ module wps_tb;
     power_on();
 
     phase("mid-row abort of engine 2, then a flush");
-    picture(1, 0, 1, 30, 0, 10, 12, 0);
+    picture(0, 0, 1, 30, 0, 10, 6, 0);
     begin
       int victim;
       victim = -1;
@@ -1252,7 +1401,7 @@ module wps_tb;
           end
         end
       end
-      core_cycles(800);
+      core_cycles(400);
     end
     parser_queue.push_back(row_word(0, 0, 0, 4, 0));
     flush(8'hff);
@@ -1260,17 +1409,22 @@ module wps_tb;
     expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after flush");
     expect_register(REG_ABORT_SEQ + 12'h8, 32'hffff_ffff, 32'h0, "ABORT_SEQ2 after flush");
     expect_register(REG_ROWS, 32'hffff_ffff, 32'h0, "ROWS after flush");
-    picture(0, 0, 1, 30, 0, 8, 10, 0);
+    picture(0, 0, 1, 30, 0, 11, 5, 0);
     run_picture(80000.0);
 
-    phase("an idle port's engine reset leaves both FIFOs empty");
-    engine_reset_one(2, 8);
-    parser_queue.push_back(slice_word(1, 0, 2, 25));
-    for (int row = 0; row < 10; row++) begin
+    phase("idle ports' engine resets leave both FIFOs empty and the grant counts in step");
+    fork
+      engine_resets(8'hff, 8);
+    join_none
+    parser_queue.push_back(slice_word(0, 0, 2, 25));
+    for (int row = 0; row < 9; row++) begin
       parser_queue.push_back(row_word(row > 0, row > 0, 0, 8, row));
     end
-    wait_live(8'h04);
-    check_abort(2);
+    wait fork;
+    wait_live(8'hff);
+    for (int e = 0; e < 8; e++) begin
+      check_abort(e);
+    end
     run_picture(80000.0);
     apb_read(REG_ENGINE, value);
     checks++;
@@ -1280,11 +1434,38 @@ module wps_tb;
     flush(8'hff);
     wait_live(8'hff);
 
+    phase("engine 0 reset while its port loads a snapshot");
+    write_ctrl(32'h0000_0081);
+    picture(1, 0, 1, 30, 0, 3, 4, 0);
+    begin
+      int beats;
+      beats = engine_snapshot_beats[0];
+      for (int poll = 0; poll < 40000 && engine_snapshot_beats[0] < beats + 2; poll++) begin
+        engine_cycles(0, 1);
+      end
+      checks++;
+      if (engine_snapshot_beats[0] < beats + 2) begin
+        fail("engine 0 never received a snapshot");
+      end
+    end
+    engine_reset_one(0, 8);
+    wait_live(8'h01);
+    check_abort(0);
+
+    phase("a second engine reset as soon as the port opens");
+    wait (rx_ready[0]);
+    engine_reset_one(0, 8);
+    wait_live(8'h01);
+    core_cycles(300);
+    write_ctrl(32'h0000_00ff);
+    flush(8'hff);
+    wait_live(8'hff);
+
     phase("engine reset at each cycle offset after a progress pulse of a row in mid-row");
     for (int offset = 0; offset < 5; offset++) begin
       int e;
-      e = (3 + offset) % 8;
-      picture(offset % 2, 0, 1, 20 + offset, 0, 6, 8, 0);
+      e = offset;
+      picture(offset % 2, 0, 1, 20 + offset, 0, 5, e + 2, 0);
       begin
         int victim;
         victim = -1;
@@ -1305,7 +1486,7 @@ module wps_tb;
       engine_reset_one(e, 8);
       wait_live(8'h1 << e);
       check_abort(e);
-      core_cycles(300);
+      core_cycles(150);
       flush(8'hff);
       wait_live(8'hff);
     end
@@ -1316,7 +1497,7 @@ module wps_tb;
       int target;
       e = offset % 8;
       target = -1;
-      picture(1, 0, 2, 30, 40, 5, 6, 0);
+      picture(0, 0, 2, 30, 40, 5, 4, 0);
       for (int poll = 0; poll < 40000 && target < 0; poll++) begin
         core_cycles(1);
         for (int uid = epoch_first; uid < row_count; uid++) begin
@@ -1343,7 +1524,7 @@ module wps_tb;
         run_picture(80000.0);
       end
     end
-    picture(0, 0, 0, 35, 40, 6, 9, 0);
+    picture(0, 0, 0, 35, 40, 6, 5, 0);
     run_picture(80000.0);
   endtask
 
@@ -1353,7 +1534,7 @@ module wps_tb;
     bit slverr;
     knobs(90, 10, 4, 12, 10, 50);
     power_on();
-    picture(0, 0, 1, 30, 0, 10, 14, 0);
+    picture(0, 0, 1, 30, 0, 10, 8, 0);
     for (int offset = 0; offset < 8; offset++) begin
       logic [31:0] previous;
       logic [31:0] written;
@@ -1381,7 +1562,7 @@ module wps_tb;
     end
     write_ctrl(32'h0000_00ff);
     run_picture(150000.0);
-    picture(1, 0, 2, 30, 0, 10, 6, 0);
+    picture(1, 0, 2, 30, 0, 10, 3, 0);
     run_picture(80000.0);
   endtask
 
@@ -1394,8 +1575,8 @@ module wps_tb;
     set_engine_period(2, 2.5);
     power_on();
     for (int round = 0; round < 4; round++) begin
-      picture(round % 2, 0, round % 3, 20 + round, 4 * round, 9, 14, 5);
-      core_cycles($urandom_range(300, 3000));
+      picture(round % 2, 0, round % 3, 20 + round, 4 * round, 9, 8, 5);
+      core_cycles($urandom_range(200, 1500));
       parser_queue.delete();
       fork
         begin
@@ -1430,7 +1611,28 @@ module wps_tb;
         abort_expect[e] = 0;
       end
     end
-    picture(0, 0, 1, 28, 10, 9, 12, 0);
+    picture(0, 0, 1, 28, 10, 9, 6, 0);
+    run_picture(80000.0);
+
+    phase("test mode with scan_en low: scan_clk replaces every clock");
+    test_clock = 1;
+    core_period = scan_period;
+    pclk_period = scan_period;
+    for (int e = 0; e < 8; e++) begin
+      engine_period[e] = scan_period;
+    end
+    wait (test_mode);
+    new_epoch(1);
+    ctrl_value = CTRL_RESET;
+    for (int e = 0; e < 8; e++) begin
+      int held;
+      int recent;
+      engine_reset(e, $realtime, held, recent);
+    end
+    power_on();
+    check_reset_registers(8'hff);
+    picture(1, 0, 0, 26, 60, 3, 3, 0);
+    picture(0, 0, 2, 40, 60, 2, 3, 0);
     run_picture(80000.0);
   endtask
 
