@@ -93,7 +93,7 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 # like a crossing and has no hold check.
 set_input_delay {*}$core -max 400 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$apb -max 4000 [get_ports presetn]
+set_input_delay {*}$apb -max 400 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 for {set p 0} {$p < 8} {incr p} {
   set eng [at_mean_arrival clk_eng_$p]
@@ -116,3 +116,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # synchronised handshake, no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# test inputs in the flow
+# the flow times scan_en and test_mode against clk_core, but they change
+# only in test, against scan_clk (10 ns, nine clk_core periods), so their
+# paths get nine periods for setup. sign-off holds them by case analysis.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+  # hold stays at the launching edge
+  set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+}

@@ -50,8 +50,12 @@ In ``func``, sign-off holds ``test_mode`` and ``scan_en`` at 0 by case
 analysis. The same file serves the implementation flow, where the case
 analysis is left out (it is applied only when ``SIGNOFF_MODE`` is set), so
 that the scan paths, which lie on the functional clock trees, get their hold
-repair in the same run. There the two inputs are timed like any other input,
-with 400 ps against ``clk_core``.
+repair in the same run. There the two inputs have 400 ps against
+``clk_core``. At the top, where ``scan_en`` fans out across the whole die,
+their paths also get nine ``clk_core`` periods for setup (and hold at the
+launching edge), because they change only in test, against the 10 ns of
+``scan_clk``. Without this the flow saw 508 failing endpoints, all of them
+on the ``scan_en`` and ``test_mode`` trees, and spent its repair on them.
 
 In ``shift``, both are held at 1, ``scan_clk`` is the only clock, and every
 port has 4000 ps in and out against it.
@@ -102,6 +106,14 @@ every other output 10 fF, and every input, the clocks included, is driven by
      - ``pclk``
      - 4000
      - 4000
+   * - ``rst_core_n``, ``rst_eng_n[P]``
+     - ``clk_core``, ``clk_eng_P``
+     - 400, 450
+     -
+   * - ``presetn``
+     - ``pclk``
+     - 400
+     -
 
 The partition's budgets follow from the floorplan. Its north pins meet either
 the fabric's port registers in the band just above the partition or, for
@@ -210,12 +222,23 @@ Exceptions
        (``rst_eng_n[*]``) and ``presetn``
      - raw resets, asynchronous to their clocks, sampled by a
        ``wps_reset_sync``
+   * - wps_top, flow only
+     - ``set_multicycle_path`` of 9 for setup and 8 for hold from
+       ``scan_en`` and ``test_mode``
+     - test inputs, which change only against ``scan_clk`` (10 ns); sign-off
+       holds them by case analysis instead
 
 Each crossing is bounded to one period of the destination clock, and never
 more than 1111 ps, so a crossing into ``pclk`` is also bounded to 1111 ps.
 The bound is taken without clock latency, so it is a pure wire and logic
 delay between the two registers. The bit-to-bit spread of the Gray buses is
 not an SDC constraint and is measured by the project's own script.
+
+A bound from an input port counts the port's input delay, so each raw reset
+has an input delay well inside 1111 ps: 400 ps for ``rst_core_n`` and
+``presetn``, and the engine interface's 450 ps for ``rst_eng_n``. An input
+delay of 4000 ps on ``presetn``, as on the APB signals, had left its path
+3.1 ns over the bound.
 
 In shift, the resets bypass their synchronisers (``test_mode`` is 1) and are
 timed as plain inputs at 4000 ps.

@@ -601,7 +601,7 @@ and engine pins. Its outputs all come from registers.
 Floorplan
 ---------
 
-The top is about twice as wide as it is tall. The eight partitions stand side
+The top is 1.8 times as wide as it is tall. The eight partitions stand side
 by side along the south edge, ``u_port0`` at the west and ``u_port7`` at the
 east, with their engine pins on the south edge. A band of top logic lies
 above them, and the seventeen 256x64 banks form one row along the north
@@ -611,18 +611,28 @@ site width of 0.054 um.
 Engine port partition
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition starts at 54% utilization, counted as standard-cell area over
-the core area that the macros and their halos leave free. The two FIFO macros
+The partition starts at 54% utilization, counted at the floorplan as the
+area of the standard cells (after the scan swap, with taps and tie cells)
+and of the two FIFO macros over the core area. The two FIFO macros
 (fakeregfile_128x64, 8.36 x 33.6 um) sit against the west and east core edges
 at mid height, the upstream FIFO MY at the west and the downstream FIFO R0 at
-the east, so that their pins face each other across the middle. Each keeps a
-2 um placement halo on its three sides that face logic. Engine-side logic
-lies to the south and core-side logic to the north.
+the east, so that their pins face each other across the middle. The rows
+stop 1.08 um short of each macro on its side that faces logic and 0.54 um
+above and below it, so that no cell is placed against its pins.
+Engine-side logic lies to the south and core-side logic to the north.
 
 Widths are on a 0.432 um grid, the smallest pitch that is a whole number of
-both sites (8 x 0.054 um) and M5 tracks (9 x 0.048 um). Heights are whole
-rows of 0.27 um. The north and south pins, which are on M5, then fall on the
-top's M5 tracks wherever a partition is placed on the same grid.
+both sites (8 x 0.054 um) and M5 tracks (9 x 0.048 um). Heights are an even
+number of rows of 0.27 um, so that the rails of a partition placed on the
+top's rows match the top's. The north and south pins, which are on M5, then
+fall on the top's M5 tracks wherever a partition is placed on the same grid.
+
+The cell area is that of the synthesized netlist with ``QUEUE_DEPTH`` 4,
+measured at the floorplan after the scan swap. The width is kept at 105
+sites of 0.432 um, because the top's width is set by the row of eight
+partitions, and the height is solved for 54%. The well taps grow with the
+height, at about 2.5 a row of 0.0292 um2 each, or 0.27 um2 per um of core
+height.
 
 .. list-table::
    :header-rows: 1
@@ -631,44 +641,46 @@ top's M5 tracks wherever a partition is placed on the same grid.
    * - quantity
      - arithmetic
      - value
+   * - scan flops (SDFH)
+     - 4,570 cells
+     - 1,665.8 um2
+   * - other standard cells
+     - 16,225 cells, tie cells included
+     - 1,489.9 um2
    * - standard cells
-     - 20,000 x 0.13 um2
-     - 2,600 um2
-   * - placeable area at 54%
-     - 2,600 / 0.54
-     - 4,815 um2
-   * - one macro with its halo
-     - (8.36 + 2) x (33.6 + 2 x 2) = 10.36 x 37.6
-     - 389.5 um2
-   * - two macros with halos
-     - 2 x 389.5
-     - 779.1 um2
-   * - core area needed
-     - 4,815 + 779.1
-     - 5,594 um2
+     - 20,795 cells, 0.152 um2 a cell
+     - 3,155.7 um2
+   * - two FIFO macros
+     - 2 x 8.36 x 33.6
+     - 561.8 um2
    * - core width
-     - 105 x 0.432 (840 sites)
+     - 105 x 0.432
      - 45.36 um
    * - core height needed
-     - 5,594 / 45.36
-     - 123.3 um
+     - (3,155.7 + 561.8) / (0.54 x 45.36 - 0.27)
+     - 153.5 um
    * - core height
-     - 472 rows x 0.27
-     - 127.44 um
+     - 568 rows x 0.27
+     - 153.36 um
    * - core margin
      - 0.432 um (8 sites) east and west, 0.54 um (2 rows) north and south
      -
    * - die
-     - 107 x 0.432 by 476 rows
-     - 46.224 x 128.52 um
+     - 107 x 0.432 by 572 rows
+     - 46.224 x 154.44 um
+   * - utilization at the floorplan
+     - (3,155.7 + 561.8 + 41.5 of taps) / (45.36 x 153.36)
+     - 54.0%
 
-The core is made 4.1 um taller than the 123.3 um needed. The layout check
-counts the macros over the whole core, and at the planned size it then reads
-(2,600 + 561.8) / 5,780.7 = 54.7%, while the standard cells fill 2,600 /
-(5,780.7 - 779.1) = 52.0% of the free area. Each macro's lower edge is on a
-2.16 um grid (8 rows and 45 M4 tracks), so that its M4 pins meet the tracks.
-Between the two halos a column of 24.6 um is left for the FIFOs' pointer and
-synchronizer logic.
+The standard cells and taps then fill 3,197.2 / (6,956.4 - 654.7) = 50.7%
+of the core that the macros and their halos (2 x 9.44 x 34.68 um) leave
+free. The layout
+check holds the utilization at the floorplan to 54% within one point either
+side (53% to 55%), which allows about 460 cells of change before the outline
+must be derived again. Each macro's lower edge is on a 2.16 um grid (8 rows
+and 45 M4 tracks), so that its M4 pins meet the tracks. Both lie from 60.48
+to 94.08 um, centred 0.06 um above the core's middle. Between the two halos
+a column of 26.48 um is left for the FIFOs' pointer and synchronizer logic.
 
 The south edge carries 264 pins (the engine interface, ``clk_eng`` and
 ``rst_eng_n``) and the north edge 361 (descriptor, request, response,
@@ -678,6 +690,11 @@ of its 46.2 um. The partition routes on M1 to M6.
 
 Top level
 ~~~~~~~~~
+
+The top's width is the row of partitions with its channels. Its height is a
+stack from south to north: the partitions, the band of top logic and the
+SRAM row, with a core margin of 2.16 um on every side and 2.16 um more
+between the core edge and the partitions and the banks.
 
 .. list-table::
    :header-rows: 1
@@ -691,41 +708,61 @@ Top level
      - 11.664 um
    * - row of partitions
      - 8 x 46.224 + 7 x 11.664
-     - 451.440 um
-   * - core width
-     - the row of partitions, 8,360 sites
-     - 451.440 um
+     - 451.44 um
    * - die width
-     - 451.440 + 2 x 3.888 (9 x 0.432 each side)
-     - 459.216 um
-   * - die height
-     - 851 rows x 0.27
-     - 229.77 um
-   * - core height
-     - 229.77 - 2 x 4.05 (15 rows each side)
-     - 221.67 um
-   * - partition p
-     - origin (3.888 + 57.888 p, 4.05)
-     - y 4.05 to 132.57
+     - 451.44 + 2 x (2.16 + 2.16)
+     - 460.08 um
+   * - partitions
+     - y from 2.16 + 2.16
+     - 4.32 to 158.76 um
+   * - band of top logic
+     - 211.68 - 158.76 (see below)
+     - 52.92 um
    * - SRAM row
-     - lower edge on the 2.16 um grid, within the core's top edge at 225.72
-     - y 183.60 to 225.60
-   * - band for top logic
-     - 183.60 - 132.57
-     - 51.03 um
+     - 42 um banks, lower edge on the 2.16 um grid (98 x 2.16)
+     - 211.68 to 253.68 um
+   * - core
+     - 2.16 to 253.80, the first whole row above the banks (932 rows)
+     - 455.76 x 251.64 um
+   * - die height
+     - 253.80 + 2.16, 948 rows
+     - 255.96 um
+   * - width over height
+     - 460.08 / 255.96
+     - 1.80
+   * - partition p
+     - origin (4.32 + 57.888 p, 4.32), R0
+     -
 
-Coordinates are from the die's south-west corner. The partitions start at the
-core's west edge and end at its east edge, all R0, so their rows continue the
-top's rows and their pins lie on the top's tracks. Each engine's pins at the
-top lie directly below the matching partition pins, 4.05 um away.
+The band sets the height. Every signal between the west and east halves
+crosses the die's centre line in the band or over the SRAM row, because the
+partitions take M1 to M6 and the top's M7 runs north to south. On the
+previous top placement 1,798 nets crossed the centre line. The band of
+52.92 um has 1,102 M4 tracks and about 710 M6 tracks between the supply
+straps, and the SRAM row adds about 560 M6 tracks over the banks, 2,370 in
+all, so the cut is about three quarters full (an estimate until global
+routing). Reaching a width of twice the height would leave a band of about
+27 um and half the tracks, so the band is kept and the top is 1.80 times as
+wide as it is tall.
+
+The top starts at 64% utilization: its own standard cells and taps (about
+3,950 um2 on the previous run), the eight partitions (57,110.6 um2) and the
+seventeen banks (11,938.1 um2) over the core's 114,687 um2. The layout
+check holds this to 64% within one point either side.
+
+Coordinates are from the die's south-west corner. The partitions' rows
+continue the top's rows, an even number of rows above the core's edge, so
+their rails and pins lie on the top's rows and tracks. Each engine's pins at
+the top lie directly below the matching partition pins, 4.32 um away.
 
 The seventeen banks (fakeram_256x64, 16.72 x 42 um, pins on one long side)
 stand in one row in facing pairs. In each pair the west bank is MY and the
-east bank R0, so both pin sides face a shared 10.8 um channel, which holds
-the bank output registers. The back sides of neighbouring pairs are 2.16 um
-apart. From the west, three pairs of line-store banks and one pair of
-snapshot banks fill the west side, and the east side mirrors them. The fifth
-snapshot bank stands alone at the centre, MY, with a gap on each side.
+east bank R0, so both pin sides face a shared channel of 12.96 um, which
+holds the bank output registers. The back sides of neighbouring pairs are
+2.16 um apart. From the west, three pairs of line-store banks, one pair of
+snapshot banks and snapshot bank 2 alone (MY, pins facing east) fill the
+west side. From the east, three pairs of line-store banks and the pair of
+snapshot banks 3 and 4 fill the east side.
 
 .. list-table::
    :header-rows: 1
@@ -735,31 +772,26 @@ snapshot bank stands alone at the centre, MY, with a gap on each side.
      - width (um)
    * - 17 banks, 17 x 16.72
      - 284.24
-   * - 8 pair channels, 8 x 10.8
-     - 86.40
-   * - 6 joints between pairs, 6 x 2.16
-     - 12.96
+   * - 8 pair channels, 8 x 12.96
+     - 103.68
+   * - 7 joints between pairs, 7 x 2.16
+     - 15.12
    * - total of banks and channels
-     - 383.60
-   * - left in the core width (451.44)
-     - 67.84
-   * - two centre gaps, each
-     - 33.92
+     - 403.04
+   * - centre gap, 451.44 - 403.04
+     - 48.40, from 215.28 to 263.68
 
-The west gap holds ``wps_regs`` and the east gap ``wps_dispatch`` and the
-pins of the centre bank. The parser, APB, ``clk_core``, ``pclk``,
-``scan_clk``, resets other than the engines', ``test_mode``, ``scan_en``,
-``scan_in`` and ``scan_out`` (194 pins) are on the north edge above the two
-gaps. The top routes to M7, and signals may cross the banks on M5 to M7
-between the supply straps.
+The centre gap holds ``wps_dispatch``, ``wps_regs`` and the pins of
+snapshot bank 2. The parser, APB, ``clk_core``, ``pclk``, ``scan_clk``,
+resets other than the engines', ``test_mode`` and ``scan_en`` are on the
+north edge within 40 um of the centre, above the gap, and ``scan_in`` and
+``scan_out`` anywhere along it. The top routes to M7, and signals may cross
+the banks on M5 to M7 between the supply straps.
 
 The band above the partitions holds the fabric's registers above each
 partition and, at the centre, the scoreboard, the arbiters and the store
-controllers. About 950 signals cross the centre line in it (each half's
-request buses, prog and grant buses, status, the response broadcast and the
-descriptor channel). The 51 um band has about 1,060 M4 and 800 M6
-horizontal tracks before the power straps are taken out. This cut is
-therefore the one to watch in global routing (estimate).
+controllers. The channels between partitions are open to placement as
+well.
 
 Pin order
 ~~~~~~~~~

@@ -61,8 +61,11 @@ $(eval $(call flow_stage,wps_port,place,floorplan,do-place,\
 	$(call flow_settings,wps_port,place) $(FLOW_SCRIPTS)/port_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
 	$(PORT_RESULTS)/3_place.odb))
 $(eval $(call flow_stage,wps_port,cts,place,do-cts,\
-	$(call flow_settings,wps_port,cts) $(FLOW_SCRIPTS)/post_cts.tcl $(PORT_SDC),\
+	$(call flow_settings,wps_port,cts) $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(PORT_SDC),\
 	$(PORT_RESULTS)/4_cts.odb))
+$(eval $(call flow_stage,wps_port,grt,cts,do-5_1_grt,\
+	$(PORT_CONFIG),\
+	$(PORT_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,wps_port,route,cts,do-route,\
 	$(PORT_CONFIG),\
 	$(PORT_RESULTS)/5_route.odb))
@@ -92,11 +95,12 @@ $(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLO
 	$(call port_abstract,fast)
 	sha256sum $(PORT_VIEWS)/wps_port.lef $(PORT_VIEWS)/wps_port_*.lib > $@
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
 port-synth: $(FLOW_BUILD)/wps_port/done/synth
 port-floorplan: $(FLOW_BUILD)/wps_port/done/floorplan
 port-place: $(FLOW_BUILD)/wps_port/done/place
 port-cts: $(FLOW_BUILD)/wps_port/done/cts
+port-grt: $(FLOW_BUILD)/wps_port/done/grt
 port-route: $(FLOW_BUILD)/wps_port/done/route
 port-final: $(FLOW_BUILD)/wps_port/done/final
 port-abstract: $(FLOW_BUILD)/wps_port/done/abstract
@@ -106,13 +110,14 @@ TOP_RESULTS = $(call FLOW_RESULTS,wps_top)
 TOP_RTL = $(or $(WPS_TOP_RTL),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 TOP_SDC = $(FLOW_ROOT)/constraints/wps_top.func.sdc
 
-# the top's netlist needs no partition views; its database does
+# the top's netlist needs no partition views; its database does. its SDC
+# enters the database with the floorplan (do-1_synth), so it keys that stage.
 $(eval $(call flow_stage,wps_top,synth,,do-yosys-canonicalize do-yosys,\
 	$(call flow_settings,wps_top,synth) $(TOP_RTL) $(TOP_SDC) $(FLOW_SCRIPTS)/top_canonicalize.tcl,\
 	$(TOP_RESULTS)/1_2_yosys.v))
 $(FLOW_BUILD)/wps_top/keys/floorplan: $(FLOW_BUILD)/wps_port/done/abstract
 $(eval $(call flow_stage,wps_top,floorplan,synth,do-1_synth do-floorplan,\
-	$(call flow_settings,wps_top,floorplan) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,\
+	$(call flow_settings,wps_top,floorplan) $(TOP_SDC) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,\
 	$(TOP_RESULTS)/2_floorplan.odb))
 $(eval $(call flow_stage,wps_top,place,floorplan,do-place,\
 	$(call flow_settings,wps_top,place) $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
@@ -150,7 +155,7 @@ top-check-floorplan: top-place
 FLOW_SELFTEST = $(FLOW_BUILD)/selftest
 check-floorplan-selftest: port-place
 	rm -rf $(FLOW_SELFTEST) && mkdir -p $(FLOW_SELFTEST)
-	cp $(PORT_RESULTS)/3_place.sdc $(FLOW_SELFTEST)/
+	cp $(PORT_RESULTS)/3_place.sdc $(PORT_RESULTS)/2_floorplan.odb $(FLOW_SELFTEST)/
 	WPS_SOURCE_ODB=$(PORT_RESULTS)/3_place.odb WPS_FLIPPED_ODB=$(FLOW_SELFTEST)/3_place.odb \
 		openroad -exit -no_init -no_splash -threads 1 $(FLOW_SCRIPTS)/selftest_flip_macro.tcl
 	! $(call check_floorplan,wps_port,$(FLOW_SELFTEST)/3_place.odb) > $(FLOW_SELFTEST)/check.log 2>&1
@@ -158,6 +163,17 @@ check-floorplan-selftest: port-place
 
 ci-flow:
 	$(FLOW_ROOT)/scripts/ci_flow.sh
+
+# placement pictures for the run records (Debian's xvfb and pngquant)
+layout_image = WPS_IMAGE_ODB=$(1) WPS_IMAGE=$(abspath $(2)) \
+	xvfb-run -a openroad -gui -exit -no_splash -threads 1 $(FLOW_SCRIPTS)/layout_image.tcl && \
+	pngquant --force --ext .png 32 $(2)
+
+.PHONY: port-image top-image
+port-image: port-place
+	$(call layout_image,$(PORT_RESULTS)/3_place.odb,$(IMAGE))
+top-image: top-place
+	$(call layout_image,$(TOP_RESULTS)/3_place.odb,$(IMAGE))
 
 .PHONY: FORCE
 FORCE:

@@ -34,28 +34,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# plan per level
+# plan per level; utilization is taken at the floorplan, standard cells,
+# taps and macros over the core, and held to one point either side
 if {$design eq "wps_port"} {
-  set plan {width 46.224 height 128.52 utilization {0.45 0.75} top_layer M6 supply_layer M6 chains {clk_core 2 clk_eng 2}}
+  set plan {width 46.224 height 154.44 utilization 0.54 top_layer M6 supply_layer M6 chains {clk_core 2 clk_eng 2}}
   set south_pins {^(eng_|clk_eng$|rst_eng_n$)}
 } else {
-  set plan {width 460.08 height 230.04 utilization {0.20 0.75} top_layer M7 supply_layer M9 chains {clk_core 3 pclk 1}}
+  set plan {width 460.08 height 255.96 utilization 0.64 top_layer M7 supply_layer M9 chains {clk_core 3 pclk 1}}
   set south_pins {^(eng\d_|clk_eng\[|rst_eng_n\[)}
+}
+set tolerance 0.01
+
+proc utilization {block} {
+  set core [$block getCoreArea]
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 }
 
 # die and utilization
 result [expr {[near [um [$die dx]] [dict get $plan width]] && [near [um [$die dy]] [dict get $plan height]]}] die \
   "[um [$die dx]] x [um [$die dy]] um"
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
-lassign [dict get $plan utilization] lowest highest
-result [expr {$utilization >= $lowest && $utilization <= $highest}] utilization \
-  [format "%.3f of the core, plan %s to %s" $utilization $lowest $highest]
+
+set floorplan_odb [file join [file dirname $::env(WPS_CHECK_ODB)] 2_floorplan.odb]
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan_odb
+set start [utilization [[$floorplan_db getChip] getBlock]]
+odb::dbDatabase_destroy $floorplan_db
+set target [dict get $plan utilization]
+result [expr {abs($start - $target) <= $tolerance}] utilization \
+  [format "%.3f of the core at the floorplan, plan %.2f +- %.2f" $start $target $tolerance]
+puts [format "note  utilization  %.3f of the core after placement" [utilization $block]]
 
 # routing layers
 result [expr {$::env(MAX_ROUTING_LAYER) eq [dict get $plan top_layer]}] routing_layers \

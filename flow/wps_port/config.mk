@@ -25,9 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 
-# floorplan: 46 x 128 um, rows and M5 tracks on a 0.432 um grid
-export DIE_AREA = 0 0 46.224 128.52
-export CORE_AREA = 0.432 0.54 45.792 127.98
+# floorplan: 54% at the floorplan (specification, floorplan), rows and M5
+# tracks on a 0.432 um grid
+export DIE_AREA = 0 0 46.224 154.44
+export CORE_AREA = 0.432 0.54 45.792 153.9
 export MACRO_PLACEMENT_TCL = $(WPS_SCRIPTS)/port_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
@@ -49,6 +50,8 @@ export TNS_END_PERCENT = 100
 
 # clock tree: timing is repaired after the SDC is read again, so that the
 # port budgets count from the built tree
+export PRE_CTS_TCL = $(WPS_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
 export WPS_SDC = $(WPS_HOME)/constraints/wps_port.func.sdc

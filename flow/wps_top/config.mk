@@ -30,9 +30,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)
 export HOLD_SLACK_MARGIN = 10
 
 # floorplan: eight partitions of 46.224 um with 11.664 um channels give
-# 451.44 um, so the die is 460.08 x 230.04 um
-export DIE_AREA = 0 0 460.08 230.04
-export CORE_AREA = 2.16 2.16 457.92 227.88
+# 451.44 um; partitions, logic band and SRAM row stack to 255.96 um
+export DIE_AREA = 0 0 460.08 255.96
+export CORE_AREA = 2.16 2.16 457.92 253.8
 export MACRO_PLACEMENT_TCL = $(WPS_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
