@@ -160,3 +160,16 @@ estimates.
      - 3,803
      - 63.9%
      - d40fc92+
+   * - r13
+     - 2026-12-24
+     - wps_top
+     - placement (test inputs fixed)
+     - +162.4
+     - 0
+     - -123.7
+     -
+     -
+     - 26,456
+     - 3,809
+     - 64%
+     - de79086+
