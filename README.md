@@ -45,7 +45,7 @@ the commit given; a commit marked + had uncommitted changes on top.
 | progress-to-grant latency (`bench_grant_latency_ps`) | at most 12,222 ps | 8,897 ps | de130c2 |
 | snapshot load (`bench_max_snapshot_cycles`) | at most 180 cycles | 197 (184 in the workload run), measured at the pins | de130c2 |
 | mutants, `wps_port` | 26 of 30 and 14 of 20 | pass | d40fc92+ |
-| mutants, `wps_top` | 26 of 30 and 14 of 20 | 19 to 20 of 30 (fail) | d40fc92+ |
+| mutants, `wps_top` | 26 of 30 and 14 of 20 | pass, 4 survivors (port buffer bypass, port busy, FIFO-RAM clock, scoreboard count bit) | c851c76, CI |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -57,7 +57,7 @@ difference is listed as an open item rather than used as margin.
   the upstream and downstream FIFO crossings (about 17 cycles) that the
   interface specification's 180-cycle bound leaves out. Listed in
   `signoff/pending`.
-- Mutants at the top: survivors need better tests.
+- Mutants at the top pass their bars, with four survivors that still need better tests (listed by the mutants check).
 - Clock trees, routing, GDS, the partition's routed views, the whole
   sign-off runs in both modes, flat timing, the scan shift and four-state
   simulations, coverage, and the RTL freeze.
