@@ -1,6 +1,11 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+# each level runs on a thread count of its own, pinned, since a run repeats
+# exactly only at a fixed count; the count keys each stage, so a top run
+# with another count leaves the partition's stages alone
+PORT_THREADS ?= 8
+TOP_THREADS ?= 8
+flow_threads = $(if $(filter wps_top,$(1)),$(TOP_THREADS),$(PORT_THREADS))
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -8,7 +13,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # itself, so the list goes on the command line
 flow_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	NUM_CORES=$(call flow_threads,$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # a stage runs again when the content of its inputs changes: its key is a
 # hash of the input files, the previous stage's outputs and the settings,
@@ -18,7 +23,7 @@ flow_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 define flow_stage
 $(FLOW_BUILD)/$(1)/keys/$(2): FORCE $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3))
 	@mkdir -p $$(@D)
-	@{ cat $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3)); echo '$(FLOW_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@{ cat $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3)); echo '$(call flow_threads,$(1)) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
@@ -63,14 +68,16 @@ $(eval $(call flow_stage,wps_port,place,floorplan,do-place,\
 $(eval $(call flow_stage,wps_port,cts,place,do-cts,\
 	$(call flow_settings,wps_port,cts) $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(PORT_SDC),\
 	$(PORT_RESULTS)/4_cts.odb))
+# detailed routing starts from the global route that was judged, so
+# do-route, which routes globally again, is not used
 $(eval $(call flow_stage,wps_port,grt,cts,do-5_1_grt,\
 	$(PORT_CONFIG),\
 	$(PORT_RESULTS)/5_1_grt.odb))
-$(eval $(call flow_stage,wps_port,route,cts,do-route,\
+$(eval $(call flow_stage,wps_port,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	$(PORT_CONFIG),\
 	$(PORT_RESULTS)/5_route.odb))
-$(eval $(call flow_stage,wps_port,final,route,do-finish,\
-	$(PORT_CONFIG),\
+$(eval $(call flow_stage,wps_port,final,route,do-finish do-gds,\
+	$(PORT_CONFIG) $(FLOW_SCRIPTS)/port_final_rc.tcl $(FLOW_SCRIPTS)/port_final_report.tcl,\
 	$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds))
 
 # abstract views from the final database, or an earlier one while the
@@ -94,6 +101,15 @@ $(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLO
 	$(call port_abstract,typical)
 	$(call port_abstract,fast)
 	sha256sum $(PORT_VIEWS)/wps_port.lef $(PORT_VIEWS)/wps_port_*.lib > $@
+
+# timing, clock latency and skew of a stage's database at each corner
+PORT_REPORT_STAGE ?= cts
+PORT_REPORT_STEM = $(patsubst $(PORT_REPORT_STAGE)=%,%,$(filter $(PORT_REPORT_STAGE)=%,place=3_place cts=4_cts grt=5_1_grt route=5_route final=6_final))
+
+.PHONY: port-report
+port-report:
+	$(call flow_orfs,wps_port) WPS_REPORT_STAGE=$(PORT_REPORT_STEM) RUN_SCRIPT=$(FLOW_SCRIPTS)/port_timing_report.tcl \
+		RUN_LOG_NAME_STEM=report_$(PORT_REPORT_STAGE) run
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-abstract
 port-synth: $(FLOW_BUILD)/wps_port/done/synth
@@ -122,23 +138,38 @@ $(eval $(call flow_stage,wps_top,floorplan,synth,do-1_synth do-floorplan,\
 $(eval $(call flow_stage,wps_top,place,floorplan,do-place,\
 	$(call flow_settings,wps_top,place) $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
 	$(TOP_RESULTS)/3_place.odb))
+
 $(eval $(call flow_stage,wps_top,cts,place,do-cts,\
-	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/post_cts.tcl $(TOP_SDC),\
+	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc,\
 	$(TOP_RESULTS)/4_cts.odb))
-$(eval $(call flow_stage,wps_top,route,cts,do-route,\
+# detailed routing starts from the global route that was judged
+$(eval $(call flow_stage,wps_top,grt,cts,do-5_1_grt,\
+	$(TOP_CONFIG),\
+	$(TOP_RESULTS)/5_1_grt.odb))
+$(eval $(call flow_stage,wps_top,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	$(TOP_CONFIG),\
 	$(TOP_RESULTS)/5_route.odb))
-$(eval $(call flow_stage,wps_top,final,route,do-finish,\
-	$(TOP_CONFIG),\
+$(eval $(call flow_stage,wps_top,final,route,do-finish do-gds,\
+	$(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(FLOW_SCRIPTS)/top_final_report.tcl,\
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(FLOW_BUILD)/wps_top/done/synth
 top-floorplan: $(FLOW_BUILD)/wps_top/done/floorplan
 top-place: $(FLOW_BUILD)/wps_top/done/place
 top-cts: $(FLOW_BUILD)/wps_top/done/cts
+top-grt: $(FLOW_BUILD)/wps_top/done/grt
 top-route: $(FLOW_BUILD)/wps_top/done/route
 top-final: $(FLOW_BUILD)/wps_top/done/final
+
+# timing, clocks and size of a stage's database of the top
+TOP_REPORT_STAGE ?= place
+TOP_REPORT_STEM = $(patsubst $(TOP_REPORT_STAGE)=%,%,$(filter $(TOP_REPORT_STAGE)=%,place=3_place cts=4_cts grt=5_1_grt route=5_route final=6_final))
+
+.PHONY: top-report
+top-report:
+	$(call flow_orfs,wps_top) WPS_REPORT_STAGE=$(TOP_REPORT_STEM) RUN_SCRIPT=$(FLOW_SCRIPTS)/top_timing_report.tcl \
+		RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE) run
 
 # floorplan and scan plan on a placed database
 check_floorplan = $(call flow_orfs,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
@@ -170,8 +201,10 @@ layout_image = WPS_IMAGE_ODB=$(1) WPS_IMAGE=$(abspath $(2)) \
 	pngquant --force --ext .png 32 $(2)
 
 .PHONY: port-image top-image
-port-image: port-place
-	$(call layout_image,$(PORT_RESULTS)/3_place.odb,$(IMAGE))
+PORT_IMAGE_FROM ?= place
+PORT_IMAGE_STEM = $(patsubst $(PORT_IMAGE_FROM)=%,%,$(filter $(PORT_IMAGE_FROM)=%,place=3_place cts=4_cts route=5_route final=6_final))
+port-image: $(FLOW_BUILD)/wps_port/done/$(PORT_IMAGE_FROM)
+	$(call layout_image,$(PORT_RESULTS)/$(PORT_IMAGE_STEM).odb,$(IMAGE))
 top-image: top-place
 	$(call layout_image,$(TOP_RESULTS)/3_place.odb,$(IMAGE))
 

@@ -55,3 +55,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
 export WPS_SDC = $(WPS_HOME)/constraints/wps_port.func.sdc
+# the scan hops alone left 3,400 endpoints under a 15 ps hold margin
+# against 850 under zero, so the tree and later stages repair to 5 ps
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(WPS_SCRIPTS)/port_final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(WPS_SCRIPTS)/port_final_report.tcl
