@@ -53,6 +53,16 @@ export PLACE_DENSITY = 0.55
 
 # clock tree: timing is repaired after the SDC is read again, so that the
 # port budgets count from the built tree
+export PRE_CTS_TCL = $(WPS_SCRIPTS)/top_pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(WPS_SCRIPTS)/top_post_cts.tcl
 export WPS_SDC = $(WPS_HOME)/constraints/wps_top.func.sdc
+export WPS_FLOW_SDC = $(WPS_HOME)/constraints/wps_top.flow.sdc
+export TNS_END_PERCENT = 100
+
+# routing
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(WPS_SCRIPTS)/top_final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(WPS_SCRIPTS)/top_final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,27 @@
+# flow-only additions, read once the clock tree is built; sign-off never
+# reads this file
+
+# engine inputs
+# each engine input runs straight to a boundary register of a partition, and
+# its budget counts from that register's clock arrival, which lies inside the
+# partition. The top sees only the partition's clock pin, so it would time
+# these inputs from the clock port and ask for about 150 ps of hold delay on
+# every bit. The partition meets hold against its own registers' arrival and
+# the top adds only wire, so the top repairs none of them. Flat timing of both
+# levels checks these paths.
+for {set p 0} {$p < 8} {incr p} {
+  set_false_path -hold -from [get_ports "eng${p}_tx_ready eng${p}_rx_data\[*\] eng${p}_rx_valid eng${p}_progress"]
+}
+
+# test inputs towards pclk
+# the crossing bound from clk_core to pclk would override the nine-period
+# multicycle of scan_en and test_mode in the main SDC. They change only in
+# test, against scan_clk (10 ns, nine clk_core periods).
+set_max_delay 9999 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+
+# test mode
+# test_mode selects scan_clk at the clock muxes and passes the raw resets
+# around their synchronisers, both only in test, where sign-off's shift mode
+# times them. Left free, it made the flow chase the raw reset into every
+# register under the one-period reset bound.
+set_case_analysis 0 [get_ports test_mode]
