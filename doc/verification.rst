@@ -106,7 +106,7 @@ Checks
        slots 14 and 165, VVC slots 20, 46 and 142) and word 0 for initType 0
        and QP 26; bit 7 zero and HEVC ``pStateIdx`` never 63; identical
        contents for every row of one codec, init type and QP, whichever port
-       computed them
+       computed them, with an HEVC QP above 51 read as 51
    * - LINE data
      - every word equal to the data of the last row before this one that
        wrote the column with a payload (an empty LINE leaves it unchanged);
@@ -237,8 +237,9 @@ Runs
        the highest QP of each codec, a SNAP for a row without ``capture``;
        then, for each codec and initType, a slice of eight one-CTU rows
        without upper data, so that every port computes the same init
-       contexts
-     - R9, R1, dispatch table, init contexts on every port
+       contexts, and an HEVC slice at QP 58, whose contexts must equal
+       those at QP 51
+     - R9, R1, dispatch table, init contexts on every port, QP clipping
    * - ``widest``
      - an HEVC picture of 128 CTUs (8,192 pixels) in three rows, whose second
        row runs on a 300 MHz engine, then a VVC 128x128 row 64 CTUs wide
@@ -280,7 +281,10 @@ Runs
      - ``rst_core_n`` for 64 cycles while an engine is past beat 30 of an
        81-beat SNAP, with an APB read across it and a parser word held from
        inside it; ``WAIT_RESET``; engine resets; then a core reset at each
-       of five ``clk_core`` offsets after a progress pulse of engine 0
+       of five ``clk_core`` offsets after a progress pulse of engine 0;
+       then, twice, engine resets of all eight engines one ``clk_core``
+       cycle apart and a core reset 10 or 14 cycles after the first, so
+       that the core reset meets engine sides that are reopening
      - R7, resets alone and at each cycle of a crossing
    * - ``reset_engine``
      - ``rst_eng_n[2]`` for 8 cycles in mid-row, ``ABORTED`` and
@@ -290,7 +294,9 @@ Runs
        reset while its port delivers a snapshot, and again as soon as it
        opens; engine resets at five ``clk_eng`` offsets after a progress
        pulse (engines 0 to 4) and four after a row's last upstream beat
-       (engines 0 to 3)
+       (engines 0 to 3); an engine reset after 1 to 12 beats of a LINE that
+       its engine sends after the row's last LINE and the port must drop,
+       on engines 4 to 7 and 0 to 3 in turn, with no row held
      - R8, R13, R14, R15
    * - ``reset_apb``
      - ``presetn`` for 4 cycles at eight offsets within a CTRL write or ID
@@ -307,10 +313,10 @@ Runs
 Results
 -------
 
-The table gives each run's simulated time, its processor time in the bench
-check of ``signoff run signoff/wps_top.toml --only lock,design,bench`` with
-two mutant checks running on the same machine (load about 13), and the
-figures that it prints.
+The table gives each run's simulated time and its processor time in the
+bench check of ``signoff run signoff/wps_top.toml --only
+lock,design,bench,coverage``, on a lightly loaded machine, and the figures
+that it prints.
 
 .. list-table::
    :header-rows: 1
@@ -322,63 +328,65 @@ figures that it prints.
      - figures
    * - ``workload``
      - 21 us
-     - 2.4 s
+     - 1.0 s
      - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 184 (15 loads, 10 of them VVC)
    * - ``pictures``
-     - 25 us
-     - 2.5 s
+     - 26 us
+     - 1.5 s
      - ``grant_latency_ps`` 8,897
    * - ``widest``
      - 16 us
-     - 1.8 s
+     - 0.6 s
      -
    * - ``slices``
      - 12 us
-     - 1.1 s
+     - 0.5 s
      - ``grant_latency_ps`` 8,897
    * - ``tiles``
      - 14 us
-     - 1.5 s
+     - 0.7 s
      - ``grant_latency_ps`` 8,897
    * - ``ordering``
      - 9 us
-     - 1.1 s
+     - 0.4 s
      - ``grant_latency_ps`` 8,897
    * - ``engines``
      - 22 us
-     - 2.0 s
+     - 1.3 s
      - ``grant_latency_ps`` 8,897
    * - ``clocks``
      - 24 us
-     - 2.4 s
+     - 0.8 s
      - ``snapshot_cycles`` 197 (2 loads)
    * - ``reset_core``
-     - 9 us
-     - 0.8 s
+     - 10 us
+     - 0.4 s
      - ``grant_latency_ps`` 8,897
    * - ``reset_engine``
-     - 30 us
-     - 2.9 s
+     - 58 us
+     - 2.7 s
      - ``grant_latency_ps`` 8,897
    * - ``reset_apb``
      - 7 us
-     - 0.9 s
+     - 0.4 s
      - ``grant_latency_ps`` 8,897
    * - ``reset_all``
      - 39 us
-     - 1.3 s
+     - 0.5 s
      - none (engines at 100 MHz, then test mode)
    * - all
-     - 228 us
-     - 20.7 s
+     - 258 us
+     - 10.8 s
      -
 
 The grant latency bound is 12,222 ps, and the worst latency timed is 8,897
 ps. The snapshot figure is discussed under "Figures".
 
-The mutant checks (``signoff run signoff/NAME.toml --only mutants``) with
-this bench give these results. Mutants proved equivalent are replaced by the
-check and not counted.
+The mutant checks (``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants``) give these results with this bench. The
+mutants are applied in every ``wps_port`` instance at the port level, and in
+one instance at the top. Mutants proved equivalent by the check are replaced
+and not counted.
 
 .. list-table::
    :header-rows: 1
@@ -390,63 +398,143 @@ check and not counted.
    * - ``wps_top``
      - 26 of 30
      - 20 of 20
-   * - ``wps_port`` (as ``dut.u_port0``)
+   * - ``wps_port`` (in ``dut``)
      - 27 of 30
      - 18 of 20
 
-These mutants survive, for the reasons given.
+Each survivor was followed from its line to the pins of ``wps_top``. None
+of them changes an outcome that the interface specification fixes, so no
+run was added for them. Five leave the pins unchanged in every reachable
+state, three only move words through a port a few cycles earlier or later
+where the specification sets no bound, and one changes ``STATUS.IDLE`` in a
+way that the specification allows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 10 30 60
 
    * - level
      - change
-     - why no run fails
-   * - top
-     - ``wps_port_buffer.sv:57``, ``direct`` stuck at 0 (port 4)
-     - every CTX word goes through the buffer registers, one ``clk_core``
-       cycle later; the workload load through port 4 reads 185 cycles
-       instead of 184, inside the allowance for the crossings
-   * - top
-     - ``wps_port.sv:338``, the upstream parser left out of the link's
-       ``busy`` (port 4)
-     - no effect seen at the pins, also with an engine reset in mid-SNAP on
-       that port
-   * - top
-     - ``wps_fifo_ram_128x64.sv:12``, write clock of a downstream FIFO macro
-       inverted
-     - the macro writes the same address and data half a cycle later, long
-       before the reader can see the new pointer; a timing margin only
-   * - top
-     - ``wps_scoreboard.sv:77``, bit 4 forced to 0 in a 10-bit sum compared
-       with 512
-     - the comparison depends on bit 9 alone, so the mutant is equivalent;
-       its proof did not end in time
+     - effect at the pins
    * - port
-     - ``wps_port_link.sv:89``, bit 1 of ``drain_count`` stuck at 1
-     - the drain ends sooner, but within every engine reset tried (in
-       mid-row, during a snapshot delivery, idle, twice in a row) it still
-       ends before the engine side opens
-   * - port
-     - ``wps_async_fifo.sv:100``, ``!ram_valid`` stuck at 0 (upstream FIFO)
-     - the FIFO reads only when its output is taken, so the upstream path
-       drains more slowly (``widest`` ends 0.35 us later); no throughput of
-       that path is specified
-   * - port
-     - ``wps_sync.sv:12``, engine-side acknowledge synchronizer stuck at 1
-     - in every case tried the engine side still stayed closed until the
-       core side was out of reset or flush and had cleared its FIFO side
+     - ``wps_port_link.sv:89``, bit 1 of the incremented ``drain_count``
+       stuck at 1
+     - none. The counter is cleared in every cycle outside ``DRAIN``, so it
+       enters ``DRAIN`` at 0 and counts 0, 3, 2 instead of 0, 1, 2. It is
+       only compared with 2, which it reaches in the same cycle, so the link
+       leaves ``DRAIN`` at the same edge.
    * - port
      - ``wps_port_up.sv:231``, ``!aborted`` stuck at 1 in ``write_valid``
        (control)
-     - the store side accepts and discards the requests of an aborted port,
-       so the extra writes change nothing
+     - none at the top. The port is aborted at the edge at which its link
+       leaves ``OPEN``, and the link clears the parser one cycle later, so
+       the mutant adds at most one write request, in that cycle. The
+       request reaches the fabric with the port's ``stat_aborted`` already
+       high, and the fabric discards every request of an aborted port until
+       a core reset or flush. A sequencer read that the extra write keeps
+       out of the request register in that cycle would have been discarded
+       too, and the sequencer withdraws it at the same edge.
    * - port
-     - ``wps_port_request.sv:78``, request valid not cleared by the core
+     - ``wps_port_request.sv:78``, request register not cleared by the core
        reset (control)
-     - shows only when the request left in the output register at a core
-       reset or flush is a commit or a read, which no reset in the runs hit
+     - none at the top. The fabric is reset with the port, holds
+       ``req_ready`` high from the second cycle of the reset and drops what
+       it takes. The port makes no new request after the first cycle of the
+       reset, so its output register and skid entry are empty after three
+       cycles of a reset that lasts at least 64.
+   * - top
+     - ``wps_fifo_ram_128x64.sv:12``, write clock of the downstream FIFO
+       macro of port 3 inverted
+     - none in simulation. Address, data and enable come from registers on
+       the rising edge of ``clk_core`` and hold for the whole cycle, so the
+       macro stores the same words at the same addresses half a cycle
+       earlier. The reader reads an address only after the write pointer,
+       which moves at the next rising edge, has crossed to it, and the
+       writer writes an address again only after the reader's pointer has
+       passed it. In a netlist the change leaves the write port half a
+       cycle of setup time, which only timing analysis would show.
+   * - top
+     - ``wps_scoreboard.sv:77``, bit 4 of a 10-bit sum forced to 0 before
+       the comparison with 512
+     - none. For a 10-bit unsigned value the comparison with 512 is bit 9
+       alone, which the mutant does not change. The check's own proof did
+       not end within its time limit.
+   * - port
+     - ``wps_async_fifo.sv:100``, ``!ram_valid`` stuck at 0 (upstream FIFO)
+     - later upstream words. The FIFO no longer fetches a word into its
+       output register while the parser is not ready for one (at the end of
+       a message, while a commit waits or while a row is loaded). A word that arrives then reaches
+       the parser one ``clk_core`` cycle later. This happens only after the
+       FIFO has run empty, so no word is lost or reordered and the
+       throughput is unchanged. With this mutant ``widest`` ends at 15,982
+       ns instead of 15,842 ns. The specification sets no latency for the
+       upstream path.
+   * - port
+     - ``wps_sync.sv:12``, engine-side synchronizer of ``ack`` stuck at 1
+     - earlier ``LIVE``. The engine side leaves ``WAIT`` without the
+       acknowledge. It still returns to ``WAIT`` for as long as it sees
+       ``closed``, and it opens no sooner than three ``clk_eng`` cycles after
+       it last sees ``closed`` and four after its own reset ends. The core
+       side stops reading the progress count and clears its FIFO pointers
+       within five ``clk_core`` cycles of ``live`` falling, which is inside
+       an engine reset of at least 8 cycles, or one cycle after ``closed``
+       falls when a core reset or flush ends. Since no engine clock is
+       faster than ``clk_core``, the engine side still opens onto FIFOs that
+       are empty on both sides, only a few cycles sooner, and the
+       specification sets no time for that.
+   * - top
+     - ``wps_port_buffer.sv:57``, ``direct`` stuck at 0 (port 4)
+     - later downstream words. A word that meets an empty CTX buffer passes
+       through the buffer's output register instead of going straight into
+       the downstream FIFO, so every message of port 4 leaves one
+       ``clk_core`` cycle later, with the same capacity and throughput. The
+       workload's ``snapshot_cycles`` reads 185 instead of 184. The snapshot
+       bound of the specification ends when the port accepts the last word,
+       ahead of this register, and no other bound covers the path.
+   * - top
+     - ``wps_port.sv:338``, the upstream parser left out of the port's
+       ``busy`` (port 4)
+     - ``STATUS.IDLE`` during a dropped message. The parser is busy without
+       a row held only while it drops a message that arrived when the port
+       held no row. The mutant reports the port idle during its payload, so
+       ``STATUS.IDLE`` can read 1 and a barrier row can be dealt. The
+       interface specification defines an idle port as one with no row held
+       and no request or read outstanding, which is the case. The message
+       has been judged by its header, so a row dealt meanwhile is loaded
+       after the payload and no data changes.
+
+The two control mutants of the port level change the port's own ``req_``
+outputs, which a bench of ``wps_port`` alone would see. The upstream FIFO,
+acknowledge and CTX buffer mutants would need a bound that the
+specification does not give: a latency through a port in each direction,
+and a time from the end of an engine reset, core reset or flush to
+``LIVE``.
+
+Coverage
+--------
+
+With this bench, ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage`` reaches every line and branch that is not
+excluded: 1,127 lines and 484 branches at the top, 628 lines and 318
+branches in ``wps_port``. Before the exclusions the top reached 99.6% of its
+lines and 99.4% of its branches. The exclusions below are the same in both
+configurations, apart from the scoreboard, which only the top contains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - reason
+   * - ``wps_port_seq.sv:270``, ``default`` of the state case
+     - the state takes only its twelve named values and resets to
+       ``S_IDLE``
+   * - ``wps_port_up.sv:179``, ``default`` of the state case
+     - the state takes only its five named values and resets to ``P_HEAD``
+   * - ``wps_scoreboard.sv:57``, the arm for an upper row wider than the
+       row (top only)
+     - a row depends on the row before it only when the widths are equal,
+       and a barrier row carries upper width 0
 
 Review findings
 ---------------

@@ -568,9 +568,11 @@ package wps_model;
     int v;
     int t;
     int q;
+    int key;
     v = rows[uid].vvc ? 1 : 0;
     t = rows[uid].init_type > 2 ? 2 : rows[uid].init_type;
     q = rows[uid].qp;
+    key = (!rows[uid].vvc && q > 51) ? 51 : q;
     checks++;
     if (words[count - 1] != 64'h0) begin
       fail($sformatf("row seq %0d: init contexts do not end in zero padding", rows[uid].seq));
@@ -617,18 +619,18 @@ package wps_model;
         fail($sformatf("row seq %0d: init word 0 is %016h for init type 0 and qp 26", rows[uid].seq, words[0]));
       end
     end
-    if (init_known[v][t][q]) begin
+    if (init_known[v][t][key]) begin
       inits_compared++;
       for (int w = 0; w < count; w++) begin
-        if (init_words[v][t][q][w] != words[w]) begin
+        if (init_words[v][t][key][w] != words[w]) begin
           fail($sformatf("row seq %0d: init word %0d differs for the same codec, init type %0d and qp %0d", rows[uid].seq, w, t, q));
           break;
         end
       end
     end else begin
-      init_known[v][t][q] = 1;
+      init_known[v][t][key] = 1;
       for (int w = 0; w < count; w++) begin
-        init_words[v][t][q][w] = words[w];
+        init_words[v][t][key][w] = words[w];
       end
     end
   endfunction

@@ -973,6 +973,7 @@ module wps_tb;
     init_sweep(1, 0, 26);
     init_sweep(1, 1, 63);
     init_sweep(1, 2, 0);
+    init_sweep(0, 1, 58);
     run_picture(80000.0);
     apb_read(REG_ENGINE, value);
     checks++;
@@ -1345,6 +1346,30 @@ module wps_tb;
         engine_progress_total[e] = 0;
       end
     end
+
+    phase("core reset while the engine sides reopen after their own resets");
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < 8; e++) begin
+        automatic int f = e;
+        fork
+          begin
+            core_cycles(f);
+            engine_reset_one(f, 8);
+          end
+        join_none
+      end
+      core_cycles(10 + 4 * round);
+      fork
+        core_reset(64);
+        begin
+          core_cycles(20);
+          engine_resets(8'hff, 8);
+        end
+      join
+      wait fork;
+      wait_live(8'hff);
+      expect_register(REG_ENGINE, 32'hffff_ffff, 32'h0000_00ff, "ENGINE after engine and core resets");
+    end
     picture(0, 0, 2, 33, 50, 9, 5, 0);
     run_picture(80000.0);
   endtask
@@ -1352,6 +1377,7 @@ module wps_tb;
   // engine resets: mid-row with abort and flush, idle ports, and over the crossings
   task automatic test_reset_engine();
     logic [31:0] value;
+    int first_uid;
     knobs(90, 10, 3, 8, 10, 50);
     power_on();
 
@@ -1524,8 +1550,60 @@ module wps_tb;
         run_picture(80000.0);
       end
     end
+
+    phase("engine resets inside a message that the ports drop, with no row held");
+    for (int round = 0; round < 12; round++) begin
+      int victim;
+      int count;
+      victim = (round + 4) % 8;
+      count = (victim - last_engine + 7) % 8 + 1;
+      knob_bad_kind[victim] = BAD_LINE_AFTER;
+      first_uid = row_count;
+      picture(0, 0, 1, 30 + round, 40, 4, count, 0);
+      dropped_message_reset(victim, round + 1, first_uid);
+      wait_live(8'hff);
+      check_abort(victim);
+      if (aborted_mask != 8'h00) begin
+        flush(8'hff);
+        wait_live(8'hff);
+      end else begin
+        run_picture(40000.0);
+      end
+    end
     picture(0, 0, 0, 35, 40, 6, 5, 0);
     run_picture(80000.0);
+  endtask
+
+  // reset engine e after the given number of beats of the message it sends after its row's last LINE
+  task automatic dropped_message_reset(int e, int beats, int first_uid);
+    int target;
+    int sent;
+    target = -1;
+    for (int poll = 0; poll < 40000 && target < 0; poll++) begin
+      core_cycles(1);
+      for (int uid = first_uid; uid < row_count; uid++) begin
+        if (rows[uid].engine == e) begin
+          target = uid;
+        end
+      end
+    end
+    checks++;
+    if (target < 0) begin
+      fail($sformatf("no row dealt to engine %0d", e));
+      return;
+    end
+    for (int poll = 0; poll < 20000 && rows[target].lines_sent < rows[target].columns; poll++) begin
+      engine_cycles(e, 1);
+    end
+    // no reset when the row never sends its last LINE, which the wait for rows reports
+    if (rows[target].lines_sent < rows[target].columns) begin
+      return;
+    end
+    sent = engine_upstream_beats[e];
+    for (int poll = 0; poll < 4000 && !(rows[target].finished && engine_upstream_beats[e] >= sent + beats); poll++) begin
+      engine_cycles(e, 1);
+    end
+    engine_reset_one(e, 8);
   endtask
 
   // presetn in mid-transfer, with traffic running
