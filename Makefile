@@ -8,6 +8,7 @@ LEVELS := wps_port wps_top
 all: views
 
 include flow/flow.mk
+include checks.mk
 
 # rtl lint
 lint:

@@ -15,6 +15,7 @@ eight-engine HEVC/VVC 8K decoder, built in ASAP7 at 900 MHz.
    port_units
    constraints
    verification
+   checks
    ordering_models
    design_review
    integration

@@ -33,15 +33,30 @@ step() {
 ) &
 function_pid=$!
 
+# four-state reset simulation of the rtl, on one core
+(
+  step reset make --no-print-directory check-reset
+  step reset_selftest make --no-print-directory check-reset-selftest
+  echo "$passed $failed ${failures[*]:-}" >build/ci/reset.result
+) &
+reset_pid=$!
+
 step flow_port make --no-print-directory ci-flow
 step floorplan_selftest make --no-print-directory check-floorplan-selftest
 step early_port make --no-print-directory early-port
 step early_top make --no-print-directory early-top
 
-wait $function_pid
-read -r function_passed function_failed function_failures <build/ci/function.result
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
+# own checks on the placed partition
+step scan_port make --no-print-directory check-scan-port CHECK_PORT_STAGE=3_place
+step scan_selftest make --no-print-directory check-scan-selftest CHECK_PORT_STAGE=3_place
+step clock_tree_selftest make --no-print-directory check-clock-tree-selftest
+
+for group in function:$function_pid reset:$reset_pid; do
+  wait "${group#*:}"
+  read -r group_passed group_failed group_failures <"build/ci/${group%%:*}.result"
+  passed=$((passed + group_passed))
+  failed=$((failed + group_failed))
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

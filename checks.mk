@@ -1,0 +1,207 @@
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_BUILD = $(CHECK_ROOT)/build/checks
+CHECK_SCRIPTS = $(CHECK_ROOT)/scripts/checks
+CHECK_THREADS ?= 2
+check_results = $(CHECK_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(2)
+
+# each level's final database by default, of the flow variant named (eco for
+# the partition's hold ECO). another stage (CHECK_PORT_STAGE=3_place) has no
+# extracted parasitics, so its checks use the placement estimate.
+CHECK_PORT_VARIANT ?= base
+CHECK_TOP_VARIANT ?= base
+CHECK_PORT_STAGE ?= 6_final
+CHECK_TOP_STAGE ?= 6_final
+CHECK_PORT_ODB ?= $(call check_results,wps_port,$(CHECK_PORT_VARIANT))/$(CHECK_PORT_STAGE).odb
+CHECK_TOP_ODB ?= $(call check_results,wps_top,$(CHECK_TOP_VARIANT))/$(CHECK_TOP_STAGE).odb
+CHECK_PORT_SPEF ?= $(if $(filter 6_final,$(CHECK_PORT_STAGE)),$(call check_results,wps_port,$(CHECK_PORT_VARIANT))/6_final.spef)
+CHECK_TOP_SPEF ?= $(if $(filter 6_final,$(CHECK_TOP_STAGE)),$(call check_results,wps_top,$(CHECK_TOP_VARIANT))/6_final.spef)
+CHECK_CORNERS = slow fast
+CHECK_MODES = func shift
+
+# a session that ends without a verdict of its own (a crash, a time-out)
+# leaves one in its log
+CHECK_SECONDS ?= 3600
+check_openroad = timeout $(CHECK_SECONDS) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+check_sta = timeout $(CHECK_SECONDS) sta -exit -no_init -no_splash -threads $(CHECK_THREADS)
+check_run = $(1) > $(2) 2>&1 || { code=$$?; grep -q '^FAIL' $(2) || echo "FAIL  session  exit $$code, see $(2)" >> $(2); status=1; };
+check_summary = grep -hE '^(FAIL|pass|note|session)' $(1)
+
+# netlists written from the databases
+check_stem = $(notdir $(patsubst %/,%,$(dir $(1)))).$(notdir $(basename $(1)))
+CHECK_PORT_NETLIST = $(CHECK_BUILD)/netlists/wps_port.$(call check_stem,$(CHECK_PORT_ODB)).v
+CHECK_TOP_NETLIST = $(CHECK_BUILD)/netlists/wps_top.$(call check_stem,$(CHECK_TOP_ODB)).v
+
+$(CHECK_PORT_NETLIST): $(CHECK_PORT_ODB)
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_NETLIST_OUT=$@.new $(check_openroad) $(CHECK_SCRIPTS)/write_views.tcl > $@.log 2>&1
+	mv $@.new $@
+
+$(CHECK_TOP_NETLIST): $(CHECK_TOP_ODB)
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_NETLIST_OUT=$@.new $(check_openroad) $(CHECK_SCRIPTS)/write_views.tcl > $@.log 2>&1
+	mv $@.new $@
+
+# the flat sessions (the top's clock tree and flat timing) read these
+# netlists and the flow's SPEF of each level, or with CHECK_FLAT_FROM=signoff
+# the netlist and each corner's parasitics that signoff's whole run of each
+# level extracted
+CHECK_FLAT_FROM ?= flow
+CHECK_SIGNOFF_OUT ?= $(CHECK_ROOT)/build/signoff
+check_tag = $(if $(filter slow,$(1)),SS,FF)
+ifeq ($(CHECK_FLAT_FROM),signoff)
+check_flat_inputs =
+check_flat_netlist = $(CHECK_SIGNOFF_OUT)/$(1)/layout/final.v
+check_flat_spef = $(CHECK_SIGNOFF_OUT)/$(1)/parasitics/$(call check_tag,$(2)).spef
+else ifeq ($(CHECK_FLAT_FROM),flow)
+check_flat_inputs = $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+check_flat_netlist = $(if $(filter wps_port,$(1)),$(CHECK_PORT_NETLIST),$(CHECK_TOP_NETLIST))
+check_flat_spef = $(if $(filter wps_port,$(1)),$(CHECK_PORT_SPEF),$(CHECK_TOP_SPEF))
+else
+$(error CHECK_FLAT_FROM is flow or signoff)
+endif
+check_flat_session = CHECK_LEVEL=wps_top CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+	CHECK_NETLIST=$(call check_flat_netlist,wps_top) CHECK_PORT_NETLIST=$(call check_flat_netlist,wps_port) \
+	CHECK_SPEF=$(call check_flat_spef,wps_top,$(1)) CHECK_PORT_SPEF=$(call check_flat_spef,wps_port,$(1))
+
+.PHONY: checks check-selftests check-scan check-scan-port check-scan-top check-scan-selftest \
+	check-reset check-reset-selftest check-clock-tree check-clock-tree-port check-clock-tree-top \
+	check-clock-tree-selftest check-targets check-targets-port check-targets-top check-targets-selftest \
+	check-flat check-flat-selftest
+
+checks: check-scan check-reset check-clock-tree check-targets check-flat
+check-selftests: check-scan-selftest check-reset-selftest check-clock-tree-selftest check-targets-selftest \
+	check-flat-selftest
+
+# scan shift: the partition alone, then the top with the partition's netlist
+# in each of its eight instances
+check-scan: check-scan-port check-scan-top
+
+check-scan-port: $(CHECK_PORT_NETLIST)
+	$(CHECK_SCRIPTS)/scan_shift.py --netlist $< --clock clk_core --clock clk_eng \
+		--work $(CHECK_BUILD)/scan/$(basename $(notdir $<))
+
+check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
+	$(CHECK_SCRIPTS)/scan_shift.py --netlist $< --partition $(CHECK_PORT_NETLIST) --clock scan_clk \
+		--work $(CHECK_BUILD)/scan/$(basename $(notdir $<))
+
+# one scan flop of the partition takes its D input in shift: the chain still
+# traces, and only the simulation can see the fault
+CHECK_SCAN_SELFTEST = $(CHECK_BUILD)/scan_selftest
+check-scan-selftest: $(CHECK_PORT_NETLIST)
+	rm -rf $(CHECK_SCAN_SELFTEST) && mkdir -p $(CHECK_SCAN_SELFTEST)
+	$(CHECK_SCRIPTS)/selftest_scan.py $< $(CHECK_SCAN_SELFTEST)/wps_port.v 500
+	! $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_SCAN_SELFTEST)/wps_port.v --clock clk_core --clock clk_eng \
+		--work $(CHECK_SCAN_SELFTEST)/run > $(CHECK_SCAN_SELFTEST)/check.log 2>&1
+	grep -E '^FAIL  scan_shift  chain [0-9]+: [0-9]+ of [0-9]+ bits wrong' $(CHECK_SCAN_SELFTEST)/check.log
+	grep -E '^pass  scan_flops' $(CHECK_SCAN_SELFTEST)/check.log
+
+# four-state reset simulation of the rtl
+check-reset:
+	$(CHECK_SCRIPTS)/reset_x.sh $(CHECK_BUILD)/reset_x
+
+# a copy of the rtl whose sticky port error flag has lost its reset
+CHECK_RESET_SELFTEST = $(CHECK_BUILD)/reset_selftest
+check-reset-selftest:
+	rm -rf $(CHECK_RESET_SELFTEST) && mkdir -p $(CHECK_RESET_SELFTEST)
+	cp -r $(CHECK_ROOT)/rtl $(CHECK_RESET_SELFTEST)/rtl
+	sed -i '0,/^ *stat_error *<= 1.b0;/{//d}' $(CHECK_RESET_SELFTEST)/rtl/wps_port_link.sv
+	! cmp -s $(CHECK_ROOT)/rtl/wps_port_link.sv $(CHECK_RESET_SELFTEST)/rtl/wps_port_link.sv
+	! $(CHECK_SCRIPTS)/reset_x.sh $(CHECK_RESET_SELFTEST)/run $(CHECK_RESET_SELFTEST)/rtl \
+		> $(CHECK_RESET_SELFTEST)/check.log 2>&1
+	grep -E '^FAIL  reset_x  u_port[0-9].stat_error unknown' $(CHECK_RESET_SELFTEST)/check.log
+
+# clock trees: the partition from its database, the top flat. at each corner
+# the func session writes the list of trees that the shift session reads.
+CHECK_TREES = $(CHECK_BUILD)/clock_tree
+check_tree_port = rm -f $(CHECK_TREES)/wps_port.$(1).trees; \
+	$(foreach mode,$(CHECK_MODES),$(call check_run,CHECK_LEVEL=wps_port CHECK_CORNER=$(1) CHECK_MODE=$(mode) \
+	CHECK_ODB=$(CHECK_PORT_ODB) CHECK_SPEF=$(CHECK_PORT_SPEF) CHECK_GROUPS=$(CHECK_TREES)/wps_port.$(1).trees \
+	$(check_openroad) $(CHECK_SCRIPTS)/clock_tree.tcl,$(CHECK_TREES)/wps_port.$(1).$(mode).log))
+check_tree_top = rm -f $(CHECK_TREES)/wps_top.$(1).trees; \
+	$(foreach mode,$(CHECK_MODES),$(call check_run,$(call check_flat_session,$(1),$(mode)) \
+	CHECK_GROUPS=$(CHECK_TREES)/wps_top.$(1).trees $(check_sta) $(CHECK_SCRIPTS)/clock_tree.tcl,$(CHECK_TREES)/wps_top.$(1).$(mode).log))
+
+check-clock-tree: check-clock-tree-port check-clock-tree-top
+
+check-clock-tree-port: $(CHECK_PORT_ODB)
+	@mkdir -p $(CHECK_TREES)
+	@status=0; $(foreach corner,$(CHECK_CORNERS),$(call check_tree_port,$(corner))) \
+	$(call check_summary,$(CHECK_TREES)/wps_port.*.log); exit $$status
+
+check-clock-tree-top: $(check_flat_inputs)
+	@mkdir -p $(CHECK_TREES)
+	@status=0; $(foreach corner,$(CHECK_CORNERS),$(call check_tree_top,$(corner))) \
+	$(call check_summary,$(CHECK_TREES)/wps_top.*.log); exit $$status
+
+# the placed partition has no tree yet, so it must miss the engine clock's limits
+CHECK_TREE_SELFTEST = $(CHECK_BUILD)/clock_tree_selftest
+check-clock-tree-selftest:
+	rm -rf $(CHECK_TREE_SELFTEST) && mkdir -p $(CHECK_TREE_SELFTEST)
+	! CHECK_LEVEL=wps_port CHECK_CORNER=slow CHECK_MODE=func CHECK_ODB=$(call check_results,wps_port,base)/3_place.odb \
+		CHECK_SPEF= CHECK_GROUPS=$(CHECK_TREE_SELFTEST)/trees \
+		$(check_openroad) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CHECK_TREE_SELFTEST)/check.log 2>&1
+	grep -E '^FAIL  insertion  clk_eng ' $(CHECK_TREE_SELFTEST)/check.log
+	grep -E '^FAIL  skew  clk_eng ' $(CHECK_TREE_SELFTEST)/check.log
+
+# hold buffers, SLVT, Gray buses and clock-path slew on each level's database
+CHECK_TARGETS = $(CHECK_BUILD)/targets
+check_targets = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	$(call check_run,CHECK_LEVEL=$(1) CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_ODB=$(2) CHECK_SPEF=$(3) \
+	$(check_openroad) $(CHECK_SCRIPTS)/targets.tcl,$(CHECK_TARGETS)/$(1).$(corner).$(mode).log)))
+
+check-targets: check-targets-port check-targets-top
+
+check-targets-port: $(CHECK_PORT_ODB)
+	@mkdir -p $(CHECK_TARGETS)
+	@status=0; $(call check_targets,wps_port,$(CHECK_PORT_ODB),$(CHECK_PORT_SPEF)) \
+	$(call check_summary,$(CHECK_TARGETS)/wps_port.*.log); exit $$status
+
+check-targets-top: $(CHECK_TOP_ODB)
+	@mkdir -p $(CHECK_TARGETS)
+	@status=0; $(call check_targets,wps_top,$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF)) \
+	$(call check_summary,$(CHECK_TARGETS)/wps_top.*.log); exit $$status
+
+# a copy of the partition's database whose CTX buffer registers carry hold
+# buffer names and half of whose RVT cells are SLVT, read with one Gray bit
+# 1 ns late and a clock-path slew limit of 20 ps. the renamed instances no
+# longer match the SPEF, so the session estimates the parasitics. the Gray
+# buses need a built tree, so this runs on the final database.
+CHECK_TARGETS_SELFTEST = $(CHECK_BUILD)/targets_selftest
+check-targets-selftest: $(CHECK_PORT_ODB)
+	rm -rf $(CHECK_TARGETS_SELFTEST) && mkdir -p $(CHECK_TARGETS_SELFTEST)
+	CHECK_ODB=$< CHECK_ODB_OUT=$(CHECK_TARGETS_SELFTEST)/selftest.odb \
+		$(check_openroad) $(CHECK_SCRIPTS)/selftest_targets.tcl > $(CHECK_TARGETS_SELFTEST)/make.log 2>&1
+	! CHECK_LEVEL=wps_port CHECK_CORNER=slow CHECK_MODE=func CHECK_ODB=$(CHECK_TARGETS_SELFTEST)/selftest.odb \
+		CHECK_SPEF= CHECK_INJECT=$(CHECK_SCRIPTS)/selftest_inject.tcl \
+		$(check_openroad) $(CHECK_SCRIPTS)/targets.tcl > $(CHECK_TARGETS_SELFTEST)/check.log 2>&1
+	grep -E '^FAIL  hold_buffers' $(CHECK_TARGETS_SELFTEST)/check.log
+	grep -E '^FAIL  slvt' $(CHECK_TARGETS_SELFTEST)/check.log
+	grep -E '^FAIL  gray_spread  u_fifo_down.u_write_sync:' $(CHECK_TARGETS_SELFTEST)/check.log
+	grep -E '^FAIL  gray_delay  u_fifo_down.u_write_sync:' $(CHECK_TARGETS_SELFTEST)/check.log
+	grep -E '^pass  gray_spread  u_fifo_down.u_read_sync:' $(CHECK_TARGETS_SELFTEST)/check.log
+	grep -E '^FAIL  clock_slew' $(CHECK_TARGETS_SELFTEST)/check.log
+
+# flat timing of both levels, one corner and mode a session
+CHECK_FLAT = $(CHECK_BUILD)/flat
+check_flat = $(call check_run,$(call check_flat_session,$(1),$(2)) CHECK_REPORT=$(CHECK_FLAT)/$(1).$(2) \
+	$(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECK_FLAT)/$(1).$(2).log)
+
+check-flat: $(check_flat_inputs)
+	@mkdir -p $(CHECK_FLAT)
+	@status=0; $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call check_flat,$(corner),$(mode)))) \
+	$(call check_summary,$(CHECK_FLAT)/*.log); exit $$status
+
+# the flat check must fail without the partition's parasitics, and on the
+# real inputs with 2 ns added to a clk_core path inside u_port3
+CHECK_FLAT_SELFTEST = $(CHECK_BUILD)/flat_selftest
+check-flat-selftest: $(check_flat_inputs)
+	rm -rf $(CHECK_FLAT_SELFTEST) && mkdir -p $(CHECK_FLAT_SELFTEST)
+	! $(call check_flat_session,slow,func) CHECK_PORT_SPEF=$(CHECK_FLAT_SELFTEST)/missing.spef \
+		CHECK_REPORT=$(CHECK_FLAT_SELFTEST)/missing $(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl \
+		> $(CHECK_FLAT_SELFTEST)/missing.log 2>&1
+	grep -E '^FAIL  inputs  no partition SPEF' $(CHECK_FLAT_SELFTEST)/missing.log
+	! $(call check_flat_session,slow,func) CHECK_INJECT=$(CHECK_SCRIPTS)/selftest_flat.tcl \
+		CHECK_REPORT=$(CHECK_FLAT_SELFTEST)/late $(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl \
+		> $(CHECK_FLAT_SELFTEST)/late.log 2>&1
+	grep -E '^FAIL  setup  func slow' $(CHECK_FLAT_SELFTEST)/late.log
+	grep -F 'u_port3/u_link.u_progress_sync.q' $(CHECK_FLAT_SELFTEST)/late.setup.rpt

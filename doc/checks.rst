@@ -1,0 +1,278 @@
+Own checks
+==========
+
+The sign-off command does not trace scan chains, simulate resets from an
+unknown state, time the two levels together, or measure the clock-tree,
+Gray-bus, hold-buffer and threshold-voltage targets of the specification.
+Short scripts in ``scripts/checks`` cover these, and ``checks.mk`` runs them.
+Each check prints one ``pass`` or ``FAIL`` line for every item that it
+judges, and ``note`` lines for figures without a limit. It exits non-zero
+on a miss. A check that cannot run also prints ``FAIL`` and exits non-zero:
+a missing database, netlist, SPEF, liberty file or tree list, a setting
+that is not given, a loaded net without extracted parasitics, a tool error,
+a crash, a time-out or an output line that cannot be read. Every check has
+a self-test target that gives it a bad input and passes only when the check
+fails on it.
+
+Running the checks
+------------------
+
+The clock-tree, target and flat checks run at both corners (SS and FF) and
+in both modes (``func`` and ``shift``), one OpenROAD or OpenSTA session for
+each, with ``CHECK_THREADS`` threads (2 by default). Logs are written under
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - runs
+   * - ``checks``
+     - every check below on both levels
+   * - ``check-scan-port``, ``check-scan-top``
+     - scan shift of the partition alone, and of the top with the
+       partition's netlist in all eight instances
+   * - ``check-reset``
+     - four-state reset simulation of the RTL
+   * - ``check-clock-tree-port``, ``check-clock-tree-top``
+     - insertion delay and skew, the partition from its database, the top
+       flat
+   * - ``check-targets-port``, ``check-targets-top``
+     - hold-buffer share, SLVT share, utilization, Gray buses and clock-path
+       slew on each level's database
+   * - ``check-flat``
+     - setup and hold of the whole block, flat
+   * - ``check-selftests``
+     - every self-test
+
+``check-scan``, ``check-clock-tree`` and ``check-targets`` run both levels.
+The targets that end in ``-port`` need only the partition, so they can run
+before the top is finished.
+
+Each level's database defaults to its final one (``6_final.odb`` with
+``6_final.spef``) of the flow variant ``base``. ``CHECK_PORT_VARIANT`` and
+``CHECK_TOP_VARIANT`` name another variant, for example ``eco`` for the
+partition's hold ECO. ``CHECK_PORT_STAGE`` and ``CHECK_TOP_STAGE`` name
+another stage, for example ``make check-scan-port CHECK_PORT_STAGE=3_place``.
+An earlier stage has no extracted parasitics, so its sessions use the
+placement estimate and say so in their ``session`` line. ``CHECK_PORT_ODB``,
+``CHECK_PORT_SPEF``, ``CHECK_TOP_ODB`` and ``CHECK_TOP_SPEF`` name any
+other file, and an empty SPEF name also selects the estimate. A SPEF that is
+named and missing fails the check. Netlists are written from the databases
+into ``build/checks/netlists``.
+
+Where a SPEF is read, every driver of a net with loads must be annotated,
+apart from tie cells. In the flat sessions a net that crosses into a
+partition has its two parts in two SPEF files, and the timer reports the
+loads on the far side as outside the net's parasitics. These are counted in
+a ``note`` line. Any other partly annotated net fails the check.
+
+The flat sessions (``check-clock-tree-top``, ``check-flat``) read these
+netlists and the flow's SPEF of each level by default. With
+``CHECK_FLAT_FROM=signoff`` they read instead the final netlist and the
+parasitics of each corner that the sign-off command extracted in a whole
+run of each level (``layout/final.v`` and ``parasitics/SS.spef`` or
+``FF.spef`` under ``build/signoff/wps_port`` and ``build/signoff/wps_top``,
+or under ``CHECK_SIGNOFF_OUT``).
+
+CI runs ``check-reset`` and ``check-reset-selftest`` beside the flow, and
+``check-scan-port``, ``check-scan-selftest`` (both with
+``CHECK_PORT_STAGE=3_place``) and ``check-clock-tree-selftest`` on the placed
+partition that it builds. The other checks need a routed database and run
+outside CI.
+
+Scan shift
+----------
+
+``scan_shift.py`` simulates the netlist in Icarus with ``test_mode`` and
+``scan_en`` high, all other inputs low, and the scan clock on the clock
+ports (``scan_clk`` at the top, ``clk_core`` and ``clk_eng`` for the
+partition alone). Cell names of every threshold voltage are mapped to the
+kit's RVT models in a run-time copy of the netlist. The kit's sequential
+models are not used, because in a zero-delay simulation a register further
+down the clock tree than its neighbour would sample that neighbour's new
+value. Own models of the scan flop, flop, clock gate and lockup latch
+(``cell_models.v``) give every state element a 50 ps clock-to-output delay
+instead.
+
+The chains are first traced in the netlist from each ``scan_in`` port
+through buffers, inverters, lockup latches and, at the top, through each
+partition instance, whose own chain length is traced in the partition's
+netlist. The simulation then shifts an independent random pattern into
+every chain for the longest traced length plus 200 cycles, and compares
+each ``scan_out`` with its input, delayed by the chain's length and
+inverted where the chain inverts. An unknown output bit counts as wrong.
+Every scan flop must lie on a chain.
+
+The self-test ties the scan enable of one scan flop low in a copy of the
+partition's netlist. The chain still traces, so only the simulation can see
+the fault, and the self-test expects wrong bits on that chain.
+
+Reset
+-----
+
+``reset_x_tb.sv`` starts the RTL with every register unknown and every data
+input unknown, with the valid and select inputs low. The engine clocks run
+at periods from 1.112 to 10 ns. Every reset is applied at its minimum
+length from the specification (64 ``clk_core`` cycles for ``rst_core_n``,
+8 engine cycles for each ``rst_eng_n``, 4 ``pclk`` cycles for ``presetn``),
+then one register read is made. After that the core reset, each engine
+reset and the APB reset are applied alone at the same lengths, and a
+register read follows the APB reset. From the end of the first resets to
+the end of the run, every 50 ps, the testbench checks these outputs for X
+or Z:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - level
+     - outputs
+   * - wps_top
+     - ``parser_ready``, ``apb_pready``, ``apb_pslverr``,
+       ``eng<p>_tx_valid``, ``eng<p>_rx_ready``, ``eng<p>_grant``
+   * - wps_port (each instance)
+     - ``desc_ready``, ``req_valid``, ``req_kind``, ``req_store``,
+       ``req_last``, ``req_hold``, ``prog_row_valid``, ``prog_row_upper``,
+       ``prog_count``, ``stat_live``, ``stat_wait_reset``, ``stat_aborted``,
+       ``stat_error``, ``stat_idle``, ``eng_tx_valid``, ``eng_rx_ready``,
+       ``eng_grant``
+
+Note that a register whose reset is missing is only seen where its unknown
+value reaches one of these outputs while the block is idle or during the
+register read. A missing reset of a state register whose ``default`` branch
+recovers a known state, or of a register reloaded every cycle, is not seen.
+The self-test removes the reset of the port's sticky error flag in a copy
+of the RTL and expects ``stat_error`` to be reported unknown.
+
+Clock trees
+-----------
+
+The sinks are the clock pins of the registers and the clock pins of the
+macros (``wclk`` and ``rclk`` of each FIFO macro, ``clk`` of each SRAM).
+Clock-gate pins are not sinks, and their range of arrival is given in a
+``note`` line. The ``func`` session names each sink's tree and writes the
+list to ``build/checks/clock_tree``. The ``shift`` session, in which
+``scan_clk`` drives every tree, reads that list back, so both run in that
+order at each corner. The shift session releases ``scan_en`` from its case
+analysis, because OpenSTA passes no clock edge through a clock gate whose
+scan enable is held at 1 (3,280 of the partition's 4,574 sinks are then
+untimed). The arrivals do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - measured as
+   * - insertion delay
+     - latest arrival of a rising edge at a sink of the group, with the
+       SDC's 5% late derate, from the clock pin of the level
+   * - skew
+     - latest late arrival less earliest early arrival in the group, as
+       ``report_clock_latency`` gives it. It carries the OCV derates
+       without common-path credit, so it bounds the skew between any two
+       sinks from above. The spread of the late arrivals alone is given
+       beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - level
+     - group
+     - limits
+   * - wps_port
+     - ``clk_eng``
+     - insertion 350 ps, skew 80 ps
+   * - wps_port
+     - ``clk_core``
+     - insertion 350 ps (the partition's share of 600 ps), skew 80 ps
+   * - wps_top, flat
+     - ``clk_core`` in each partition instance
+     - insertion 600 ps from the top's clock port, skew 80 ps
+   * - wps_top, flat
+     - ``clk_core`` over the top and all eight partitions
+     - skew 100 ps
+   * - wps_top, flat
+     - each engine clock in its partition instance
+     - skew 80 ps
+
+The self-test runs the check on the placed partition, which has no tree,
+and expects it to miss the ``clk_eng`` limits.
+
+Targets
+-------
+
+Hold buffers are the instances whose names begin with ``hold``, the name
+that ``repair_timing -hold`` gives them. The standard-cell area excludes
+macros (the partitions at the top), taps, decaps and fill. SLVT cells are
+those of the ``_SL`` library. Utilization is the area of cells, taps and
+macros over the core, and is reported without a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - wps_port
+     - wps_top
+   * - hold-buffer area over standard-cell area
+     - under 8%
+     - under 10%
+   * - SLVT cells over all standard cells
+     - at most 25%
+     - at most 25%
+
+The Gray buses are the write and read pointers of both FIFOs, the progress
+count and the grant count, from their launch registers to the first stage
+of their synchronizers (``u_fifo_down.u_write_sync``,
+``u_fifo_down.u_read_sync``, ``u_fifo_up.u_write_sync``,
+``u_fifo_up.u_read_sync``, ``u_link.u_progress_sync``,
+``u_eng.u_grant_sync``). Each bit is measured against its own capturing
+register's clock arrival. Its window runs from its earliest data arrival
+less the latest clock arrival to its latest data arrival less the earliest
+clock arrival, over rising and falling data. The spread is the width of the
+union of the windows of all bits of the bus, against 200 ps, and the spread
+of the late arrivals alone is given beside it. The delay runs from the
+launch register's clock pin to the first stage's D pin, as
+``set_max_delay -ignore_clock_latency`` counts it, against 1,111 ps. Both
+are measured in the functional mode only, on the partition.
+
+Clock-path slew is judged where the SDC sets ``set_max_transition
+-clock_path``. Every such command is recorded as the SDC is read, and the
+smallest value is the limit for every pin of the clock network, rising and
+falling. Neither level's SDC sets one, so the check gives the worst slew in
+a ``note`` line.
+
+The self-test renames the CTX buffer registers to ``hold`` names and swaps
+half of the RVT cells to SLVT in a copy of the final partition database.
+It reads the copy with one Gray bit of ``u_fifo_down.u_write_sync`` 1 ns
+late and a clock-path limit of 20 ps, and expects the hold share, the SLVT
+share, that bus's spread and delay, and the slew to fail while the other
+buses pass. The Gray buses need a built tree, so the self-test runs on the
+final database.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` runs in OpenSTA with the top's netlist, the partition's
+netlist linked into all eight instances, the partition's SPEF read with
+``read_spef -path`` for each instance, and the top's SPEF. It reads the top's
+SDC of one mode (``SIGNOFF_MODE`` set, so that the test inputs are held by
+case analysis as in sign-off) and the liberty of one corner in each session.
+The top's constraints do not bound the crossings inside the partitions, so
+the check adds the partition's own exceptions for every engine clock: a
+``set_max_delay -ignore_clock_latency`` of 1,111 ps each way between
+``clk_core`` and ``clk_eng_<p>``, and a false path for hold, for the reason
+given in the partition's constraints. It reports the worst and total
+negative setup and hold slack and writes the five worst paths of each to
+``build/checks/flat``.
+
+The self-test names a partition SPEF that does not exist and expects the
+check to fail without timing anything. It then adds 2 ns to the wire into
+the second stage of one synchronizer in ``u_port3``, a ``clk_core`` path,
+and expects a setup miss with that path among the worst. This part needs a
+top that meets timing otherwise, so it can first be seen to work on the
+final top.
