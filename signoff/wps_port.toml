@@ -55,3 +55,48 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+[[coverage.exclude]]
+module = "wps_port_seq"
+text = ["default: begin"]
+reason = "the state register takes only the twelve named states of its 4-bit type and resets to S_IDLE, so no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "wps_port_up"
+text = ["default: begin"]
+reason = "the state register takes only the five named states of its 3-bit type and resets to P_HEAD, so no input leads to an unused code"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flop after synthesis and stitches the four chains by placement; the RTL ties scan_out low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_eng_n"]
+to = ["u_eng.u_reset_sync.stage1"]
+reason = "the engine reset is asynchronous to clk_eng and enters the partition's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_enable"]
+to = ["u_eng.u_enable_sync.stage1"]
+reason = "the port enable is a configuration level written on clk_core and held while the engine side runs; one two-flop synchroniser carries it to clk_eng"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_down.write_gray", "u_fifo_down.read_gray", "u_fifo_up.write_gray", "u_fifo_up.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step, each bit through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eng.progress_gray", "u_eng.progress_count[9]", "u_seq.grant_gray", "u_seq.step[9]"]
+reason = "Gray-coded progress and grant counts, each bit through its own two-flop synchroniser; synthesis shares the top bit of each Gray count with its binary count, whose top bit is the same"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eng.live", "u_link.ack", "u_link.closed"]
+reason = "engine-reset handshake levels (live, acknowledge, closed), each held until the other side answers, each through a two-flop synchroniser"
