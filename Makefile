@@ -26,7 +26,7 @@ test ci:
 
 # function checks
 function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 # constraints and taps before routing
 early-port: port-place

@@ -850,3 +850,28 @@ seventeen banks. Macro power is taken as 3 mW per 256x64 bank (51 mW in
 all) and 2 mW per FIFO macro (4 mW per partition). These are assumed values
 for memories with only a typical view, so the power and drop figures that
 rest on them are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fb59cce``, the last commit that changed
+``rtl/``. A later change to the RTL needs a reason from a report, a review or
+a failing test, and its commit gives that reason. The outlines derived under
+"Floorplan" are frozen with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - die
+     - core
+   * - wps_port
+     - 46.224 x 154.44 um
+     - 45.36 x 153.36 um, inset 0.432 um east and west and 0.54 um north and
+       south
+   * - wps_top
+     - 460.08 x 255.96 um
+     - 455.76 x 251.64 um, inset 2.16 um on every side
+
+From the freeze on, CI also runs the coverage check at both levels.
