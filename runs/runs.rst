@@ -173,3 +173,146 @@ estimates.
      - 3,809
      - 64%
      - de79086+
+   * - r20
+     - 2026-12-24
+     - wps_port
+     - clock tree: FAIL (RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 31d187e+
+   * - r21
+     - 2026-12-24
+     - wps_port
+     - clock tree, global route
+     - -23.0
+     - -914.3
+     - +4.1
+     - 0
+     -
+     - 25,680
+     - 3,657
+     - 61.2%
+     - 31d187e+
+   * - r22
+     - 2026-12-24
+     - wps_port
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 25,680
+     - 3,657
+     - 61.2%
+     - 31d187e+
+   * - r41
+     - 2026-12-24
+     - wps_top
+     - clock tree (scratch): not usable
+     - -4,635.6
+     - -4,011,439.6
+     - -2,869.7
+     -
+     -
+     - 29,832
+     -
+     -
+     - 31d187e+
+   * - r23
+     - 2026-12-24
+     - wps_port
+     - final stage, views
+     - +14.2
+     - 0
+     - -2.2
+     -
+     -
+     - 25,680
+     - 3,657
+     - 61%
+     - 7b1b248
+   * - r24
+     - 2026-12-24
+     - wps_port
+     - sign-off: FAIL (equiv, rtl, crossings, slack, record)
+     - +14.2
+     -
+     - -56.9 (shift)
+     -
+     -
+     -
+     - 3,657
+     -
+     - c9417a5+
+   * - r25
+     - 2026-12-24
+     - wps_port
+     - sign-off, recorded: FAIL (hold)
+     - +14.2
+     -
+     - -56.9 (shift)
+     -
+     - 0
+     - 25,680
+     - 3,657
+     - 61.2%
+     - 4f7269b
+   * - r42
+     - 2026-12-24
+     - wps_top
+     - placement (routed partition's views)
+     - +99.1
+     - 0
+     - -21.7
+     -
+     -
+     - 26,412
+     - 3,805
+     - 63.9%
+     - 7b1b248
+   * - r43
+     - 2026-12-24
+     - wps_top
+     - clock tree: FAIL (RSZ-0060)
+     - -275.9
+     -
+     - -97.8
+     -
+     -
+     -
+     -
+     -
+     - 7b1b248+
+   * - r44
+     - 2026-12-24
+     - wps_top
+     - clock tree; global route stopped
+     - -312.9
+     - -12,908.7
+     - -5.1 (SS)
+     - 0
+     -
+     - 32,177
+     -
+     -
+     - 7b1b248+
+   * - r45
+     - 2026-12-24
+     - wps_top
+     - clock tree, global route
+     - -152.3
+     - -283.2
+     - +4.5
+     - 0
+     -
+     - 34,339
+     - 4,537
+     - 64.6%
+     - c4a7092
