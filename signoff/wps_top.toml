@@ -43,6 +43,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop of the top for a scan flop after synthesis and stitches its four chains by placement; the RTL ties the top's own scan_out bits low"
 
+# inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["parser_data[0]", "parser_data[1]", "parser_data[2]"]
+reason = "descriptor bits 2:0 carry no field in either descriptor type and are ignored (interface specification, Parser descriptors)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than nine bits, so APB write data above bit 8 is ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1"]
+reason = "the core reset is asynchronous to clk_core and enters the top's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync_pclk.stage1"]
+reason = "the APB reset is asynchronous to pclk and enters the top's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the register handshake between pclk and clk_core, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_address", "u_regs.held_data", "u_regs.held_write"]
+reason = "APB address, data and direction held on pclk from the request until the acknowledge, and taken on clk_core only when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.read_error"]
+reason = "read data and error held on clk_core before the acknowledge is raised, and taken on pclk only when the synchronised acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_eng_n"]
+to = ["u_port*.rst_eng_n"]
+reason = "each engine reset goes straight to its partition, whose own two-flop reset synchroniser the partition's run checks as a reset crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.enable"]
+to = ["u_port*.cfg_enable"]
+reason = "the port enable is a configuration level on clk_core that each partition carries to its engine clock through its own two-flop synchroniser, which the partition's run checks"
+
 [[coverage.exclude]]
 module = "wps_port_seq"
 text = ["default: begin"]
