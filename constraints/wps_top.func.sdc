@@ -89,17 +89,10 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 
 # resets
 # each raw reset is asynchronous to its clock and enters a two-flop
-# synchroniser (the engine resets inside the partitions), so it is bounded
-# like a crossing and has no hold check.
-set_input_delay {*}$core -max 400 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$apb -max 400 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
-for {set p 0} {$p < 8} {incr p} {
-  set eng [at_mean_arrival clk_eng_$p]
-  set_input_delay {*}$eng -max 450 [get_ports "rst_eng_n\[$p\]"]
-  set_input_delay {*}$eng -min 0 [get_ports "rst_eng_n\[$p\]"]
-}
+# synchroniser (the engine resets inside the partitions). It takes no input
+# delay, since a budget against the registers' mean arrival would start it
+# after the whole top tree, and its path is bounded to one clk_core period
+# from the port, with no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n presetn rst_eng_n[*]}]
 # asynchronous reset inputs, sampled by synchronisers only
 set_false_path -hold -from [get_ports {rst_core_n presetn rst_eng_n[*]}]

@@ -7,9 +7,9 @@ synth = "build/flow/wps_top/results/asap7/wps_top/base/1_2_yosys.v"
 odb = "build/flow/wps_top/results/asap7/wps_top/base/6_final.odb"
 gds = "build/flow/wps_top/results/asap7/wps_top/base/6_final.gds"
 
-# test and reset inputs, and the scan ports in functional mode
+# test inputs and the scan ports in functional mode
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "rst_*", "presetn", "test_mode", "scan_en"]
+name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]

@@ -9,7 +9,7 @@ foreach corner {slow fast} {
   puts "final: $corner corner"
   report_checks -scenes $corner -path_delay max -format end -group_path_count 5
   report_checks -scenes $corner -path_delay min -format end -group_path_count 5
-  report_clock_skew -scenes $corner -clocks clk_core -setup -include_internal_latency
+  report_clock_skew -scenes $corner -setup -include_internal_latency
   report_clock_latency -scenes $corner -clocks clk_core -include_internal_latency
 }
 report_tns

@@ -32,7 +32,7 @@ foreach corner {slow fast} {
   puts "report: $corner wns [format %.1f [worst_slack -corner $corner -max]]"
   puts "report: $corner worst hold [format %.1f [worst_slack -corner $corner -min]]"
   if {$stage >= 4} {
-    report_clock_skew -scenes $corner -clocks clk_core -setup -include_internal_latency -digits 1
+    report_clock_skew -scenes $corner -setup -include_internal_latency -digits 1
   }
 }
 if {$stage >= 4} {
