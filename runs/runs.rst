@@ -316,3 +316,29 @@ estimates.
      - 4,537
      - 64.6%
      - c4a7092
+   * - r46
+     - 2026-12-24
+     - wps_top
+     - detailed route, GDS
+     - -57.2
+     - -525.3
+     - -6.5
+     - 0
+     - 0
+     - 34,339
+     - 4,537
+     - 64.6%
+     - c4a7092+
+   * - r47
+     - 2026-12-24
+     - wps_top
+     - whole sign-off: FAIL (slack, clocks, electrical, levels)
+     - -57.2
+     -
+     - -591.6
+     - 0
+     - 0
+     - 34,339
+     - 4,537
+     - 64.6%
+     - 4e3da52+
