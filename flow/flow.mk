@@ -149,8 +149,9 @@ $(eval $(call flow_stage,wps_top,grt,cts,do-5_1_grt,\
 $(eval $(call flow_stage,wps_top,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	$(TOP_CONFIG),\
 	$(TOP_RESULTS)/5_route.odb))
-$(eval $(call flow_stage,wps_top,final,route,do-finish do-gds,\
-	$(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(FLOW_SCRIPTS)/top_final_report.tcl,\
+# the partitions' layout comes from the routed partition's GDS
+$(eval $(call flow_stage,wps_top,final,route,ADDITIONAL_GDS=$(PORT_RESULTS)/6_final.gds do-finish do-gds,\
+	$(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(FLOW_SCRIPTS)/top_final_report.tcl $(PORT_RESULTS)/6_final.gds,\
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -205,8 +206,10 @@ PORT_IMAGE_FROM ?= place
 PORT_IMAGE_STEM = $(patsubst $(PORT_IMAGE_FROM)=%,%,$(filter $(PORT_IMAGE_FROM)=%,place=3_place cts=4_cts route=5_route final=6_final))
 port-image: $(FLOW_BUILD)/wps_port/done/$(PORT_IMAGE_FROM)
 	$(call layout_image,$(PORT_RESULTS)/$(PORT_IMAGE_STEM).odb,$(IMAGE))
-top-image: top-place
-	$(call layout_image,$(TOP_RESULTS)/3_place.odb,$(IMAGE))
+TOP_IMAGE_FROM ?= place
+TOP_IMAGE_STEM = $(patsubst $(TOP_IMAGE_FROM)=%,%,$(filter $(TOP_IMAGE_FROM)=%,place=3_place cts=4_cts route=5_route final=6_final))
+top-image: $(FLOW_BUILD)/wps_top/done/$(TOP_IMAGE_FROM)
+	$(call layout_image,$(TOP_RESULTS)/$(TOP_IMAGE_STEM).odb,$(IMAGE))
 
 .PHONY: FORCE
 FORCE:
