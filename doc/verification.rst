@@ -6,7 +6,10 @@ interface specification. It drives the parser and APB ports, runs eight
 engine models on the engine ports, and compares everything that comes out
 with a reference model written from the specification alone. The engine port
 partition is tested where it stands: every run uses all eight ports, so
-``u_port0`` to ``u_port7`` each carry traffic, resets and errors.
+``u_port0`` to ``u_port7`` each carry traffic, resets and errors. A second,
+smaller testbench drives one ``wps_port`` from its own pins, for the rules of
+the partition's interface that the pins of ``wps_top`` do not show (see
+"Partition testbench").
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +29,10 @@ partition is tested where it stands: every run uses all eight ports, so
        the dispatcher (sequence numbers, round robin, barrier rows, context
        source and capture table), the grant rule, the line-store and
        snapshot contents expected at each read, and the figures
+   * - ``tb/wps_port_tb.sv``
+     - module ``wps_port_tb``: one ``wps_port`` with a store model on
+       ``req_`` and ``rsp_``, the grant target, an engine model on ``eng_``,
+       the reset, abort and latency checks, and the four partition runs
 
 Verilator builds the bench with ``--binary --timing`` from the design's
 files, ``models/fakeram_256x64.sv`` and ``models/fakeregfile_128x64.sv``. A
@@ -310,6 +317,139 @@ Runs
        all resets, reset register values, a VVC and an HEVC picture
      - resets together, random start state, the test clock selection
 
+Partition testbench
+-------------------
+
+``tb/wps_port_tb.sv`` places one ``wps_port`` with its default
+``QUEUE_DEPTH`` and stands in for the top around it. The partition's
+configuration runs it as an extra bench, which signoff runs in its coverage
+and mutant checks but not in its bench check, and does not count at a
+release. ``clk_core`` runs at ``+period_ns`` and ``clk_eng`` at 1.112 ns, and
+every input is driven at the falling edge of its clock.
+
+The bench deals descriptors with ``base``, ``upper``, ``upper_port`` and
+``upper_base`` filled in as the dispatcher would, and sets ``grant_count`` to
+the end of the row that ``prog_row_`` shows, so that every row is granted in
+full, as a barrier row is. The store model answers each read burst with new
+words, one per cycle, 2 to 12 cycles after it takes the request, and drives
+``req_ready`` at random or holds it low for a stretch. The engine model
+checks every message that it receives, decodes one CTU per credit, sends the
+CTU's LINE messages (some of them empty) and, after the capture CTU, the
+SNAP, and pulses ``progress`` after the CTU's last upstream beat. Every
+upstream word that the port takes adds one expected write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - what is compared
+   * - store requests
+     - reads and writes in the expected order, with kind, store, address,
+       word, data, ``req_last``, the snapshot tag, and ``req_hold`` with its
+       port and need on the line store; fields held until the transfer; at
+       most one read outstanding
+   * - messages to the engine
+     - ROW header from the descriptor with every other bit zero, CTX header
+       and length, snapshot and LINE payloads equal to the store words in
+       the order read, bit 7 clear in every init context byte
+   * - core reset
+     - from the third ``clk_core`` edge of ``rst_core_n``, ``req_valid``,
+       ``desc_ready``, ``prog_row_valid``, ``stat_aborted``, ``stat_error``
+       and ``stat_live`` low; after it, ``req_valid``, ``prog_row_valid``,
+       ``stat_aborted`` and ``stat_error`` low until the port takes a
+       descriptor; after a core reset alone, ``stat_wait_reset`` high and
+       ``eng_tx_valid``, ``eng_rx_ready`` and ``eng_grant`` low until the
+       engine reset
+   * - engine reset
+     - ``eng_tx_valid``, ``eng_rx_ready`` and ``eng_grant`` low from the
+       fifth ``clk_eng`` edge of ``rst_eng_n``; ``stat_live`` high within 200
+       ``clk_core`` cycles of the last reset
+   * - abort
+     - ``stat_aborted`` and ``stat_abort_seq`` after an engine reset of a
+       port that holds a row, neither after one of a port that holds none;
+       no descriptor taken while ``stat_aborted`` is high; from the first
+       edge with ``stat_aborted`` high, no more writes than the request
+       register held when it rose: the request on the pins, and one skid
+       entry if ``req_valid`` was high and ``req_ready`` low at the edge of
+       the abort
+   * - completion
+     - with every row done, ``stat_idle`` high, ``prog_count`` equal to the
+       ``progress`` pulses and the credits equal to the CTUs started;
+       ``stat_error`` set by a message of type 15h
+   * - crossing latencies
+     - in ``latency``, the last CTX word of a snapshot load on
+       ``eng_tx_data`` no later than the fifth ``clk_eng`` edge after its
+       FIFO write, which is the ``clk_core`` edge after the one at which the
+       port input register takes it from ``rsp_data``; the last SNAP word in
+       the request register no later than the fifth ``clk_core`` edge after
+       its FIFO write, which is two ``clk_eng`` edges after the engine's last
+       beat
+
+The reset and abort rules follow the interface specification.
+``rst_core_n`` reaches the partition already synchronized, every register
+has a synchronous reset, and the core reset clears the core side of the
+port, so the request register is empty after the first edge of the reset.
+The bench allows two. An aborted port drops every upstream word (Engine port
+units, "Upstream pipeline"), and only requests that were in its request
+register when ``ABORTED`` was set may still be accepted (Interface,
+"Resets"). Reads are not counted there, because the interface lets an
+aborted port's requests be accepted and discarded and gives the dropping
+rule for upstream words only. The latency bounds are the upper ends of the
+table "Crossing latencies" in the Engine port units chapter: 1 ``clk_core``
+plus 4 or 5 ``clk_eng`` downstream, and 2 ``clk_eng`` plus 4 or 5
+``clk_core`` upstream. They are checked only where the table applies, for a
+load into an idle port whose engine takes every beat at a clock within 0.1%
+of ``clk_core``, with the store always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - run
+     - what it does
+     - covers
+   * - ``traffic``
+     - 24 random rows (HEVC and VVC, 128x128 CTUs, widths 1 to 10, with and
+       without upper data, snapshot and init contexts), ``req_ready`` and
+       ``tx_ready`` high in 70% of the cycles, gaps between upstream beats,
+       about one LINE message in seven empty; then a message of type 15h
+       with no row held, and four more rows
+     - requests, messages, ``stat_error``
+   * - ``reset_core``
+     - eight rounds: six rows, then ``req_ready`` held low from before a
+       waiting request until 1 to 6 cycles after a core reset of 64 to 80
+       cycles; in even rounds a core reset alone with the engine reset 20
+       to 200 cycles after it, in odd rounds an engine reset inside the core
+       reset; then three rows. The run fails if fewer than six resets meet
+       a waiting request
+     - core reset, ``WAIT_RESET``
+   * - ``abort``
+     - ten rounds: a VVC row that captures, whose writes ``req_ready`` holds
+       back for 20 to 400 cycles so that the upstream FIFO fills;
+       ``req_ready`` high again and an engine reset 0 to 30 cycles later; a
+       row offered to the aborted port; a flush (core reset with an engine
+       reset inside it); in every third round an engine reset with no row
+       held; then two rows
+     - abort
+   * - ``latency``
+     - 40 snapshot loads, three in four of them VVC, each into an idle port
+       whose engine takes every beat, with the store always ready; the run
+       fails if fewer than 30 CTX or SNAP messages are timed
+     - crossing latencies
+
+The configuration also runs ``traffic`` and ``abort`` with ``+seed=2``. In the
+coverage check of the partition's run below, the six runs simulate 82 us in
+less than 1 s of processor time, and ``latency`` times the last CTX word at
+5 ``clk_eng`` edges and the last SNAP word at 5 ``clk_core`` edges at worst
+over 40 loads each. The core reset, abort and both latency checks were each
+seen to fail on a copy of the partition's RTL changed by hand outside the repository:
+the request register without its core reset, the parser's write request
+without ``!aborted``, the CTX buffer without its direct path, and a third
+synchronizer stage on the upstream FIFO's write pointer. The engine reset,
+completion and message checks repeat rules of the top-level bench and were
+not run against such a copy.
+
 Results
 -------
 
@@ -382,32 +522,80 @@ that it prints.
 The grant latency bound is 12,222 ps, and the worst latency timed is 8,897
 ps. The snapshot figure is discussed under "Figures".
 
-The mutant checks (``signoff run signoff/NAME.toml --only
-lock,design,bench,mutants``) give these results with this bench. The
-mutants are applied in every ``wps_port`` instance at the port level, and in
-one instance at the top. Mutants proved equivalent by the check are replaced
-and not counted.
+The mutant checks give the results below. The partition's configuration
+applies each mutant in every ``wps_port`` instance of the top-level bench
+and in the ``dut`` of the partition bench, and the top's applies it in one
+instance. Mutants proved equivalent by the check are replaced and not
+counted. Each row names the commit at which ``signoff run
+signoff/NAME.toml -j 3 --only lock,design,bench,coverage,mutants --out
+build/signoff/LEVEL.function`` gave it. The partition bench changed nothing
+at the top, whose bench and draw are the same in both runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 12 22 22
 
    * - level
+     - benches
+     - commit
      - random mutants caught (bar 26 of 30)
      - control mutants caught (bar 14 of 20)
    * - ``wps_top``
+     - top-level
+     - ``6e9d5fb``
      - 26 of 30
      - 20 of 20
-   * - ``wps_port`` (in ``dut``)
+   * - ``wps_top``
+     - top-level
+     - ``451c16e``
+     - 26 of 30
+     - 20 of 20
+   * - ``wps_port``
+     - top-level (in ``dut``)
+     - ``6e9d5fb``
      - 27 of 30
      - 18 of 20
+   * - ``wps_port``
+     - top-level and partition
+     - ``451c16e``
+     - 27 of 30
+     - 20 of 20
 
-Each survivor was followed from its line to the pins of ``wps_top``. None
-of them changes an outcome that the interface specification fixes, so no
-run was added for them. Five leave the pins unchanged in every reachable
-state, three only move words through a port a few cycles earlier or later
-where the specification sets no bound, and one changes ``STATUS.IDLE`` in a
-way that the specification allows.
+The partition bench catches the two control mutants that survived the
+top-level bench. Neither changes anything at the pins of ``wps_top``, where
+the fabric is reset with the port and discards every request of an aborted
+port, but both change the partition's own ``req_`` outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - change
+     - run
+     - check that fails
+   * - ``wps_port_up.sv:231``, ``!aborted`` stuck at 1 in ``write_valid``
+     - ``abort``
+     - a second write after ``stat_aborted`` rose with one request in the
+       register: the parser's write in the cycle after the abort
+   * - ``wps_port_request.sv:78``, ``rst_n`` stuck at 1 in the reset of
+       ``req_valid``
+     - ``reset_core``
+     - ``req_valid`` high during a core reset in which ``req_ready`` stays
+       low
+
+Signoff counts an extra bench only outside a release, so at a release the
+partition is held to its figures with the top-level bench alone, 27 of 30
+and 18 of 20, which still pass both bars.
+
+Each survivor below was followed from its line to the pins of ``wps_top``,
+and those of the partition also to the pins of ``wps_port``. None of them
+changes an outcome that the specification fixes at the pins of its own
+level. Three leave the pins unchanged in every reachable state. Three only
+move words through a port one cycle later or open a link a few cycles
+sooner. Of these, only the CTX buffer change crosses a bound, the
+partition's downstream crossing latency, and it is drawn at the top, where
+that bound cannot be seen. One changes ``STATUS.IDLE`` in a way that the
+specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -424,51 +612,20 @@ way that the specification allows.
        only compared with 2, which it reaches in the same cycle, so the link
        leaves ``DRAIN`` at the same edge.
    * - port
-     - ``wps_port_up.sv:231``, ``!aborted`` stuck at 1 in ``write_valid``
-       (control)
-     - none at the top. The port is aborted at the edge at which its link
-       leaves ``OPEN``, and the link clears the parser one cycle later, so
-       the mutant adds at most one write request, in that cycle. The
-       request reaches the fabric with the port's ``stat_aborted`` already
-       high, and the fabric discards every request of an aborted port until
-       a core reset or flush. A sequencer read that the extra write keeps
-       out of the request register in that cycle would have been discarded
-       too, and the sequencer withdraws it at the same edge.
-   * - port
-     - ``wps_port_request.sv:78``, request register not cleared by the core
-       reset (control)
-     - none at the top. The fabric is reset with the port, holds
-       ``req_ready`` high from the second cycle of the reset and drops what
-       it takes. The port makes no new request after the first cycle of the
-       reset, so its output register and skid entry are empty after three
-       cycles of a reset that lasts at least 64.
-   * - top
-     - ``wps_fifo_ram_128x64.sv:12``, write clock of the downstream FIFO
-       macro of port 3 inverted
-     - none in simulation. Address, data and enable come from registers on
-       the rising edge of ``clk_core`` and hold for the whole cycle, so the
-       macro stores the same words at the same addresses half a cycle
-       earlier. The reader reads an address only after the write pointer,
-       which moves at the next rising edge, has crossed to it, and the
-       writer writes an address again only after the reader's pointer has
-       passed it. In a netlist the change leaves the write port half a
-       cycle of setup time, which only timing analysis would show.
-   * - top
-     - ``wps_scoreboard.sv:77``, bit 4 of a 10-bit sum forced to 0 before
-       the comparison with 512
-     - none. For a 10-bit unsigned value the comparison with 512 is bit 9
-       alone, which the mutant does not change. The check's own proof did
-       not end within its time limit.
-   * - port
      - ``wps_async_fifo.sv:100``, ``!ram_valid`` stuck at 0 (upstream FIFO)
-     - later upstream words. The FIFO no longer fetches a word into its
-       output register while the parser is not ready for one (at the end of
-       a message, while a commit waits or while a row is loaded). A word that arrives then reaches
-       the parser one ``clk_core`` cycle later. This happens only after the
-       FIFO has run empty, so no word is lost or reordered and the
-       throughput is unchanged. With this mutant ``widest`` ends at 15,982
-       ns instead of 15,842 ns. The specification sets no latency for the
-       upstream path.
+     - later upstream words, within the specified latency. The FIFO no
+       longer fetches a word into its output register while the parser is
+       not ready for one (at the end of a message, while a commit waits or
+       while a row is loaded). A word that arrives then reaches the parser
+       one ``clk_core`` cycle later. This happens only after the FIFO has
+       run empty, so no word is lost or reordered and the throughput is
+       unchanged. With this mutant ``widest`` ends at 15,982 ns instead of
+       15,842 ns. The only upstream latency that the specification gives is
+       that of the last SNAP word (2 ``clk_eng`` plus 4 or 5 ``clk_core``),
+       which arrives while the parser takes a word every cycle. With the
+       change applied by hand to a copy of the RTL, the partition bench's
+       ``latency`` run timed every last SNAP word at 4 or 5 ``clk_core``
+       edges, as it does without it.
    * - port
      - ``wps_sync.sv:12``, engine-side synchronizer of ``ack`` stuck at 1
      - earlier ``LIVE``. The engine side leaves ``WAIT`` without the
@@ -480,17 +637,47 @@ way that the specification allows.
        an engine reset of at least 8 cycles, or one cycle after ``closed``
        falls when a core reset or flush ends. Since no engine clock is
        faster than ``clk_core``, the engine side still opens onto FIFOs that
-       are empty on both sides, only a few cycles sooner, and the
-       specification sets no time for that.
+       are empty on both sides, only a few cycles sooner. The acknowledge
+       is internal to the partition, and the specification sets no time
+       from a reset to ``LIVE``. The partition bench's runs pass with the
+       change applied by hand to a copy of the RTL.
    * - top
-     - ``wps_port_buffer.sv:57``, ``direct`` stuck at 0 (port 4)
+     - ``wps_fifo_ram_128x64.sv:12``, write clock of the downstream FIFO
+       macro of port 3 inverted
+     - none in simulation. Address, data and enable come from registers on
+       the rising edge of ``clk_core`` and hold for the whole cycle, so the
+       macro stores the same words at the same addresses half a cycle
+       earlier. The reader reads an address only after the write pointer,
+       which moves at the next rising edge, has crossed to it, and the
+       writer writes an address again only after the reader's pointer has
+       passed it. In a netlist the change leaves the write port half a
+       cycle of setup time, which only timing analysis would show. A
+       netlist-level bench would not help, because the mutant check changes
+       the RTL and simulates the RTL only, and the gate-level check runs the
+       netlist without mutants.
+   * - top
+     - ``wps_scoreboard.sv:77``, bit 4 of a 10-bit sum forced to 0 before
+       the comparison with 512
+     - none. The change is at the input of Yosys's ``$ge``, on the finished
+       10-bit sum, not inside the adder. For a 10-bit unsigned value the
+       comparison with 512 is bit 9 alone, which the mutant does not change.
+       The check's own proof did not end within its time limit.
+   * - top
+     - ``wps_port_buffer.sv:57``, ``direct`` stuck at 0 in ``out_valid``
+       (port 4)
      - later downstream words. A word that meets an empty CTX buffer passes
        through the buffer's output register instead of going straight into
        the downstream FIFO, so every message of port 4 leaves one
        ``clk_core`` cycle later, with the same capacity and throughput. The
        workload's ``snapshot_cycles`` reads 185 instead of 184. The snapshot
        bound of the specification ends when the port accepts the last word,
-       ahead of this register, and no other bound covers the path.
+       ahead of this register. The only bound that covers the path is the
+       partition's crossing latency from its input register, which the pins
+       of ``wps_top`` do not show. The partition bench's ``latency`` run
+       catches the change (6 ``clk_eng`` edges for the last CTX word, in 4
+       or 5 of 40 loads, with the change applied by hand to a copy of the
+       RTL), but this mutant is drawn only at the top, whose mutant check
+       runs the top-level bench alone.
    * - top
      - ``wps_port.sv:338``, the upstream parser left out of the port's
        ``busy`` (port 4)
@@ -503,13 +690,6 @@ way that the specification allows.
        has been judged by its header, so a row dealt meanwhile is loaded
        after the payload and no data changes.
 
-The two control mutants of the port level change the port's own ``req_``
-outputs, which a bench of ``wps_port`` alone would see. The upstream FIFO,
-acknowledge and CTX buffer mutants would need a bound that the
-specification does not give: a latency through a port in each direction,
-and a time from the end of an engine reset, core reset or flush to
-``LIVE``.
-
 Coverage
 --------
 
@@ -519,6 +699,8 @@ excluded: 1,127 lines and 484 branches at the top, 628 lines and 318
 branches in ``wps_port``. Before the exclusions the top reached 99.6% of its
 lines and 99.4% of its branches. The exclusions below are the same in both
 configurations, apart from the scoreboard, which only the top contains.
+The partition bench adds no line or branch at the partition: its run at
+``451c16e`` reports 100% of both by the top-level bench alone.
 
 .. list-table::
    :header-rows: 1
