@@ -67,7 +67,18 @@ foreach entry $::wps_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(WPS_SDC)
 set_propagated_clock [all_clocks]
+# In shift mode both clock pins carry scan_clk, so the crossings between
+# clk_core and clk_eng get a same-edge hold check there (the shift-mode
+# misses of the first full pass, 40 to 57 ps). Their functional hold
+# exceptions are lifted for the flow from here on, so that the repair meets
+# the shift-mode check as well; the set_max_delay bounds still govern setup.
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_eng]
+unset_path_exceptions -hold -from [get_clocks clk_eng] -to [get_clocks clk_core]
 estimate_parasitics -placement
+# the hold buffers of ASAP7 (HB1xp67 to HB4xp67) give more delay per area
+# than the plain buffers, but the platform's *xp* pattern bars them; they are
+# freed for this repair alone, since later stages read the list again
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -56,8 +56,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WPS_SCRIPTS)/post_cts.tcl
 export WPS_SDC = $(WPS_HOME)/constraints/wps_port.func.sdc
 # the scan hops alone left 3,400 endpoints under a 15 ps hold margin
-# against 850 under zero, so the tree and later stages repair to 5 ps
-export HOLD_SLACK_MARGIN = 5
+# against 850 under zero; at 5 ps, detailed routing left three endpoints
+# 1.7 ps short at FF (r25), and timing flat across both levels reads hold
+# inside a partition a few ps worse than alone, so the tree and later
+# stages repair to 10 ps, with the ASAP7 hold cells freed at the tree
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export GDS_ALLOW_EMPTY = fake.*
