@@ -80,11 +80,42 @@ $(eval $(call flow_stage,wps_port,final,route,do-finish do-gds,\
 	$(PORT_CONFIG) $(FLOW_SCRIPTS)/port_final_rc.tcl $(FLOW_SCRIPTS)/port_final_report.tcl,\
 	$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds))
 
+# hold ECO on the routed partition, written to a flow variant of its own
+# with the final stage's extraction as parasitics. it keys on its own thread
+# count, so the partition's stages keep theirs.
+PORT_ECO_THREADS ?= 4
+PORT_ECO_RESULTS = $(FLOW_BUILD)/wps_port/results/asap7/wps_port/eco
+PORT_ECO_INPUTS = $(PORT_CONFIG) $(FLOW_SCRIPTS)/port_eco.tcl $(FLOW_SCRIPTS)/port_final_rc.tcl \
+	$(FLOW_SCRIPTS)/port_final_report.tcl $(FLOW_ROOT)/constraints/wps_port.func.sdc
+port_eco = $(call flow_orfs,wps_port) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=eco
+
+$(FLOW_BUILD)/wps_port/keys/eco: FORCE $(PORT_ECO_INPUTS) $(FLOW_BUILD)/wps_port/done/final
+	@mkdir -p $(@D)
+	@{ cat $(PORT_ECO_INPUTS) $(FLOW_BUILD)/wps_port/done/final; echo '$(PORT_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(FLOW_BUILD)/wps_port/done/eco: $(FLOW_BUILD)/wps_port/keys/eco
+	rm -f $(PORT_ECO_RESULTS)/6_1_fill.odb $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds
+	$(port_eco) WPS_ECO_SOURCE=$(PORT_RESULTS) \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/port_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(port_eco) do-6_report do-gds
+	@mkdir -p $(@D)
+	sha256sum $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds > $@
+
+.PHONY: port-eco
+port-eco: $(FLOW_BUILD)/wps_port/done/eco
+
 # abstract views from the final database, or an earlier one while the
 # partition is still being closed; one session for each corner, so that each
 # view keeps its own clock-to-output times
 PORT_ABSTRACT_FROM ?= final
 PORT_ABSTRACT_STEM = $(patsubst $(PORT_ABSTRACT_FROM)=%,%,$(filter $(PORT_ABSTRACT_FROM)=%,place=3_place cts=4_cts final=6_final))
+# the ECO's database is the final one of its own variant
+ifeq ($(PORT_ABSTRACT_FROM),eco)
+PORT_ABSTRACT_STEM = 6_final
+$(FLOW_BUILD)/wps_port/done/abstract: private export FLOW_VARIANT = eco
+endif
 
 $(FLOW_BUILD)/wps_port/keys/abstract: FORCE $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM)
 	@mkdir -p $(@D)
@@ -140,7 +171,7 @@ $(eval $(call flow_stage,wps_top,place,floorplan,do-place,\
 	$(TOP_RESULTS)/3_place.odb))
 
 $(eval $(call flow_stage,wps_top,cts,place,do-cts,\
-	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc,\
+	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl $(FLOW_SCRIPTS)/top_test_clocks.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc,\
 	$(TOP_RESULTS)/4_cts.odb))
 # detailed routing starts from the global route that was judged
 $(eval $(call flow_stage,wps_top,grt,cts,do-5_1_grt,\

@@ -1,0 +1,205 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# libraries at the three sign-off corners
+define_corners SS TT FF
+foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
+  foreach file $::env(${key}_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# routed partition and its extraction
+set source $::env(WPS_ECO_SOURCE)
+log_cmd read_db $source/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {SS TT FF} {
+  log_cmd read_spef -corner $corner $source/6_final.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(WPS_HOME)/constraints/wps_port.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+proc eco_report {label} {
+  foreach corner {SS TT FF} {
+    puts [format "eco: %-7s %s setup %6.1f ps  hold %6.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+}
+
+eco_report func
+
+# In shift both clock pins carry scan_clk, so the crossings between clk_core
+# and clk_eng get a same-edge hold check. Their hold exceptions are lifted
+# for the repair, which then sees the functional and the shift hold checks in
+# one session, while the crossings' set_max_delay still guards setup.
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_eng]
+unset_path_exceptions -hold -from [get_clocks clk_eng] -to [get_clocks clk_core]
+eco_report shift
+
+# cells and connections before the edit
+set block [ord::get_db_block]
+log_cmd remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# slew and hold repair
+# Rerouted nets came out slower at their far loads than in the signed-off
+# routing (a 112-load select net went from 306 to 339 ps at FF, against a
+# limit of 320), so slews are repaired to 85% of the limit first.
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+log_cmd repair_design -slew_margin 15 -verbose
+eco_report design
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_report repair
+
+# legalise new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+    dict set moved $name 1
+  } elseif {[dict get $cells_before $name] ne \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+puts "eco: [llength $added] cells added, [expr {[dict size $moved] - [llength $added]}] changed or moved"
+
+# wires of nets whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+
+# An ECO's detailed_route stops with DRT-1231 (a pin without access point)
+# on untouched nets beside the new cells, so the signal nets of every cell
+# within 1 um and one row of a new, resized or moved one are routed again
+# too. Clock nets keep their wires, so that the tree's latencies stay as
+# signed off.
+set halo [ord::microns_to_dbu 1.0]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set boxes {}
+foreach name [dict keys $moved] {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $row}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $row}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    break
+  }
+}
+puts "eco: wires of $rerouted nets removed"
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# a pin that still has no access point loses its net's wire, and the
+# route runs again
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$round > 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error $message
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: DRT-1231 on $pin, wire of [$net getName] removed"
+  }
+}
+
+# routing as in the flow's route stage
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+eco_detailed_route $route_args
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  eco_detailed_route $route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 3 "the ECO left nets unrouted"
+}
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
