@@ -25,3 +25,17 @@ set_max_delay 9999 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 # times them. Left free, it made the flow chase the raw reset into every
 # register under the one-period reset bound.
 set_case_analysis 0 [get_ports test_mode]
+
+# register handshake in shift
+# scan_clk drives both the pclk and the clk_core tree in shift mode, so the
+# handshake and held data between them get a same-edge hold check there. The
+# pclk tree is balanced to clk_core's after the tree is built, and the
+# functional hold exceptions are lifted in the flow so that its repair meets
+# that check; their setup bounds stay.
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# scan_en and test_mode are timed against clk_core in the flow, and the
+# eight-period hold multicycle of the main SDC, counted against the 10 ns
+# pclk, asked for 71 ns of hold delay into the pclk registers. They are
+# static in both modes, so they keep no hold check towards pclk.
+set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

@@ -242,3 +242,24 @@ delay of 4000 ps on ``presetn``, as on the APB signals, had left its path
 
 In shift, the resets bypass their synchronisers (``test_mode`` is 1) and are
 timed as plain inputs at 4000 ps.
+
+Shift-mode hold in the flow
+---------------------------
+
+In shift mode ``scan_clk`` reaches every register through the functional
+trees, so the crossings that are asynchronous in func get a same-edge hold
+check. The flow times only the functional mode, so after the clock tree it
+lifts the functional hold exceptions between ``clk_core`` and ``clk_eng`` in
+the partition, and between ``pclk`` and ``clk_core`` at the top, and its hold
+repair then covers the shift-mode check as well. The setup bounds stay.
+Sign-off reads the committed SDC files with their exceptions in place.
+
+At the top, chains of delay cells balance the test clocks after the tree is
+built, sized from a probe clock on ``scan_clk``. In shift an engine clock
+pin can lag its partition's ``clk_core`` pin, which the partition's shift
+constraints (both pins on one clock) don't allow, so the ``clk_core`` mux's
+``scan_clk`` input is delayed until no engine pin lags, and each engine
+mux's ``scan_clk`` input until its pin is within half a delay cell of the
+``clk_core`` pin. The functional engine clocks keep their short path. A
+chain after the ``pclk`` mux brings the ``pclk`` registers to the mean
+``clk_core`` arrival in both modes.

@@ -97,6 +97,8 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName]/clk_eng driven by a buffer beside [$driver getName]"
 }
 
+source $::env(WPS_HOME)/flow/scripts/top_test_clocks.tcl
+
 # the SDC is read again now that the tree is built, so that the port delays
 # take their reference pins from the registers' mean clock arrival. ORFS has
 # unset SDC_FILE by this stage, hence WPS_SDC.
@@ -106,6 +108,9 @@ read_sdc $::env(WPS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clock clk_core -digits 1
+# the ASAP7 hold cells give more delay per area than plain buffers; the
+# platform's *xp* pattern bars them, so they are freed for this repair
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

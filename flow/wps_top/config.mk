@@ -50,6 +50,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WPS_SCRIPTS)/scan_stitch.tcl
 export WPS_SCAN_CHAINS = {clk_core 3} {pclk 1}
 export POST_DETAIL_PLACE_TCL = $(WPS_SCRIPTS)/connect_supplies.tcl
 export PLACE_DENSITY = 0.55
+# routed nets of the line store's read path came out up to 440 ps of slew at
+# SS against the 320 ps limit (r47), so repair leaves a fifth in hand
+export SLEW_MARGIN = 20
 
 # clock tree: timing is repaired after the SDC is read again, so that the
 # port budgets count from the built tree
@@ -57,6 +60,8 @@ export PRE_CTS_TCL = $(WPS_SCRIPTS)/top_pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WPS_SCRIPTS)/top_post_cts.tcl
+# test clock chains: HB4xp67 adds about 77 ps at SS and HB1xp67 about 24
+export WPS_TEST_CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_R 100 HB1xp67_ASAP7_75t_R 12
 export WPS_SDC = $(WPS_HOME)/constraints/wps_top.func.sdc
 export WPS_FLOW_SDC = $(WPS_HOME)/constraints/wps_top.flow.sdc
 export TNS_END_PERCENT = 100
