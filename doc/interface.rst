@@ -600,7 +600,7 @@ Engine port partition
 ``wps_port`` is hardened once and placed eight times. Its ``eng_`` pins are
 those of one engine at the top. All other signals are in ``clk_core``. The
 partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
-(default 8, accepted 4 to 16).
+(default 4, accepted 4 to 16; the specification gives how it was chosen).
 
 .. list-table::
    :header-rows: 1

@@ -342,3 +342,29 @@ estimates.
      - 4,537
      - 64.6%
      - 4e3da52+
+   * - r26
+     - 2026-12-24
+     - wps_port
+     - rebuilt, detailed route, GDS
+     - -0.2
+     -
+     - +7.1
+     - 0
+     - 0
+     - 24,727
+     - 3,675
+     - 61.5%
+     - b51bc16
+   * - r27
+     - 2026-12-24
+     - wps_port
+     - whole sign-off, recorded: OPEN (slack, clocks)
+     - -0.2
+     -
+     - +7.1
+     -
+     - 0
+     - 24,727
+     - 3,675
+     - 61.5%
+     - b51bc16+
