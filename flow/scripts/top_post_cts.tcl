@@ -1,37 +1,108 @@
-# SRAM clock pins back on the tree
-# a leaf is a net of the built tree that reaches registers and is driven
-# through clock buffers alone from the net that the pin left, the output of
-# the test clock mux, so that the SRAM sees the registers' insertion delay
-# and no clock gate
-proc wps_tree_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+set block [ord::get_db_block]
+
+# a clock buffer on net at (x, y), in microns, that takes over the load
+# pins given; its output net is clknet_<name>
+proc wps_clock_buffer {name master net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc wps_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set macros {}
+set ports {}
+foreach entry $::wps_macro_clocks {
+  lassign $entry inst_name pin
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {$pin eq "clk_core"} {
+    lappend ports [concat $iterm [wps_location $iterm]]
+  } else {
+    lappend macros [list $inst_name $iterm]
   }
 }
 
-set block [ord::get_db_block]
+# partition clock tree
+# the eight clk_core pins lie in one row, so a tree of midpoints, two pins
+# to a leaf, reaches each through equal wire and three levels of buffers.
+# A root buffer of its own beside the test clock mux feeds it ahead of the
+# register tree, so that the pins are reached early and alike.
+proc wps_port_tree {name net loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1] / [llength $loads]}]
+    set y [expr {$y + [lindex $load 2] / [llength $loads]}]
+  }
+  set master [expr {[llength $loads] <= 2 ? "BUFx16f_ASAP7_75t_L" : "BUFx24_ASAP7_75t_L"}]
+  set buffer [wps_clock_buffer $name $master $net {} $x [expr {$y + 4.0}]]
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength $loads] <= 2} {
+    foreach load $loads {
+      [lindex $load 0] connect $output
+    }
+  } else {
+    set sorted [lsort -real -index 1 $loads]
+    set half [expr {[llength $sorted] / 2}]
+    wps_port_tree ${name}_0 $output [lrange $sorted 0 [expr {$half - 1}]]
+    wps_port_tree ${name}_1 $output [lrange $sorted $half end]
+  }
+  return $buffer
+}
+
+set root_buffer [$block findInst clkbuf_core_root]
+lassign [$root_buffer getLocation] x y
+set port_root [wps_clock_buffer ports_root BUFx24_ASAP7_75t_L [[$root_buffer findITerm A] getNet] {} \
+  [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 0.27}]]
+wps_port_tree ports [[$port_root findITerm Y] getNet] $ports
+puts "cts: partition clk_core pins on clkbuf_ports_root and its tree"
+
+# SRAM clock pins
+# an SRAM's clock pin loads 25 fF, so a buffer beside it drives the pin,
+# and a BUFx24 on the register tree takes the wire up to the SRAM row. That
+# one sits beside the buffer that drives the SRAM's nearest ungated register
+# leaf, on the same input net, so that the two buffers in series stand in
+# for the leaf's last two levels. A pin hung on the leaf net itself was up
+# to 107 um from its driver, with 323 ps of slew (r47).
+proc wps_under {net root} {
+  while {1} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver [wps_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc wps_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
-  foreach candidate [$inst getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set net [$candidate getNet]
-    }
-  }
-  # a net that also clocks a gate or a partition belongs to the macro tree
+  set net [[$inst findITerm Y] getNet]
   set registers 0
   set others 0
   foreach load [$net getITerms] {
@@ -43,30 +114,41 @@ foreach inst [$block getInsts] {
     }
   }
   if {$registers == 0 || $others > 0} continue
+  set parent [wps_driver [[$inst findITerm A] getNet]]
+  if {$parent eq "" || ![string match clkbuf* [$parent getName]]} continue
+  set input [[$parent findITerm A] getNet]
+  if {![wps_under $input clknet_core_root]} continue
   lassign [$inst getLocation] x y
-  lappend leaves [list $net $x $y [wps_tree_root $net]]
+  lassign [$parent getLocation] parent_x parent_y
+  lappend leaves [list $input [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $parent_x] [ord::dbu_to_microns $parent_y]]
 }
 
-foreach entry $::wps_macro_clocks {
-  lassign $entry inst_name pin root
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+foreach entry $macros {
+  lassign $entry inst_name iterm
+  lassign [wps_location $iterm] pin_x pin_y
   set best ""
-  set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y leaf_root
-    if {$leaf_root ne $root} continue
+    lassign $leaf net x y parent_x parent_y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 4 "no leaf of the $root tree for $inst_name/$pin"
+    utl::error FLW 4 "no register leaf of clknet_core_root for $inst_name"
   }
-  $iterm connect $best
-  puts "cts: $inst_name/$pin on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
+  lassign $best net x y parent_x parent_y
+  set name sram_[string map {. _} [regsub {\.u_ram$} $inst_name ""]]
+  set feed [wps_clock_buffer ${name}_feed BUFx24_ASAP7_75t_L $net {} $parent_x [expr {$parent_y + 0.27}]]
+  # the pins face the channel of the SRAM pair, so the buffer sits on the
+  # channel side of the pin
+  set box [[$block findInst $inst_name] getBBox]
+  set side [expr {$pin_x < [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] ? -3.0 : 1.0}]
+  wps_clock_buffer $name BUFx12_ASAP7_75t_L [[$feed findITerm Y] getNet] [list $iterm] [expr {$pin_x + $side}] $pin_y
+  puts [format "cts: %s/clk on clkbuf_%s, fed from %s, %.1f um away" $inst_name $name [$net getName] \
+    [expr {abs($parent_x - $pin_x) + abs($parent_y - $pin_y)}]]
 }
 
 # engine clock pins of the partitions
@@ -105,7 +187,91 @@ read_sdc $::env(WPS_SDC)
 read_sdc $::env(WPS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# register tree delay
+# the partitions' registers sit behind their own tree, whose latency the
+# slow view gives as a min and max clock tree path at clk_core. Delay
+# buffers behind the root buffer of the later side put the middle of the
+# top's register arrivals on the middle of the partitions' at SS.
+proc wps_view_latency {} {
+  set text ""
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *wps_port_slow.lib $file]} {
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+    }
+  }
+  set pin [string first {pin("clk_core")} $text]
+  set latency {}
+  foreach type {min max} {
+    set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {$pin < 0 || ![regexp -start $pin $pattern $text -> value]} {
+      utl::error FLW 5 "no ${type}_clock_tree_path at clk_core in the partition's slow view"
+    }
+    lappend latency $value
+  }
+  return $latency
+}
+
+# register clock pins of the top alone, as the partitions and SRAMs count
+# as registers too
+proc wps_core_arrivals {} {
+  estimate_parasitics -placement
+  set top {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {wps_port fakeram_256x64}} continue
+    lappend top [get_property $pin arrival_max_rise]
+  }
+  set ports {}
+  foreach pin [get_pins u_port*/clk_core] {
+    lappend ports [get_property $pin arrival_max_rise]
+  }
+  set top [lsort -real $top]
+  set ports [lsort -real $ports]
+  return [list [lindex $top 0] [lindex $top end] [lindex $ports 0] [lindex $ports end]]
+}
+
+# a buffer that takes over every load of net, beside its driver
+proc wps_delay {name net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  wps_clock_buffer $name BUFx12_ASAP7_75t_L $net $loads [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 0.27}]
+}
+
+lassign [wps_view_latency] view_min view_max
+set delay_buffers 0
+while {1} {
+  lassign [wps_core_arrivals] top_min top_max port_min port_max
+  puts [format "cts: %d delay buffers, top registers %.1f to %.1f ps, partition pins %.1f to %.1f ps, partition registers %.1f to %.1f ps" \
+    $delay_buffers $top_min $top_max $port_min $port_max [expr {$port_min + $view_min}] [expr {$port_max + $view_max}]]
+  set lag [expr {($port_min + $view_min + $port_max + $view_max - $top_min - $top_max) / 2.0}]
+  if {$delay_buffers == 0} {
+    set first_lag $lag
+    set side [expr {$lag > 0 ? "core" : "ports"}]
+  } elseif {$delay_buffers == 1} {
+    set buffer_delay [expr {abs($first_lag - $lag)}]
+    if {$buffer_delay < 1.0} {
+      utl::error FLW 6 "a delay buffer did not move the $side tree"
+    }
+  }
+  if {$lag * $first_lag < 0} break
+  if {abs($lag) < ($delay_buffers == 0 ? 10.0 : $buffer_delay / 2.0) || $delay_buffers >= 40} break
+  set count [expr {$delay_buffers == 0 ? 1 : max(1, int(abs($lag) / $buffer_delay + 0.5))}]
+  for {set i 0} {$i < $count} {incr i} {
+    wps_delay ${side}_delay_$delay_buffers [[[$block findInst clkbuf_${side}_root] findITerm Y] getNet]
+    incr delay_buffers
+  }
+}
+
 report_clock_latency -clock clk_core -digits 1
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
