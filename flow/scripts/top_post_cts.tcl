@@ -272,6 +272,10 @@ while {1} {
 
 report_clock_latency -clock clk_core -digits 1
 
+# the hold buffers of ASAP7 (HB1xp67 to HB4xp67) give more delay per area
+# than the plain buffers, but the platform's *xp* pattern bars them; they
+# are freed for this repair alone, since later stages read the list again
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
