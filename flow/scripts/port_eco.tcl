@@ -66,7 +66,7 @@ foreach net [$block getNets] {
   }
 }
 
-# slew and hold repair
+# slew, setup and hold repair
 # Rerouted nets came out slower at their far loads than in the signed-off
 # routing (a 112-load select net went from 306 to 339 ps at FF, against a
 # limit of 320), so slews are repaired to 85% of the limit first.
@@ -74,8 +74,100 @@ source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 log_cmd repair_design -slew_margin 15 -verbose
 eco_report design
+
+# The clock-gate enables take their setup check from the gate's early,
+# ungated clock, and one missed by 0.2 ps at SS in the signed-off routing.
+# Setup is repaired to a margin of 5 ps, against the few ps that rerouting
+# moves a path.
+log_cmd repair_timing -setup -setup_margin 5 -verbose
+eco_report setup
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report repair
+
+# slow clock leaves
+# Some leaf drivers stand 15 to 20 um from most of their registers, whose
+# clock pins then pass the 60 ps clock-pin limit at TT on the leaf wire alone. Such
+# a leaf gets a second driver of the same cell on the same parent net, set
+# among its far registers, so that its registers keep their number of
+# stages and about their latency. A leaf counts as slow from 95% of the
+# limit, to leave room for the new routing. The leaves are split after the
+# repairs, because their new and changed nets have no parasitics in this
+# session and would time as ideal wires.
+set typical [sta::find_scene TT]
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $typical max 0 1], \
+      [$vertex slew_scenes_string fall $typical max 0 1])}]
+    if {$slew > 0.95 * 60.0} {
+      dict lappend slow_leaves $net $iterm
+    }
+  }
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach {net slow} $slow_leaves {
+  set driver_output ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver_output $iterm
+    }
+  }
+  if {$driver_output eq ""} continue
+  set driver [$driver_output getInst]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      set driver_input $iterm
+    }
+  }
+
+  # loads nearer the slow pins than the driver move to the new driver
+  set x 0
+  set y 0
+  foreach iterm $slow {
+    lassign [inst_center [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set slow_x [expr {$x / [llength $slow]}]
+  set slow_y [expr {$y / [llength $slow]}]
+  lassign [inst_center $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [inst_center [$iterm getInst]] load_x load_y
+    if {abs($load_x - $slow_x) + abs($load_y - $slow_y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
+      lappend far $iterm
+    }
+  }
+
+  set split [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set split_net [odb::dbNet_create $block [$net getName]_split]
+  $split_net setSigType CLOCK
+  [$split findITerm [[$driver_input getMTerm] getName]] connect [$driver_input getNet]
+  [$split findITerm [[$driver_output getMTerm] getName]] connect $split_net
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [inst_center [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  set master [$driver getMaster]
+  $split setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far] - [$master getHeight] / 2}]
+  $split setPlacementStatus PLACED
+  puts "eco: [$net getName] split, [llength $far] of [expr {[llength $far] + [llength [$net getITerms]] - 1}] loads on [$split getName]"
+}
 
 # legalise new and resized cells only
 set locked {}
