@@ -17,7 +17,8 @@ of r25, which were removed.
     SIGNOFF OPEN wps_port (not signed off): 25 passed; open: slack, clocks
 
 Every hold check now passes in both modes, the shift-mode crossings
-included. Worst slack in picoseconds:
+included; the least hold slack of the run is +3.6 ps, an output in shift
+mode at FF. Worst slack of the register paths in picoseconds:
 
 .. list-table::
    :header-rows: 1

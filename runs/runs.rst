@@ -368,3 +368,42 @@ estimates.
      - 3,675
      - 61.5%
      - b51bc16+
+   * - r48
+     - 2026-12-25
+     - wps_top
+     - rebuilt, detailed route, GDS, whole sign-off: OPEN (slack, clocks, electrical, levels, goals)
+     - -44.4
+     - -405.1
+     - -178.5 (shift output)
+     - 0
+     - 0
+     - 31,358
+     - 4,426
+     - 64.5%
+     - c1d9441
+   * - r49
+     - 2026-12-25
+     - wps_top
+     - trial tree, global route
+     - 0.0
+     -
+     - -30.3
+     - 0
+     -
+     -
+     -
+     -
+     - 48d9453
+   * - r50
+     - 2026-12-25
+     - wps_port
+     - ECO trial, stopped in detailed route
+     - +8.1 (ECO session)
+     -
+     - +10.0 (ECO session)
+     -
+     -
+     -
+     -
+     -
+     - 2f23eac

@@ -86,8 +86,8 @@ eco_report repair
 
 # slow clock leaves
 # Some leaf drivers stand 15 to 20 um from most of their registers, whose
-# clock pins then pass the 60 ps clock-pin limit at TT on the leaf wire alone. Such
-# a leaf gets a second driver of the same cell on the same parent net, set
+# clock pins then pass the 60 ps clock-pin limit at TT on the leaf wire
+# alone. Such a leaf gets a second driver of the same cell on the same parent net, set
 # among its far registers, so that its registers keep their number of
 # stages and about their latency. A leaf counts as slow from 95% of the
 # limit, to leave room for the new routing. The leaves are split after the

@@ -24,40 +24,41 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have had a whole sign-off
-run in both modes at both corners; both fail, on the items listed under
-"Open". The RTL is frozen at `fb59cce` (specification, "RTL freeze").
+Not signed off. Both levels were rebuilt from synthesis in this pass,
+routed to GDS with no violation and signed off whole in both modes at
+every corner. The partition's run (r27) is SIGNOFF OPEN: every miss is on
+the pending list. The top's run (r48) is SIGNOFF OPEN as well: 24 checks pass, and slack, clocks, electrical, levels and goals fail only on pending rows. The RTL is frozen at
+`fb59cce` (specification, "RTL freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used, + marking uncommitted changes
-on top. The partition's layout is that of `7b1b248`; the top's layout was
-built with the constraints of `c4a7092`, and the committed constraints
-(`4e3da52`) differ from them only in the resets' input delays.
+on top. The partition's layout is that of `b51bc16` and the top's that of
+`c1d9441`.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
-| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,665 | r25, 4f7269b |
-| cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r47, 4e3da52 |
-| placed cells, both levels | about 175,000 | 171,703 (8 x 18,855 partition logic cells and the top's) | r47 |
+| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,665 | r27, b51bc16 |
+| cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r48, c1d9441 |
+| placed cells, both levels | about 175,000 | 171,703 (8 x 18,855 partition logic cells and the top's) | r48 |
 | utilization at the floorplan, `wps_port` / `wps_top` | 54% / 64% | 54.0% / 63.7% | r09, r13 |
-| setup WNS at SS, routed, `wps_port` | 0 | +14.2 ps | r25, 4f7269b |
-| hold WNS, routed, `wps_port` | 0 | -1.7 ps func FF; -56.9 ps shift SS | r25 |
-| setup WNS at SS, routed, `wps_top` | 0 | -57.2 ps (23 endpoints) | r47 |
-| hold WNS, routed, `wps_top` | 0 | -150.9 ps func SS (engine inputs, see Open); -591.6 ps shift SS | r47 |
-| flat timing of both levels | no negative slack | setup -57.2 ps SS; hold -86.4 ps func SS, -70.7 ps FF; -591.6 ps shift | r47 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 8.28% / 10.78% | r47 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 3.79% / 8.42% | r47 |
-| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 222.1 ps, 55.8 ps at SS | r47 |
-| `clk_core` skew in a partition, with OCV | 80 ps | 103.7 ps alone; 140.7 ps in place | r47 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 654.4 ps, 399.8 ps at SS | r47 |
-| Gray-bus spread and delay | 200 ps, 1,111 ps | 200.9 ps (`u_fifo_up.u_read_sync`), 216.1 ps | r47 |
-| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r25, r47 |
-| scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r47 |
+| setup WNS at SS, routed, `wps_port` | 0 | -0.2 ps (one clock-gate enable) | r27, b51bc16 |
+| hold WNS, routed, `wps_port` | 0 | +3.6 ps (shift FF, an output); +7.1 ps func FF | r27 |
+| setup WNS at SS, routed, `wps_top` | 0 | -44.4 ps (22 endpoints) | r48, c1d9441 |
+| hold WNS, routed, `wps_top` | 0 | -132.2 ps func SS (engine inputs, see Open); -105.4 ps shift SS; output hold -178.5 ps shift SS | r48 |
+| flat timing of both levels | no negative slack | setup -86.2 ps SS; hold -94.5 ps func SS, -64.7 ps FF; -203.6 ps shift SS; every engine-clock path met (+7.1 ps) | r48 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 8.76% / 6.47% | r26, r48 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 3.93% / 9.20% | r26, r48 |
+| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 220.7 ps, 56.2 ps at SS | r26 |
+| `clk_core` skew in a partition, with OCV | 80 ps | 97.2 ps alone; 142.4 ps in place | r26, r48 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 633.4 ps, 374.4 ps at SS; 1,215.0 ps in shift | r48 |
+| Gray-bus spread and delay | 200 ps, 1,111 ps | 204.2 ps (`u_fifo_up.u_read_sync`), 339.9 ps | r26 |
+| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r27, r48 |
+| scan shift, every chain | all pass | SCAN_FIG | r48 |
 | four-state reset simulation | no unknown control output | 163 outputs known | 6ea81d3, CI |
-| coverage | 90% lines and branches | 100% and 100% at both levels | r25, r47 |
-| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 27/30, 18/20 / 26/30, 20/20 | r25, r47 |
-| progress-to-grant latency | at most 12,222 ps | 8,897 ps | r47 |
-| snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r47 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | r27, r48 |
+| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 27/30, 20/20 / 26/30, 20/20 | r27, r48 |
+| progress-to-grant latency | at most 12,222 ps | 8,897 ps | r48 |
+| snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r48 |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -67,33 +68,47 @@ difference is listed as an open item rather than used as margin.
 
 Each sign-off miss stands in `signoff/pending` with its figure. By class:
 
-- Setup: the top misses by 57.2 ps on 23 endpoints (line-store commit
-  counts into the fabric's eligibility compare).
-- Hold: the partition by 1.7 ps in the functional mode and by 56.9 ps in
-  the shift mode (crossings that share `scan_clk` in shift); the top in the
-  shift mode by 591.6 ps (the pclk and `clk_core` trees) with 480 output
-  hold misses; flat timing finds -70.7 ps at FF on paths from the
-  partitions' request registers into the top, which the Liberty views hide.
-- Engine inputs at the top (1,048 endpoints, -150.9 ps): sign-off times
+- Setup: the partition by 0.2 ps on one clock-gate enable; the top by 44.4
+  ps on 22 endpoints (the partitions' progress counts into the
+  scoreboard), met at global route and lost in detailed routing.
+- Hold: the top in shift mode by 105.4 ps (a raw reset and the register
+  handshake into their synchronisers), and 1,048 engine outputs by up to
+  178.5 ps against the shift budgets, because the test clock chains align
+  the partitions' clock pins rather than their registers; at FF 24
+  endpoints by up to 6.5 ps (snapshot-bank write data, scan-in hops).
+  The partition meets hold in both modes.
+- Engine inputs at the top (1,048 endpoints, -132.2 ps): sign-off times
   them from the clock port, because its mean clock arrival leaves the
   hardened partitions out while their registers are the ones the budget
-  counts from. This row starts with `tool:`, and the project's flat timing
-  (`make check-flat`) stands in; it finds these paths met (+4.1 ps worst).
-- Electrical: 393 pins over the Liberty slew limit at SS at the top; clock
-  slew 136 ps on one leaf (limit 60) and port skew on it.
+  counts from. This row starts with `tool:`; it was tried again with
+  signoff 1.6d in r48 and still stands. The project's flat timing (`make
+  check-flat`) stands in and finds every path into an engine clock met
+  (+7.1 ps at FF, inside a partition).
+- Flat timing of both levels (r48) finds what the partition's views hide:
+  setup -86.2 ps at SS from the top's fabric into the partitions' request
+  registers, hold -94.5 ps at SS and -64.7 ps at FF from those registers
+  back into the fabric, and in shift -182.9 ps on the partitions' own
+  `clk_eng` to `clk_core` crossings, whose registers the test clock chains
+  leave about 100 ps apart.
+- Electrical: 60 pins over the Liberty slew limit at SS at the top (393 in
+  r47); clock slew 106.7 ps at TT on one top leaf and 64.8 ps on three
+  partition leaves (limit 60), and the top's port skew on that leaf.
 - DRC, LVS and IR: none open.
-- Own targets: hold buffers at both levels, `clk_core` insertion and skew,
-  one Gray bus's spread.
-- The top's level check waits for the partition's run to pass.
+- Own targets: the partition's hold-buffer share (8.76%), `clk_core`
+  insertion and skew at both levels (in shift the test clock chains and the buffered
+  `scan_clk` net add about 580 ps of insertion), one Gray bus's spread (204.2 ps).
+- The top's level check takes only a passing partition.
 - Snapshot load: 197 cycles at the pins against the interface
   specification's 180-cycle bound, which leaves out about 17 cycles of FIFO
   crossings.
-- Mutant survivors: five at the partition and four at the top survive the
-  current bench, above both bars. The verification plan argues each one;
-  two of the partition's could be caught only by a bench of the partition
-  alone.
+- Mutant survivors: three at the partition and four at the top, above both
+  bars; the verification plan argues each one.
 - The VVC and HEVC range-extension init values have only spot checks
   against the standard (Context tables).
+- Next steps, tried but not finished in this pass: the partition's ECO
+  stage (`make -f flow/flow.mk port-eco`, r50) was stopped in detailed
+  routing, and a new top clock tree (r49) was judged only at the tree and
+  global route.
 
 ## Closed
 
@@ -101,11 +116,14 @@ Each sign-off miss stands in `signoff/pending` with its figure. By class:
   each with the bench run or model that covers it.
 - Ordering models of the messages and of the grant pipeline (`make model`,
   rumur), including unequal tile widths and an engine reset.
-- Full RTL at size, 33 SRAMs, frozen; coverage 100% at both levels.
+- Full RTL at size, 33 SRAMs, frozen; coverage 100% at both levels; a
+  bench of the partition alone (`tb/wps_port_tb.sv`) next to the top's.
 - Both levels placed, clock trees built, routed with no violation, GDS
   written, partition views written one corner a session; whole sign-off
-  runs of both levels (r25, r47); flat timing, scan shift, four-state reset
+  runs of both levels (r27, r48); flat timing, scan shift, four-state reset
   and target scripts run on the final layouts.
+- Hold of the partition in both modes, and the hold-buffer share of the
+  top.
 
 ## Tools
 
@@ -126,6 +144,7 @@ Each sign-off miss stands in `signoff/pending` with its figure. By class:
 | `make function-wps_top`, `make function-wps_port` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
+| `make -f flow/flow.mk port-eco` | the partition's scripted ECO on its routed database (flow variant `eco`; not yet run to its end, r50) |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make checks` | own checks on both final layouts (scan, reset, clock trees, targets, flat timing); `make check-selftests` feeds each a bad input |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
