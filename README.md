@@ -26,9 +26,11 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 Not signed off. Both levels were rebuilt from synthesis in this pass,
 routed to GDS with no violation and signed off whole in both modes at
-every corner. The partition's run (r27) is SIGNOFF OPEN: every miss is on
-the pending list. The top's run (r48) is SIGNOFF OPEN as well: 24 checks pass, and slack, clocks, electrical, levels and goals fail only on pending rows. The RTL is frozen at
-`fb59cce` (specification, "RTL freeze").
+every corner. The partition's run (r27) is SIGNOFF OPEN, with every miss
+on the pending list. The top's run (r48) is SIGNOFF OPEN as well: 24
+checks pass, and slack, clocks, electrical, levels and goals fail only on
+pending rows. The RTL is frozen at `fb59cce` (specification, "RTL
+freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used, + marking uncommitted changes
@@ -53,7 +55,7 @@ on top. The partition's layout is that of `b51bc16` and the top's that of
 | `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 633.4 ps, 374.4 ps at SS; 1,215.0 ps in shift | r48 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 204.2 ps (`u_fifo_up.u_read_sync`), 339.9 ps | r26 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r27, r48 |
-| scan shift, every chain | all pass | SCAN_FIG | r48 |
+| scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops, every one passes | r26, r48 |
 | four-state reset simulation | no unknown control output | 163 outputs known | 6ea81d3, CI |
 | coverage | 90% lines and branches | 100% and 100% at both levels | r27, r48 |
 | mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 27/30, 20/20 / 26/30, 20/20 | r27, r48 |
