@@ -204,7 +204,7 @@ TOP_ECO_THREADS ?= 12
 TOP_ECO_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc \
-	$(FLOW_BUILD)/wps_port/done/abstract $(PORT_RESULTS)/6_final.gds
+	$(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
 top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=eco
 
 $(FLOW_BUILD)/wps_top/keys/eco: FORCE $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/done/final
@@ -218,7 +218,7 @@ $(FLOW_BUILD)/wps_top/done/eco: $(FLOW_BUILD)/wps_top/keys/eco
 	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	if [ -f $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
-		$(top_eco) ADDITIONAL_GDS=$(PORT_RESULTS)/6_final.gds do-6_report do-gds; fi
+		$(top_eco) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
 	@mkdir -p $(@D)
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef > $@
 
