@@ -44,14 +44,20 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_RECORD ?=
-SIGNOFF_BUILD = port-final port-eco port-abstract top-final top-eco
+# the top is signed off on its routed database: its ECO stage (top-eco)
+# stays out of make signoff until it routes clean. On r60 it stopped with
+# DRT-1231 in the router's third pass and, routed again, kept 571
+# violations through every later pass (run r61), so it would hand sign-off a
+# top that is worse than the routed one. SIGNOFF_TOP_VARIANT=eco takes it in.
+SIGNOFF_TOP_VARIANT ?= base
+SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),top-eco)
 SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat
 SIGNOFF_STEPS = $(SIGNOFF_BUILD:%=build.%) $(LEVELS:%=signoff.%) $(SIGNOFF_CHECKS:%=check.%)
 # the steps' own makes are left out of a dry run (make -n signoff), which
 # lists the steps alone
 signoff_make = $(MAKE) --no-print-directory
 signoff_flow = $(signoff_make) -f flow/flow.mk PORT_ABSTRACT_FROM=eco
-signoff_vars = -D variant=eco$(if $(filter wps_top,$(1)), -D port_variant=eco)
+signoff_vars = $(if $(filter wps_top,$(1)),-D variant=$(SIGNOFF_TOP_VARIANT) -D port_variant=eco,-D variant=eco)
 
 # $(1) step, $(2) command; the step's exit status goes to a file of its own
 signoff_step = set -o pipefail; mkdir -p $(SIGNOFF_STATUS) $(SIGNOFF_LOGS); echo "== $(1)"; \
@@ -74,12 +80,12 @@ signoff:
 	$(call signoff_quiet,signoff.wps_port,$(SIGNOFF) run signoff/wps_port.toml -j $(SIGNOFF_PORT_JOBS) $(call signoff_vars,wps_port) \
 		--out $(SIGNOFF_OUT)/wps_port$(if $(SIGNOFF_RECORD), --record)) & \
 	$(call signoff_build,top-final); \
-	$(call signoff_build,top-eco); \
+	$(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),$(call signoff_build,top-eco);) \
 	wait; tail -n 3 $(SIGNOFF_LOGS)/signoff.wps_port.log
 	@$(call signoff_step,signoff.wps_top,$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) $(call signoff_vars,wps_top) \
 		--out $(SIGNOFF_OUT)/wps_top$(if $(SIGNOFF_RECORD), --record))
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,check.$(check),$(signoff_make) $(check) \
-		CHECK_PORT_VARIANT=eco CHECK_TOP_VARIANT=eco CHECK_THREADS=$(JOBS));)
+		CHECK_PORT_VARIANT=eco CHECK_TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) CHECK_THREADS=$(JOBS));)
 	@set -o pipefail; scripts/signoff_summary.sh $(SIGNOFF_STATUS) $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) | tee $(SIGNOFF_OUT)/summary.txt
 
 clean:
