@@ -414,7 +414,7 @@ estimates.
      - +8.7
      - 0
      - +2.6
-     - 
+     -
      - 0
      - 24,772
      - 3,681
@@ -425,13 +425,13 @@ estimates.
      - wps_top
      - ECO trials on r48, stopped in detailed route
      - +7.0 (ECO session)
-     - 
+     -
      - +10.1 (ECO session)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - c6ad876
    * - r53
      - 2026-12-25
@@ -451,26 +451,26 @@ estimates.
      - wps_top
      - tree trial on tree-stage partition views, tree stage and global route
      - -146.8 (flow)
-     - 
+     -
      - -13.0 (flow)
      - 0
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 1df94df
    * - r54
      - 2026-12-25
      - wps_port
      - ECO on r53, stopped in its second detailed route (DRT-1231)
      - +17.1 (ECO session)
-     - 
+     -
      - +10.2 (ECO session)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 1138e99
    * - r59
      - 2026-12-25
@@ -537,3 +537,16 @@ estimates.
      - 4,481
      - 64.5%
      - c8bfaec
+   * - r61
+     - 2026-12-25
+     - wps_top
+     - ECO stage on r60, routed again with 571 violations left
+     - -67.9 (ECO session)
+     -
+     - -12.2 FF (ECO session)
+     -
+     - 571
+     -
+     -
+     -
+     - 68fbb6d
