@@ -66,8 +66,10 @@ signoff_build = if cat $(SIGNOFF_STATUS)/build.* 2>/dev/null | grep -qvx 0; then
 	echo "not run, an earlier build step failed" > $(SIGNOFF_STATUS)/build.$(1); \
 	else $(call signoff_step,build.$(1),$(signoff_flow) $(1)); fi
 
-# the partition's sign-off runs beside the top's build and sign-off, on
-# SIGNOFF_PORT_JOBS of the cores that the top's 12 threads leave
+# the partition's sign-off runs beside the top's build, on SIGNOFF_PORT_JOBS
+# of the cores that the top's 12 threads leave. The top's sign-off waits
+# for it: its levels check needs the partition's GDS judged by a run of its
+# own first, and failed when the two ran side by side.
 SIGNOFF_PORT_JOBS ?= 3
 signoff_quiet = ( set -o pipefail; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1) )
 
@@ -76,14 +78,14 @@ signoff:
 	@$(call signoff_build,port-final)
 	@$(call signoff_build,port-eco)
 	@$(call signoff_build,port-abstract)
-	@echo "== signoff.wps_port, beside the top's build and sign-off"; \
+	@echo "== signoff.wps_port, beside the top's build"; \
 	$(call signoff_quiet,signoff.wps_port,$(SIGNOFF) run signoff/wps_port.toml -j $(SIGNOFF_PORT_JOBS) $(call signoff_vars,wps_port) \
 		--out $(SIGNOFF_OUT)/wps_port$(if $(SIGNOFF_RECORD), --record)) & \
 	$(call signoff_build,top-final); \
 	$(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),$(call signoff_build,top-eco);) \
-	$(call signoff_step,signoff.wps_top,$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) $(call signoff_vars,wps_top) \
-		--out $(SIGNOFF_OUT)/wps_top$(if $(SIGNOFF_RECORD), --record)); \
-	wait; echo "== signoff.wps_port"; tail -n 3 $(SIGNOFF_LOGS)/signoff.wps_port.log
+	wait; tail -n 3 $(SIGNOFF_LOGS)/signoff.wps_port.log
+	@$(call signoff_step,signoff.wps_top,$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) $(call signoff_vars,wps_top) \
+		--out $(SIGNOFF_OUT)/wps_top$(if $(SIGNOFF_RECORD), --record))
 	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,check.$(check),$(signoff_make) $(check) \
 		CHECK_PORT_VARIANT=eco CHECK_TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) CHECK_THREADS=$(JOBS));)
 	@set -o pipefail; scripts/signoff_summary.sh $(SIGNOFF_STATUS) $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) | tee $(SIGNOFF_OUT)/summary.txt

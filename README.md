@@ -178,7 +178,7 @@ Each sign-off miss stands in `signoff/pending` with its figure. By class:
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51, the top's has not yet routed (r52) |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
-| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top on its routed database (`SIGNOFF_TOP_VARIANT=eco` adds the top's ECO stage, which does not yet route clean, r61), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build and sign-off, `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
+| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top on its routed database (`SIGNOFF_TOP_VARIANT=eco` adds the top's ECO stage, which does not yet route clean, r61), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
 | `make checks` | own checks (scan, reset, snapshot load, context tables, clock trees, targets, flat timing), those on layouts on both final layouts; `make check-selftests` feeds each a bad input |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
