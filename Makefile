@@ -54,7 +54,9 @@ SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco,$(
 SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat
 SIGNOFF_STEPS = $(SIGNOFF_BUILD:%=build.%) $(LEVELS:%=signoff.%) $(SIGNOFF_CHECKS:%=check.%)
 # the steps' own makes are left out of a dry run (make -n signoff), which
-# lists the steps alone
+# lists the steps alone. An own check runs with -k, so that a level's miss
+# does not keep the other level's part from running (in r62 the partition's
+# clock-tree miss kept the top's from running inside make signoff).
 signoff_make = $(MAKE) --no-print-directory
 signoff_flow = $(signoff_make) -f flow/flow.mk PORT_ABSTRACT_FROM=eco
 signoff_vars = $(if $(filter wps_top,$(1)),-D variant=$(SIGNOFF_TOP_VARIANT) -D port_variant=eco,-D variant=eco)
@@ -86,7 +88,7 @@ signoff:
 	wait; tail -n 3 $(SIGNOFF_LOGS)/signoff.wps_port.log
 	@$(call signoff_step,signoff.wps_top,$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) $(call signoff_vars,wps_top) \
 		--out $(SIGNOFF_OUT)/wps_top$(if $(SIGNOFF_RECORD), --record))
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,check.$(check),$(signoff_make) $(check) \
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,check.$(check),$(signoff_make) -k $(check) \
 		CHECK_PORT_VARIANT=eco CHECK_TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) CHECK_THREADS=$(JOBS));)
 	@set -o pipefail; scripts/signoff_summary.sh $(SIGNOFF_STATUS) $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) | tee $(SIGNOFF_OUT)/summary.txt
 
