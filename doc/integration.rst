@@ -301,8 +301,8 @@ At the abutment the engine cluster must meet the following.
   that edge.
 * Because both budgets count from the block's registers, the engine
   cluster's own boundary registers must be clocked within its margin of the
-  block's. ``clk_eng[p]`` reaches those registers 301.5 to 396.0 ps after
-  the block pin at SS (r60), and any difference comes out of the 450 ps.
+  block's. ``clk_eng[p]`` reaches those registers 301.7 to 396.1 ps after
+  the block pin at SS (r62), and any difference comes out of the 450 ps.
 * Each output of the block drives at most 5 fF, and each input is driven
   no weaker than ``BUFx4_ASAP7_75t_R``.
 
@@ -380,11 +380,11 @@ the real memories replace them.
 Figures
 -------
 
-The partition's figures come from its layout and sign-off run r59 (commit
-1400662, signed off on its ECO variant at c8bfaec), the top's from r60
-(commit c8bfaec, with the clock tree of r48), at SS unless stated. The top
-of r60 holds the partition of r59. A new top clock tree has been merged
-since and was judged at global route only (r56).
+Release 1.0 is commit 7c0b8b3. Its ``make signoff`` (run r62) built both
+levels from a clean checkout; the figures below are that run's, at SS
+unless stated. The partition of r62 is byte-identical to r59's through
+detailed routing, and the top holds it. The block is not signed off: the
+partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -397,24 +397,24 @@ since and was judged at global route only (r56).
    * - ``clk_eng`` insertion and skew, partition alone
      - 350 ps, 80 ps
      - 337.1 ps, 69.4 ps
-     - r59
+     - r62
    * - ``clk_core`` insertion and skew, partition alone
      - 350 ps, 80 ps
      - 332.9 ps, 84.3 ps
-     - r59
+     - r62
    * - ``clk_eng[p]`` from the top pin to the port registers, and skew
      - 80 ps skew
-     - 301.5 to 396.0 ps, 69.4 ps
-     - r60
+     - 301.7 to 396.1 ps, 69.4 ps
+     - r62
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 689.3 ps
-     - r60
+     - up to 574.2 ps
+     - r62
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - 74.8 to 75.9 ps, 415.9 ps
-     - r60
+     - 74.7 to 75.1 ps, 149.7 ps
+     - r62
 
 .. list-table:: Level figures
    :header-rows: 1
@@ -422,16 +422,16 @@ since and was judged at global route only (r56).
 
    * - item
      - limit
-     - wps_port (r59)
-     - wps_top (r60)
+     - wps_port (r62)
+     - wps_top (r62)
    * - hold buffers, share of standard-cell area
      - under 8% (port), under 10% (top)
      - 954 cells, 96.3 of 3,458.2 um2, 2.78%
-     - 3,707 cells, 341.9 of 4,481.2 um2, 7.63%
+     - 2,694 cells, 248.0 of 4,464.2 um2, 5.56%
    * - SLVT cells
      - at most 25%
      - 5.43%
-     - 9.00%
+     - 11.15%
    * - static IR drop
      - 1% (port), 2% (top)
      - 0.55%
@@ -439,11 +439,11 @@ since and was judged at global route only (r56).
    * - power at TT, workload run (estimate)
      -
      - 17.3 mW
-     - 239.7 mW
+     - 241.7 mW (partitions counted with 17.3 mW each)
    * - sign-off
      - SIGNOFF PASS
-     - PASS (r59, ECO variant)
-     - FAIL (r60), see the README
+     - PASS
+     - OPEN, see the README
 
 Open items
 ----------
@@ -452,17 +452,21 @@ The block is not signed off. Every miss stands in the pending list of the
 sign-off configuration with its figure, and the README lists them by class.
 Those that touch integration are:
 
-* in the partition (r59), ``clk_core`` skew of 84.3 ps at SS against the
-  80 ps of the specification (the project's own check; sign-off passes), and
-  the FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
-* setup at SS at the top, -55.8 ps, and -67.9 ps on 11 scan outputs (r60);
-* hold at the top in shift mode, and on 492 to 552 engine outputs against
-  their shift budgets (r60), because the test clock chains of r48 align the
-  partitions' clock pins rather than their registers;
+* in the partition, ``clk_core`` skew of 84.3 ps at SS against the 80 ps of
+  the specification (the project's own check; sign-off passes), and the
+  FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
+* setup at SS at the top, -70.3 ps on 22 endpoints, and -73.8 ps on 13
+  scan outputs;
+* hold at the top in shift mode (-71.9 ps at SS), and on the engine
+  outputs against their shift budgets (-37.6 ps at FF), because the test
+  clock chains align the partitions' clock pins rather than their
+  registers;
 * the engine inputs at the top, which sign-off times from the clock port
-  (-232.0 ps of hold at SS in r60, a tool limitation), while flat timing of
-  both levels found every path into an engine clock met on r48;
-* ``clk_core`` insertion and skew across levels at the top, and skew inside
-  the partition;
-* clock slew at TT (135.3 ps at the top, against 60 ps) and 56 data pins
-  over the Liberty slew limit at the top (r60).
+  (-232.1 ps of hold at SS, a tool limitation); flat timing of both levels
+  times them from the registers, and its worst func hold misses, -16.9 ps
+  at SS and -37.2 ps at FF, run from the partitions' request registers
+  into the top's fabric and scoreboard;
+* ``clk_core`` skew across levels at the top (149.7 ps against 100), and
+  skew inside the partition;
+* clock-pin slew at TT (134.5 ps at the top on 23 pins, against 60 ps) and
+  12 data pins over the Liberty slew limit at SS at the top.

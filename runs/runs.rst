@@ -550,3 +550,29 @@ estimates.
      -
      -
      - 68fbb6d
+   * - r62
+     - 2026-12-25
+     - wps_port
+     - release 1.0: rebuilt from a clean checkout, identical to r59 through routing, ECO copied, SIGNOFF PASS
+     - +65.6 (sign-off)
+     -
+     - +7.5 FF
+     - 0
+     - 0
+     - 22,442
+     - 3,458
+     - 58.4%
+     - 7c0b8b3
+   * - r62
+     - 2026-12-25
+     - wps_top
+     - release 1.0: routed with the tree of r56, sign-off whole (OPEN)
+     - -70.3 (sign-off)
+     -
+     - -232.1 (engine inputs)
+     - 0
+     - 0
+     - 31,144
+     - 4,464
+     - 64.5%
+     - 7c0b8b3

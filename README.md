@@ -16,7 +16,7 @@ eight times (`u_port0` to `u_port7`); each holds a descriptor queue, the
 context sequencer with the init unit, and two asynchronous FIFOs
 (`fakeregfile_128x64`) to its engine's own clock.
 
-![wps_top routed, density map (run r60)](runs/img/r60_wps_top.png)
+![wps_top routed, density map (release run r62)](runs/img/r62_wps_top.png)
 
 The specification, the interface specification (ports, registers, messages,
 resets and ordering rules), the constraints, the own checks, the
@@ -24,51 +24,57 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-The partition is signed off: its whole sign-off run on the ECO variant of
-r59 gives SIGNOFF PASS (28 checks, commit c8bfaec on the layout of
-1400662). The ECO stage found no violation there and copied the routed
-block. One own target of the partition is still missed, the `clk_core` skew
-of 84.3 ps against 80. The top is not signed off. It was rebuilt on the
-signed-off partition (r60, SIGNOFF FAIL before its pending rows were
-brought up to date, 24 checks passing) with the clock tree of r48, and its
-figures below are r60's. A new top clock tree (r56) has been merged since
-and was judged only at global route, where it reached 591.6 ps of
-insertion and 117.5 ps of skew across levels against r60's 689.3 and
-415.9 ps. `make signoff` has not yet run end to end from a clean checkout,
-so release 1.0 is not cut. The RTL is frozen at `fb59cce`, with one change
-after the freeze, the VVC context table corrected at `d214f0d`
-(specification, "RTL freeze").
+Release 1.0 is commit `7c0b8b3`. Its `make signoff` (run r62) started from
+a clean checkout with an empty build folder, built both levels, and gives
+**SIGNOFF PASS for `wps_port`** (28 checks) and **SIGNOFF OPEN for
+`wps_top`** (25 checks pass; slack, clocks, electrical and goals are open,
+each miss on the pending list). The block is therefore **not signed off**,
+and `signoff run --release` was not run. The own checks of scan shift,
+reset, context tables and targets pass; the clock-tree check (partition
+skew 84.3 ps against 80, skew across levels 149.7 ps against 100), the
+snapshot-load check (192 cycles against 180) and flat timing miss. The
+partition rebuilt in r62 is byte-identical to r59's through detailed
+routing. The top is r62's, built with the clock tree of r56; it is judged
+on its routed database, because the top's ECO stage does not yet route
+clean (r61). The RTL is frozen at `fb59cce`, with one change after the
+freeze, the VVC context table corrected at `d214f0d` (specification, "RTL
+freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
-commit is the one whose files the run used.
+commit is the one whose files the run used. Those of the release run r62
+come from `7c0b8b3`; the commits after it add its record and documents and
+run each own check in `make signoff` with `make -k`.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
-| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,621 | r59, 272164f |
-| cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r48, c1d9441 |
-| placed cells, both levels | about 175,000 | 171,703 (8 x 18,855 partition logic cells and the top's) | r48 |
-| die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r59, r60 |
-| utilization at the floorplan, `wps_port` / `wps_top` | 54% / 64% | 54.0% / 63.7% | r09, r13 |
-| setup WNS at SS, routed, `wps_port` | 0 | +65.6 ps | r59, 1400662 |
-| hold WNS, routed, `wps_port` | 0 | +7.5 ps (FF, both modes) | r59 |
-| setup WNS at SS, routed, `wps_top` | 0 | -55.8 ps (7 endpoints); output setup -67.9 ps on 11 scan outputs | r60, c8bfaec |
-| hold WNS, routed, `wps_top` | 0 | -232.0 ps func SS (engine inputs, see Open); -131.5 ps shift SS; output hold -93.9 ps shift SS | r60 |
-| flat timing of both levels | no negative slack | setup -86.2 ps SS; hold -94.5 ps func SS, -64.7 ps FF; -203.6 ps shift SS; every engine-clock path met (+7.1 ps) | r48 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 2.78% / 7.63% | r59, r60 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 9.00% | r59, r60 |
-| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r59 |
-| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r59 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 689.3 ps, 415.9 ps at SS; new tree at global route 591.6 ps, 117.5 ps | r60; r56 |
-| Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r59 |
-| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r59, r60 |
-| scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r59, r60 |
-| four-state reset simulation | no unknown control output | 163 outputs known | CI |
-| context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | check-ctx-tables, d214f0d |
-| coverage | 90% lines and branches | 100% and 100% at both levels | r59, r60 |
-| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r59, r60 |
-| progress-to-grant latency | at most 12,222 ps | 8,897 ps | r59 |
-| snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r48 |
-| snapshot load, the interval that the interface bounds | at most 180 cycles | 192 in `engines` (a port's own writes ahead of its read), 167 in every other run | `check-snapshot`, f9fd455 |
+| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,621 | r62, 7c0b8b3 |
+| cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r62 |
+| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,144 | r62 |
+| die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r62 |
+| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 |
+| setup WNS at SS, routed, `wps_port` | 0 | +65.6 ps | r62 (= r59) |
+| hold WNS, routed, `wps_port` | 0 | +7.5 ps (FF, both modes) | r62 |
+| setup WNS at SS, routed, `wps_top` | 0 | -70.3 ps (22 endpoints); output setup -73.8 ps on 13 scan outputs | r62 |
+| hold WNS, routed, `wps_top` | 0 | -232.1 ps func SS (engine inputs, see Open); -71.9 ps shift SS; output hold in shift -37.6 ps FF | r62 |
+| flat timing of both levels | no negative slack | func setup -81.8 ps SS (scan inputs, see Open), -38.3 ps on functional paths; func hold -16.9 ps SS, -37.2 ps FF; shift hold -153.1 ps SS | r62 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,694, 5.56% | r62 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.15% | r62 |
+| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r62 |
+| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r62 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 574.2 ps, 149.7 ps at SS | r62 |
+| `clk_core` skew inside a partition in place | 80 ps | 74.7 to 75.1 ps at SS | r62 |
+| clock-pin slew at TT | 60 ps | 57.0 ps partition; 134.5 ps on 23 top pins | r62 |
+| Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r62 |
+| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62 |
+| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62 |
+| scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r62 |
+| four-state reset simulation | no unknown control output | 163 outputs known | r62 |
+| context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r62 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | r62 |
+| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r62 |
+| progress-to-grant latency | at most 12,222 ps | 8,897 ps | r62 |
+| snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r62 |
+| snapshot load, the interval that the interface bounds | at most 180 cycles | 192 in `engines` (a port's own writes ahead of its read), 167 in every other run | r62 (`check-snapshot`) |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -76,68 +82,80 @@ difference is listed as an open item rather than used as margin.
 
 ## Open
 
-Each sign-off miss stands in `signoff/pending` with its figure. By class:
+Each miss stands in `signoff/pending` with its figure and cause; the
+figures are the release run's (r62) unless another run is named. By class,
+with the pending key:
 
-- Partition `clk_core` skew (own check): 84.3 ps at SS against 80 (r59;
-  100.3 ps in r53, 97.2 ps in r26). The early register
-  (`u_fifo_down.u_read_sync.stage1[1]`) is the same in every run. A second
-  balance on global-route parasitics (r58, not routed) reached 74.1 ps on a
-  calibrated estimate but cost 50 ps of setup at global route. Its cause is
-  the long nets of the clock-gated CTX-buffer entries, whose 64 registers
-  spread over the partition's height, so the next step is to keep each
-  entry's registers together. The FIFO macro's read clock pin reaches
+- Partition `clk_core` skew (`clock_skew_port`, own check): 84.3 ps at SS
+  against 80. Attempts: r53 (100.3 ps), r59 (84.3 ps, the layout of the
+  release), r58 (a second balance on global-route parasitics, 74.1 ps on a
+  calibrated estimate, 50 ps of setup lost, not routed). The early register
+  (`u_fifo_down.u_read_sync.stage1[1]`) is the same in every run; the cause
+  is the long clock nets of the clock-gated CTX-buffer entries, whose 64
+  registers spread over the partition's height, so the next step is to keep
+  each entry's registers together. The FIFO macro's read clock pin reaches
   77.0 ps at TT, which no limit covers.
-- Top setup (r60): -55.8 ps on 7 endpoints into `u_port7/req_ready`, and
-  -67.9 ps on 11 scan outputs whose output budget the later partition clock
-  no longer meets.
-- Top hold (r60): in shift mode by 131.5 ps (the register handshake into
-  its synchronisers), and on 492 to 552 engine outputs by up to 93.9 ps
-  against their shift budgets.
-- Engine inputs at the top (about 1,050 endpoints, -232.0 ps at SS in
-  r60): sign-off times them from the clock port, because its mean clock
-  arrival leaves the hardened partitions out while their registers are the
-  ones the budget counts from. This row starts with `tool:`; it was tried
-  again with signoff 1.6d in r60 and still stands. The project's flat timing
-  (`make check-flat`) stands in; on r48 it found every path into an engine
-  clock met (+7.1 ps at FF). It has not been run on r60.
-- Flat timing of both levels (r48, not yet run again): setup -86.2 ps at
-  SS from the top's fabric into the partitions' request registers, hold
-  -94.5 ps at SS and -64.7 ps at FF back into the fabric, -182.9 ps in
-  shift on the partitions' own crossings.
-- Top electrical (r60): 56 pins over the Liberty slew limit at SS (627.3
-  ps); clock slew 135.3 ps at TT on 29 pins (limit 60).
-- Top clock tree (own check): `clk_core` to the partitions' registers
-  689.3 ps at SS (600) and 415.9 ps of skew across levels with common-path
-  credit (100) in r60, with r48's tree. The tree of r56, now on main,
-  reached 591.6 and 117.5 ps at global route and has not been routed.
-- Snapshot load: 197 cycles at the pins against the interface
-  specification's 180-cycle bound, which leaves out the FIFO crossings.
-  Timed inside the block by `check-snapshot`, every load takes 167 cycles or
-  less, except one in `engines`, where engine 4 runs alone and the read
-  request waits 23 cycles behind the port's own upstream LINE writes: 192
-  cycles from the port becoming idle. Giving the read precedence in the
-  partition's request register would need a guard against a read of a
-  snapshot or line that the port's own queued writes still have to make,
-  so the RTL is left as it is.
+- Top setup (`wps_top:slack:setup/func/SS`, `output_setup/func/SS`): -70.3
+  ps on 22 endpoints, the partitions' progress counts into the scoreboard,
+  met at global route and lost in detailed routing (r48 -44.4 ps, r60 -55.8
+  ps, r62 -70.3 ps); -73.8 ps on 13 scan outputs, whose output budget the
+  partitions' later clock no longer leaves (met in r48).
+- Top hold in shift (`wps_top:slack:hold/shift/*`,
+  `output_hold/shift/*`): -71.9 ps at SS, `rst_core_n` into its
+  synchroniser and the register handshake (r48 -105.4, r60 -131.5, r62
+  -71.9); engine outputs -37.6 ps at FF against their shift budgets (r48
+  -178.5, r60 -93.9, r62 -37.6). The flow's repair keeps one clock a
+  domain and does not see these shift-mode checks; the next step is the
+  shift constraints as a mode of their own in the repair session.
+- Engine inputs at the top (`wps_top:slack:hold/func/*`, about 1,050
+  endpoints, -232.1 ps at SS): sign-off times them from the clock port,
+  because its mean clock arrival leaves the hardened partitions out while
+  their registers are the ones the budget counts from. This row starts with
+  `tool:`; it was tried again with signoff 1.6d and still stands. The
+  project's flat timing stands in for it.
+- Flat timing of both levels (`flat_timing_top`, own check): setup -81.8
+  ps at SS from the `scan_in` ports into the partitions' synchroniser scan
+  inputs, which sign-off's functional mode cuts by holding `scan_en` at 0
+  and the flat session does not, and -38.3 ps from the top's
+  `datapath_reset_n` register into partition registers; hold -16.9 ps at SS
+  and -37.2 ps at FF from the partitions' request registers into the top's
+  fabric; in shift -153.1 ps on the partitions' own engine-to-core
+  crossings, whose registers the test clock chains leave about 100 ps
+  apart.
+- Top electrical (`wps_top:electrical:slew/*`, `wps_top:clocks:slew/*`):
+  12 pins over the Liberty slew limit at SS (357.2 ps; 56 pins in r60),
+  none at TT or FF; clock-pin slew 134.5 ps at TT on 23 pins (limit 60).
+- Top clock tree (`clock_tree_top`, own check): skew across both levels
+  149.7 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at global route, r62 149.7 routed); insertion
+  to the partitions' registers 574.2 ps now passes (600), as does the skew
+  inside a placed partition (74.7 to 75.1 ps).
+- Top ECO stage: it does not yet route clean. On r60 (r61) its detailed
+  route stopped with DRT-1231, and routed again it kept 571 violations,
+  most between the supply rails and the clock nets of gated branches; so
+  `make signoff` judges the top on its routed database.
+- Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
+  the pins against the interface specification's 180-cycle bound, which
+  leaves out the FIFO crossings. Timed inside the block by
+  `check-snapshot`, every load takes 167 cycles or less, except one in
+  `engines`, where engine 4 runs alone and the read request waits 23 cycles
+  behind the port's own upstream LINE writes: 192 cycles from the port
+  becoming idle. Giving the read precedence in the partition's request
+  register would need a guard against a read of a snapshot or line that the
+  port's own queued writes still have to make, so the RTL is left as it is.
 - Mutant survivors: one at the partition and two at the top, above both
   bars; the verification plan argues that each is equivalent.
-- Context init tables: every entry of the HEVC (range extensions included)
-  and VVC tables is compared with clause 9.3.2.2 of H.265 and H.266 by
-  `make check-ctx-tables`, with the values typed in from the reference
-  decoders' tables, since the standards' text could not be read; the VVC
-  table was corrected in 203 entries after freeze and now matches. The
-  palette slot order and the HEVC range-extension positions are not checked
-  (Context tables).
-- ECO stages: the partition's ECO repairs only on a violation and routes
-  pass by pass; on r53's edit it routed clean in 76 min at 4 threads with
-  no DRT-1231 (r57), about as long as a whole route, since the router's
-  first two passes visit every tile. The top's ECO has not routed on this
-  design (r52).
-- `make signoff` has not yet run end to end from a clean checkout, and
-  release 1.0 is not cut. A rebuild of the partition from synthesis showed
-  that the placement stage read the global route's slew margin, which is
-  now set for that stage alone, so a clean build runs r59's flow; whether
-  it gives r59's layout exactly has not been checked.
+- Context init tables (`ctx_tables`): every entry of the HEVC (range
+  extensions included) and VVC tables is compared with clause 9.3.2.2 of
+  H.265 and H.266 by `make check-ctx-tables`, with the values typed in from
+  the reference decoders' tables, since the standards' text could not be
+  read; the VVC table was corrected in 203 entries after freeze and now
+  matches. The palette slot order and the HEVC range-extension positions
+  are not checked (Context tables).
+- Power at the top (241.7 mW) counts each partition with its own run's
+  17.3 mW and the memories by their typical views: an estimate.
+- In r62, `make signoff`'s clock-tree step stopped after the partition's
+  miss, so the top's part was run by `make check-clock-tree-top` on the
+  same databases; own checks now run with `make -k` (2ddadfb).
 
 ## Closed
 
@@ -151,11 +169,20 @@ Each sign-off miss stands in `signoff/pending` with its figure. By class:
   written, partition views written one corner a session; whole sign-off
   runs of both levels (r27, r48); flat timing, scan shift, four-state reset
   and target scripts run on the final layouts.
-- The partition: SIGNOFF PASS on its ECO variant (r59), with its scan
-  shift (`make check-scan`, on r59 and on the top of r60), hold-buffer
-  share, Gray-bus spread, insertion and engine-clock skew met.
-- The hold-buffer share of both levels.
-- `make views`, with a read-back of the top's views (run on r26 and r48).
+- The partition: SIGNOFF PASS on its ECO variant (r59, and again in the
+  release run r62 from a clean checkout, byte-identical through detailed
+  routing), with its scan shift, hold-buffer share, Gray-bus spread,
+  insertion and engine-clock skew met.
+- The hold-buffer and SLVT shares of both levels, scan shift of every
+  chain at both levels, the four-state reset simulation and the context
+  tables (r62).
+- At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC and
+  exceptions pass in sign-off (r62); `clk_core` insertion to the
+  partitions' registers (574.2 ps) and the skew inside a placed partition
+  pass (own check, r62).
+- `make signoff` from a clean checkout, end to end (r62), and `make views`
+  with its read-back of the top's views at every corner and mode (r62, and
+  before on r26 and r48).
 
 ## Tools
 
@@ -176,7 +203,7 @@ Each sign-off miss stands in `signoff/pending` with its figure. By class:
 | `make function-wps_top`, `make function-wps_port` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
-| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51, the top's has not yet routed (r52) |
+| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's has not yet routed clean (r52; r61 left 571 violations) |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top on its routed database (`SIGNOFF_TOP_VARIANT=eco` adds the top's ECO stage, which does not yet route clean, r61), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
