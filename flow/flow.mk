@@ -204,7 +204,7 @@ TOP_ECO_THREADS ?= 12
 TOP_ECO_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc \
-	$(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
+	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
 top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=eco
 
 $(FLOW_BUILD)/wps_top/keys/eco: FORCE $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/done/final
@@ -214,9 +214,11 @@ $(FLOW_BUILD)/wps_top/keys/eco: FORCE $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/do
 	@rm -f $@.new
 
 $(FLOW_BUILD)/wps_top/done/eco: $(FLOW_BUILD)/wps_top/keys/eco
-	rm -f $(addprefix $(TOP_ECO_RESULTS)/,$(ECO_FINAL_FILES))
-	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) \
-		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	rm -f $(addprefix $(TOP_ECO_RESULTS)/,$(ECO_FINAL_FILES) 6_0_eco_func.odb 6_0_eco_func.nets)
+	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=func \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
+	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=shift \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
 	if [ -f $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
 		$(top_eco) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
 	@mkdir -p $(@D)

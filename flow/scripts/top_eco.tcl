@@ -1,6 +1,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set start [clock seconds]
 
+# The stage runs twice, once in each sign-off mode, since this OpenROAD
+# stops in its arrival search (ORD-2018 in enqueueRefPinInputDelays) once
+# two modes with reference-pin port budgets share a session. The func pass
+# repairs and legalises and leaves its nets unrouted; the shift pass repairs
+# the shift-mode hold checks on that database and routes both passes' nets.
+set mode $::env(WPS_ECO_MODE)
+set source $::env(WPS_ECO_SOURCE)
+set func_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+set func_nets $::env(RESULTS_DIR)/6_0_eco_func.nets
+
 # libraries and partition views at the three sign-off corners
 define_corners SS TT FF
 foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
@@ -13,18 +23,22 @@ foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
 # Nets that the repairs create or change have no parasitics in this session
 # and time as ideal wires. A placement estimate read under the extraction,
 # for those nets, stopped the first repair with EST-0104.
-set source $::env(WPS_ECO_SOURCE)
-log_cmd read_db $source/6_final.odb
+log_cmd read_db [expr {$mode eq "func" ? "$source/6_final.odb" : $func_db}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {SS TT FF} {
   log_cmd read_spef -corner $corner $source/6_final.spef
 }
 
-# constraints as the tree stage left them, with the flow's additions that
-# lift the pclk and clk_core hold exceptions for the shift check
+# func: the constraints as the tree stage left them, with the flow's
+# additions. shift: sign-off's shift mode as it stands.
 set ::clock_tree_built 1
-read_sdc $::env(WPS_SDC)
-read_sdc $::env(WPS_FLOW_SDC)
+if {$mode eq "func"} {
+  read_sdc $::env(WPS_SDC)
+  read_sdc $::env(WPS_FLOW_SDC)
+} else {
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc $::env(WPS_HOME)/constraints/wps_top.shift.sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -45,18 +59,18 @@ proc eco_report {label} {
   foreach corner {SS TT FF} {
     lassign [eco_checks $corner max_slew] slew slew_count
     lassign [eco_checks $corner max_capacitance] cap cap_count
-    puts [format "eco: %-7s %s setup %6.1f ps  hold %6.1f ps  slew slack %6s ps (%d over)  cap over %d" \
-      $label $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
+    puts [format "eco: %-5s %-7s %s setup %6.1f ps  hold %6.1f ps  slew slack %6s ps (%d over)  cap over %d" \
+      $::mode $label $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
       $slew $slew_count $cap_count]
   }
 }
 
-# register leaves whose clock pins reach 95% of the 60 ps limit at TT
-# Only register clock pins count, so that the test clock chains of hold
-# cells, whose inner nets are slow by design, are never split.
-proc slow_clock_leaves {} {
+# register clock pins over the 60 ps limit at TT, reported only
+# Splitting the slow leaves here (r61) rerouted clock nets beside the rails,
+# and the route stayed at 571 violations, so the leaves wait for the tree.
+proc slow_clock_pins {} {
   set typical [sta::find_scene TT]
-  set slow_leaves {}
+  set count 0
   set worst 0.0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -68,18 +82,16 @@ proc slow_clock_leaves {} {
       set slew [expr {max([$vertex slew_scenes_string rise $typical max 0 1], \
         [$vertex slew_scenes_string fall $typical max 0 1])}]
       set worst [expr {max($worst, $slew)}]
-      if {$slew > 0.95 * 60.0} {
-        dict lappend slow_leaves $net $iterm
+      if {$slew > 60.0} {
+        incr count
       }
     }
   }
-  puts [format "eco: worst register clock pin slew at TT %.1f ps, %d leaves from 57 ps" $worst [dict size $slow_leaves]]
-  set ::worst_clock_slew $worst
-  return $slow_leaves
+  puts [format "eco: worst register clock pin slew at TT %.1f ps, %d pins over 60 ps" $worst $count]
 }
 
 eco_report before
-set slow_leaves [slow_clock_leaves]
+slow_clock_pins
 
 # violations that call for a repair
 # The session repairs only on a real miss and then repairs to the margins
@@ -90,21 +102,26 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set needed {}
 foreach corner {SS TT FF} {
   set setup [sta::worst_slack -corner $corner -max]
-  if {$setup < 0.0} {
+  if {$mode eq "func" && $setup < 0.0} {
     lappend needed [format "setup at %s (%.1f ps)" $corner $setup]
   }
   set hold [sta::worst_slack -corner $corner -min]
   if {$hold < 0.0} {
-    lappend needed [format "hold at %s (%.1f ps)" $corner $hold]
+    lappend needed [format "%s hold at %s (%.1f ps)" $mode $corner $hold]
   }
   set slew_count [lindex [eco_checks $corner max_slew] 1]
   set cap_count [lindex [eco_checks $corner max_capacitance] 1]
-  if {$slew_count > 0 || $cap_count > 0} {
+  if {$mode eq "func" && ($slew_count > 0 || $cap_count > 0)} {
     lappend needed "slew or capacitance at $corner ($slew_count and $cap_count pins)"
   }
 }
-if {$::worst_clock_slew > 60.0} {
-  lappend needed [format "register clock pin slew at TT (%.1f ps)" $::worst_clock_slew]
+
+# nets that the func pass changed, for the shift pass to route
+set changed_before {}
+if {$mode eq "shift"} {
+  set file [open $func_nets]
+  set changed_before [read -nonewline $file]
+  close $file
 }
 
 # With no violation the source's final files are copied as they stand,
@@ -117,11 +134,30 @@ proc eco_copy_source {source reason} {
   puts "eco: $reason, 6_final copied from $source without rerouting"
 }
 
-if {$needed eq ""} {
-  eco_copy_source $source "no violation (setup and hold slack from 0 ps, no slew or capacitance violator, register clock pins within 60 ps)"
-  exit
+proc eco_func_done {nets} {
+  if {[llength $nets] > 0} {
+    write_db $::func_db
+  } else {
+    file copy -force $::source/6_final.odb $::func_db
+  }
+  set file [open $::func_nets w]
+  puts $file [join $nets \n]
+  close $file
+  puts "eco: func pass took [expr {[clock seconds] - $::start}] s, [llength $nets] nets left to route"
 }
-puts "eco: to repair: [join $needed {, }]"
+
+if {$needed eq ""} {
+  if {$mode eq "func"} {
+    puts "eco: func: no violation"
+    eco_func_done {}
+    exit
+  }
+  if {$changed_before eq ""} {
+    eco_copy_source $source "no violation in either mode (setup and hold slack from 0 ps, no slew or capacitance violator)"
+    exit
+  }
+}
+puts "eco: $mode: to repair: [join $needed {, }]"
 
 # cells and connections before the edit
 set block [ord::get_db_block]
@@ -150,97 +186,123 @@ foreach net [$block getNets] {
   }
 }
 
-# slew, setup and hold repair
-# The long top nets across the partitions and along the SRAM row came out of
-# routing up to 447 ps at SS against the 320 ps limit (r48). Here they are
-# timed on their extracted wires, so they are repaired to the limit itself.
-# With the flow's margin of a fifth the repair took 232 nets, and detailed
-# routing had 4,465 violations halfway through its first pass (third trial
-# of r52).
-source $::env(FASTROUTE_TCL)
-log_cmd global_route -start_incremental
-log_cmd repair_design -verbose
-eco_report design
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
-eco_report setup
+
 # The ASAP7 hold cells are freed for the hold repair alone. Freed for the
 # whole session, the partition's slew repair took HB1xp67 for wire buffers,
 # and their routed loads passed the slew limit at SS (r51).
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
-eco_report repair
-
-# slow clock leaves
-# A leaf whose driver stands far from most of its registers gets a second
-# driver of the same cell on the same parent net, set among its far
-# registers, so that they keep their number of stages and about their
-# latency. The leaves are split after the repairs, so that the repairs time
-# every register on its signed-off clock arrival.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+proc eco_hold_repair {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  log_cmd repair_timing -hold -hold_margin $::hold_margin -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
-foreach {net slow} $slow_leaves {
-  set driver_output ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver_output $iterm
+if {$mode eq "func"} {
+  # slew, setup and hold repair
+  # The long top nets across the partitions and along the SRAM row came out
+  # of routing up to 447 ps at SS against the 320 ps limit (r48). Here they
+  # are timed on their extracted wires, so they are repaired to the limit
+  # itself. With the flow's margin of a fifth the repair took 232 nets, and
+  # detailed routing had 4,465 violations halfway through its first pass
+  # (third trial of r52).
+  log_cmd repair_design -verbose
+  eco_report design
+  log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+  eco_report setup
+  eco_hold_repair
+  eco_report repair
+} else {
+  # engine test clocks
+  # In shift the partitions' clk_eng registers launch the engine outputs
+  # ahead of the top registers' mean scan_clk arrival, against which their
+  # output budgets count, and miss output hold by up to 51 ps at FF (r62).
+  # Their engine inputs hold by 100 ps or more at every corner. The engine
+  # mux's scan_clk chain therefore grows by a tree buffer at a time while the
+  # outputs miss and the inputs keep the hold margin. The functional engine
+  # clocks do not pass these chains.
+  proc eco_port_hold {ports} {
+    set worst ""
+    foreach corner {SS TT FF} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -to $ports -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
     }
-  }
-  if {$driver_output eq ""} continue
-  set driver [$driver_output getInst]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-      set driver_input $iterm
-    }
+    return $worst
   }
 
-  # loads nearer the slow pins than the driver move to the new driver
-  set x 0
-  set y 0
-  foreach iterm $slow {
-    lassign [inst_center [$iterm getInst]] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set slow_x [expr {$x / [llength $slow]}]
-  set slow_y [expr {$y / [llength $slow]}]
-  lassign [inst_center $driver] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lassign [inst_center [$iterm getInst]] load_x load_y
-    if {abs($load_x - $slow_x) + abs($load_y - $slow_y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
-      lappend far $iterm
+  proc eco_input_hold {ports} {
+    set worst ""
+    foreach corner {SS TT FF} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -from $ports -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
     }
+    return $worst
   }
 
-  # a driver that is far from every load is moved among them instead
-  set master [$driver getMaster]
-  if {[llength $far] == [llength [$net getITerms]] - 1} {
-    $driver setLocation [expr {$slow_x - [$master getWidth] / 2}] [expr {$slow_y - [$master getHeight] / 2}]
-    puts "eco: [$net getName] driver [$driver getName] moved among its [llength $far] loads"
-    continue
+  proc eco_mux_of {port} {
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+      if {[string match AO21* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+    utl::error FLW 41 "no test clock mux on $port"
   }
 
-  set split [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  set split_net [odb::dbNet_create $block [$net getName]_split]
-  $split_net setSigType CLOCK
-  [$split findITerm [[$driver_input getMTerm] getName]] connect [$driver_input getNet]
-  [$split findITerm [[$driver_output getMTerm] getName]] connect $split_net
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [inst_center [$iterm getInst]] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $iterm disconnect
-    $iterm connect $split_net
+  set chain_master [[ord::get_db] findMaster $::env(WPS_TREE_BUFFER)]
+  set chain_limit 8
+  for {set port 0} {$port < 8} {incr port} {
+    set outputs [get_ports "eng${port}_tx_data\[*\] eng${port}_tx_valid eng${port}_rx_ready eng${port}_grant"]
+    set inputs [get_ports "eng${port}_tx_ready eng${port}_rx_data\[*\] eng${port}_rx_valid eng${port}_progress"]
+    set mux [eco_mux_of "clk_eng\[$port\]"]
+    set pin [$mux findITerm B]
+    set output_hold [eco_port_hold $outputs]
+    set input_hold [eco_input_hold $inputs]
+    set first "$output_hold $input_hold"
+    set added 0
+    while {$output_hold < $hold_margin && $added < $chain_limit} {
+      set index 0
+      while {[$block findInst wps_eng${port}_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [odb::dbInst_create $block $chain_master wps_eng${port}_delay_$index]
+      set net [odb::dbNet_create $block wps_eng${port}_delay_net_$index]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$cell findITerm Y] connect $net
+      $cell setLocation {*}[$mux getLocation]
+      $cell setPlacementStatus PLACED
+      incr added
+      set output_hold [eco_port_hold $outputs]
+      set input_hold [eco_input_hold $inputs]
+      if {$input_hold < $hold_margin} {
+        # the inputs lost their margin, so the last buffer leaves the chain
+        set driver [$cell findITerm A]
+        set outer [$driver getNet]
+        $pin disconnect
+        $pin connect $outer
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        incr added -1
+        set output_hold [eco_port_hold $outputs]
+        set input_hold [eco_input_hold $inputs]
+        break
+      }
+    }
+    puts [format "eco: engine %d scan_clk chain +%d cells, output hold %.1f to %.1f ps, input hold %.1f to %.1f ps (worst of SS, TT, FF)" \
+      $port $added [lindex $first 0] $output_hold [lindex $first 1] $input_hold]
   }
-  $split setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far] - [$master getHeight] / 2}]
-  $split setPlacementStatus PLACED
-  puts "eco: [$net getName] split, [llength $far] of [expr {[llength $far] + [llength [$net getITerms]] - 1}] loads on [$split getName]"
+  eco_report chains
+
+  eco_hold_repair
+  eco_report repair
 }
 
 # legalise new, resized and moved cells only
@@ -276,7 +338,7 @@ foreach name [dict keys $cells_before] {
     incr removed
   }
 }
-puts "eco: [llength $added] cells added, $removed removed, [expr {[dict size $moved] - [llength $added]}] resized or moved"
+puts "eco: $mode: [llength $added] cells added, $removed removed, [expr {[dict size $moved] - [llength $added]}] resized or moved"
 
 # nets whose pins changed, or which reach a new, resized or moved cell
 set rerouted {}
@@ -301,35 +363,93 @@ foreach name [dict keys $pins_before] {
     incr vanished
   }
 }
+puts "eco: $mode: [llength $rerouted] nets to route again, $vanished removed: [lsort $rerouted]"
+puts "eco: $mode: edit took [expr {[clock seconds] - $start}] s"
 
+if {$mode eq "func"} {
+  eco_func_done $rerouted
+  exit
+}
+
+foreach name $changed_before {
+  if {[$block findNet $name] ne "NULL" && $name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
 if {[llength $rerouted] == 0 && $vanished == 0} {
   eco_copy_source $source "the repairs changed no cell or net"
   exit
 }
-puts "eco: [llength $rerouted] nets to route again, $vanished removed: [lsort $rerouted]"
-puts "eco: edit took [expr {[clock seconds] - $start}] s"
 
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# global route of the nets without wire
+# On the routed top, global_route keeps the guides of the routed nets and
+# routes only the nets whose wires were removed (five nets in 5 s in a trial
+# on r62), so both passes' nets are routed here in one step. An incremental
+# global route in this pass would not see the func pass's nets.
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided 0
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "eco: [llength $rerouted] nets to route, $unguided of them without a global route"
 
-# Detailed routing of an edited block can stop with DRT-1231 (a pin without
-# access point) on a net that was not touched, beside a new cell. The wires
-# of such nets are removed too and the route runs again.
-proc eco_detailed_route {route_args} {
+# detailed routing of the changed nets
+# The router keeps every wire that it reads from the database and routes
+# only the nets without one. Its schedule then runs passes that also move
+# wires of other nets; the partition's ECO stopped on DRT-1231 in such a
+# pass (r54), and the top's restarted route stayed at 571 violations (r61),
+# so the route is stepped through the schedule's repair passes instead, as
+# in the partition's ECO. The first repair pass visits every tile, the
+# later ones only the tiles that hold a violation.
+set route_passes [list {7 0 3 8 0 8 0.95 3 1}]
+foreach offset {0 -1 -2 -3 -4 -5 -6} {
+  lappend route_passes [list 7 $offset 8 8 32 16 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4} {
+  lappend route_passes [list 7 $offset 8 16 32 24 0.95 0 0]
+}
+foreach offset {-5 -6} {
+  lappend route_passes [list 7 $offset 8 16 32 32 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4} {
+  lappend route_passes [list 7 $offset 8 32 32 80 0.95 0 0]
+}
+
+# A pass can stop with DRT-1231 on a kept net when a tile edge cuts one of
+# its pins (r54, r61). The routing so far is then written back, the net's
+# wire is removed, and the router reads the block afresh.
+proc eco_detailed_route {} {
   set block [ord::get_db_block]
-  for {set round 1} {1} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     set round_start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -single_step_dr
+    set pass 0
+    set failed 0
+    foreach pass_args $::route_passes {
+      set pass_start [clock seconds]
+      utl::teeStringBegin
+      set failed [catch {drt::step_dr {*}$pass_args} message]
+      set log [utl::teeStringEnd]
+      if {$failed} break
+      set left [detailed_route_num_drvs]
+      puts "eco: routing pass $pass took [expr {[clock seconds] - $pass_start}] s, $left violations"
+      incr pass
+      if {$left == 0} break
+    }
+    drt::step_end
     puts "eco: detailed route round $round took [expr {[clock seconds] - $round_start}] s"
     if {!$failed} {
-      set violations [regexp -all -inline {Number of violations = (\d+)} $log]
-      puts "eco: detailed route left [lindex $violations end] violations"
+      if {$left > 0} {
+        utl::error FLW 44 "detailed routing left $left violations after $pass passes"
+      }
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$round > 5 || $pins eq ""} {
+    if {$pins eq ""} {
       error $message
     }
     foreach {match pin} $pins {
@@ -340,21 +460,20 @@ proc eco_detailed_route {route_args} {
         error $message
       }
       odb::dbWire_destroy [$net getWire]
-      puts "eco: DRT-1231 on $pin, wire of [$net getName] removed"
+      puts "eco: DRT-1231 on $pin in pass $pass, routing kept, wire of [$net getName] removed"
     }
+    log_cmd pin_access
   }
+  utl::error FLW 45 "detailed routing stopped on DRT-1231 in three rounds"
 }
 
-# routing as in the flow's route stage
 set route_start [clock seconds]
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-eco_detailed_route $route_args
+eco_detailed_route
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  eco_detailed_route $route_args
+  eco_detailed_route
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
@@ -371,7 +490,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 
-# timing on the new routing, extracted here as the final stage will
+# shift-mode timing on the new routing, extracted here as the final stage will
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_eco.spef
@@ -379,5 +498,5 @@ foreach corner {SS TT FF} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
 }
 eco_report routed
-slow_clock_leaves
+slow_clock_pins
 puts "eco: session took [expr {[clock seconds] - $start}] s"
