@@ -44,12 +44,10 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_RECORD ?=
-# the top is signed off on its routed database: its ECO stage (top-eco)
-# stays out of make signoff until it routes clean. On r60 it stopped with
-# DRT-1231 in the router's third pass and, routed again, kept 571
-# violations through every later pass (run r61), so it would hand sign-off a
-# top that is worse than the routed one. SIGNOFF_TOP_VARIANT=eco takes it in.
-SIGNOFF_TOP_VARIANT ?= base
+# the top is signed off after its ECO stage (top-eco), which repairs the
+# misses of both modes on the routed database and routes clean since r63.
+# SIGNOFF_TOP_VARIANT=base judges the routed database itself.
+SIGNOFF_TOP_VARIANT ?= eco
 SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),top-eco)
 SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat
 SIGNOFF_STEPS = $(SIGNOFF_BUILD:%=build.%) $(LEVELS:%=signoff.%) $(SIGNOFF_CHECKS:%=check.%)
