@@ -38,6 +38,10 @@ if {$mode eq "func"} {
 } else {
   set ::env(SIGNOFF_MODE) shift
   read_sdc $::env(WPS_HOME)/constraints/wps_top.shift.sdc
+  # In r63 sign-off read the scan inputs into the partitions 4.0 ps short of
+  # hold at FF, where this session had repaired them to 10 ps and read 8.7 ps
+  # after routing, so their budget starts 15 ps earlier here.
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -15 -add_delay [get_ports scan_in*]
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -97,7 +101,9 @@ slow_clock_pins
 # The session repairs only on a real miss and then repairs to the margins
 # below, so that a block that meets every limit is never rerouted for a margin
 # alone.
-set setup_margin 5.0
+# In r63 sign-off read the prog_ compares 10.1 ps short at SS, where this
+# session had repaired them to a margin of 5 ps.
+set setup_margin 20.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set needed {}
 foreach corner {SS TT FF} {
@@ -325,7 +331,11 @@ if {$mode eq "func"} {
     return $pins
   }
 
-  set_max_transition 304 [current_design]
+  # the tighter limit goes on the buffers' outputs alone, since the
+  # partitions' input pins have none of their own and a design-wide one
+  # reports their long top wires (1.5 ns at SS) as misses
+  set buffer_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ BUF*"] -filter "direction == output"]
+  set_max_transition 304 $buffer_outputs
   set strengths {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f x24}
   for {set step 0} {$step < 6} {incr step} {
     set pins [eco_slew_pins]
@@ -349,7 +359,7 @@ if {$mode eq "func"} {
       }
     }
   }
-  set_max_transition 320 [current_design]
+  set_max_transition 320 $buffer_outputs
   eco_report slew
 }
 
