@@ -313,53 +313,45 @@ if {$mode eq "func"} {
   # slew on the extracted wires
   # repair_design times nets on its own wire estimate and left the long nets
   # after the last placement buffers over the 320 ps limit at SS (12 pins,
-  # 357.2 ps, r62). Their drivers step up in drive strength until the
-  # extracted wire meets the limit less 5% at every corner. One step left
-  # 1.9 ps at SS in a trial, less than rerouting the resized cells can move.
-  proc eco_slew_pins {} {
-    set pins {}
-    foreach corner {SS TT FF} {
-      sta::redirect_string_begin
-      report_check_types -max_slew -scenes $corner -violators -digits 1
-      set report [sta::redirect_string_end]
-      foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-        if {$pin ni $pins} {
-          lappend pins $pin
+  # 357.2 ps, r62). Their buffers step up in drive strength until the
+  # extracted wire leaves 5% of the limit at every corner, since one step
+  # left 1.9 ps at SS in a trial, less than rerouting can move.
+  proc eco_slow_buffers {limit} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0]
+      foreach corner {SS TT FF} {
+        set scene [sta::find_scene $corner]
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 1], \
+          [$vertex slew_scenes_string fall $scene max 0 1])}]
+        if {$slew > $limit} {
+          lappend found $inst
+          break
         }
       }
     }
-    return $pins
+    return $found
   }
 
-  # the tighter limit goes on the buffers' outputs alone, since the
-  # partitions' input pins have none of their own and a design-wide one
-  # reports their long top wires (1.5 ns at SS) as misses
-  set buffer_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ BUF*"] -filter "direction == output"]
-  set_max_transition 304 $buffer_outputs
   set strengths {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f x24}
   for {set step 0} {$step < 6} {incr step} {
-    set pins [eco_slew_pins]
-    if {$pins eq ""} break
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} continue
+    set slow [eco_slow_buffers 304.0]
+    if {$slow eq ""} break
+    foreach inst $slow {
       set master [[$inst getMaster] getName]
-      if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> strength suffix]} {
-        puts "eco: slew over the limit at $pin, driver $master not sized here"
-        continue
-      }
+      if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> strength suffix]} continue
       set index [lsearch -exact $strengths $strength]
       foreach stronger [lrange $strengths [expr {$index + 1}] end] {
         set candidate [[ord::get_db] findMaster BUF${stronger}_$suffix]
         if {$candidate ne "NULL"} {
-          puts "eco: $pin over the slew limit, [$inst getName] $master to [$candidate getName]"
+          puts "eco: [$inst getName] over 304 ps of slew, $master to [$candidate getName]"
           replace_cell [$inst getName] [lindex [get_lib_cells */[$candidate getName]] 0]
           break
         }
       }
     }
   }
-  set_max_transition 320 $buffer_outputs
   eco_report slew
 }
 
