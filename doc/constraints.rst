@@ -18,13 +18,14 @@ picoseconds and loads in femtofarads, the units of the ASAP7 libraries.
    * - ``wps_port.shift.sdc``
      - CI's placement check, sign-off mode ``shift`` and the own checks
    * - ``wps_top.func.sdc``
-     - the flow (synthesis, floorplan, and again after the clock tree),
-       sign-off mode ``func`` and the own checks
+     - the flow (synthesis, floorplan, and again after the clock tree), the
+       ECO stage's first pass, sign-off mode ``func`` and the own checks
    * - ``wps_top.shift.sdc``
-     - sign-off mode ``shift`` and the own checks
+     - the ECO stage's second pass, sign-off mode ``shift`` and the own
+       checks
    * - ``wps_top.flow.sdc``
      - the top's flow only, after ``wps_top.func.sdc`` once the clock tree
-       is built
+       is built, and the ECO stage's first pass
 
 Sign-off and the own checks set ``SIGNOFF_MODE`` before they read a file,
 and the flow and the views never do. The ``func`` files use it to choose
@@ -342,3 +343,17 @@ mux's ``scan_clk`` input until its pin is within half a delay cell of the
 ``clk_core`` pin. The functional engine clocks keep their short path. A
 chain after the ``pclk`` mux brings the ``pclk`` registers to the mean
 ``clk_core`` arrival in both modes.
+
+The top's ECO stage repairs the routed top in two passes, because this
+OpenROAD cannot time the two modes in one session when both hold port
+budgets with a reference pin (run r63). The first pass reads the flow's
+constraints as above. The second reads ``wps_top.shift.sdc`` as sign-off
+does, so that its hold repair sees the shift-mode checks themselves. In
+that pass each engine mux's ``scan_clk`` chain grows by a tree buffer at a
+time while the engine outputs miss hold in shift and the engine inputs keep
+10 ps. The outputs launch from the partitions' ``clk_eng`` registers,
+whose arrival in shift fell up to 51 ps before the top registers' mean,
+against which their shift budgets count (r62). For the repair alone, the
+``scan_in`` ports' shift budget starts 15 ps earlier, the gap by which
+sign-off read less hold into the partitions' scan inputs than the session
+did in r63.
