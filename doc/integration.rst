@@ -381,10 +381,12 @@ Figures
 -------
 
 Release 1.0 is commit 7c0b8b3. Its ``make signoff`` (run r62) built both
-levels from a clean checkout; the figures below are that run's, at SS
-unless stated. The partition of r62 is byte-identical to r59's through
-detailed routing, and the top holds it. The block is not signed off: the
-partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
+levels from a clean checkout. The partition of r62 is byte-identical to
+r59's through detailed routing, and the top holds it. Run r64 then judged
+the top after its ECO stage on the same routed databases. The figures
+below are at SS unless stated, the partition's from r62 and the top's from
+r64. The block is not signed off: the partition gives SIGNOFF PASS, the
+top SIGNOFF OPEN.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -408,13 +410,13 @@ partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
      - r62
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 574.2 ps
-     - r62
+     - up to 578.5 ps
+     - r64
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - 74.7 to 75.1 ps, 149.7 ps
-     - r62
+     - within 80 ps, 154.1 ps
+     - r64
 
 .. list-table:: Level figures
    :header-rows: 1
@@ -423,15 +425,15 @@ partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
    * - item
      - limit
      - wps_port (r62)
-     - wps_top (r62)
+     - wps_top (r64)
    * - hold buffers, share of standard-cell area
      - under 8% (port), under 10% (top)
      - 954 cells, 96.3 of 3,458.2 um2, 2.78%
-     - 2,694 cells, 248.0 of 4,464.2 um2, 5.56%
+     - 2,875 cells, 266.5 of 4,493.3 um2, 5.93%
    * - SLVT cells
      - at most 25%
      - 5.43%
-     - 11.15%
+     - 11.12%
    * - static IR drop
      - 1% (port), 2% (top)
      - 0.55%
@@ -455,18 +457,21 @@ Those that touch integration are:
 * in the partition, ``clk_core`` skew of 84.3 ps at SS against the 80 ps of
   the specification (the project's own check; sign-off passes), and the
   FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
-* setup at SS at the top, -70.3 ps on 22 endpoints, and -73.8 ps on 13
-  scan outputs;
-* hold at the top in shift mode (-71.9 ps at SS), and on the engine
-  outputs against their shift budgets (-37.6 ps at FF), because the test
-  clock chains align the partitions' clock pins rather than their
-  registers;
+* setup at SS at the top, -7.4 ps on 5 endpoints (the ``prog_`` compares
+  into the scoreboard), and -71.6 ps on 13 scan outputs in func;
+* hold at the top in shift mode, -1.2 ps at FF on one scan hop; the engine
+  outputs meet their shift budgets since the ECO stage lengthens each
+  engine mux's ``scan_clk`` chain (by 4 to 7 tree buffers), which delays
+  the partitions' ``clk_eng`` registers in shift only;
 * the engine inputs at the top, which sign-off times from the clock port
   (-232.1 ps of hold at SS, a tool limitation); flat timing of both levels
-  times them from the registers, and its worst func hold misses, -16.9 ps
-  at SS and -37.2 ps at FF, run from the partitions' request registers
-  into the top's fabric and scoreboard;
-* ``clk_core`` skew across levels at the top (149.7 ps against 100), and
+  times them from the registers and finds every engine clock path holding
+  by 9.5 ps or more at FF, and its worst func hold misses, -18.0 ps at SS
+  and -38.3 ps at FF, run from the partitions' request registers into the
+  top's fabric;
+* the top's descriptor nets reach the partitions' input pins with up to
+  1.5 ns of transition at SS, which no limit covers, because the
+  partition's view sets none on its inputs;
+* ``clk_core`` skew across levels at the top (154.1 ps against 100), and
   skew inside the partition;
-* clock-pin slew at TT (134.5 ps at the top on 23 pins, against 60 ps) and
-  12 data pins over the Liberty slew limit at SS at the top.
+* clock-pin slew at TT (134.3 ps at the top on 24 pins, against 60 ps).

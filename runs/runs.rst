@@ -576,3 +576,29 @@ estimates.
      - 4,464
      - 64.5%
      - 7c0b8b3
+   * - r63
+     - 2026-12-25
+     - wps_top
+     - ECO stage in two passes on r62, routed clean, sign-off whole (FAIL on two pending rows that covered nothing)
+     - -10.1 (sign-off)
+     -
+     - -232.1 (engine inputs); -4.0 shift FF
+     - 0
+     - 0
+     - 31,362
+     - 4,492
+     - 64.5%
+     - 38b0976
+   * - r64
+     - 2026-12-25
+     - wps_top
+     - make signoff with the ECO stage (setup margin 20 ps, scan inputs' shift hold budget 15 ps earlier), routed clean
+     - -7.4 (sign-off)
+     -
+     - -232.1 (engine inputs); -1.2 shift FF
+     - 0
+     - 0
+     - 31,369
+     - 4,493
+     - 64.5%
+     - 657c767

@@ -16,7 +16,7 @@ eight times (`u_port0` to `u_port7`); each holds a descriptor queue, the
 context sequencer with the init unit, and two asynchronous FIFOs
 (`fakeregfile_128x64`) to its engine's own clock.
 
-![wps_top routed, density map (release run r62)](runs/img/r62_wps_top.png)
+![wps_top after its ECO stage, density map (run r64)](runs/img/r64_wps_top.png)
 
 The specification, the interface specification (ports, registers, messages,
 resets and ordering rules), the constraints, the own checks, the
@@ -24,49 +24,50 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-Release 1.0 is commit `7c0b8b3`. Its `make signoff` (run r62) started from
-a clean checkout with an empty build folder, built both levels, and gives
-**SIGNOFF PASS for `wps_port`** (28 checks) and **SIGNOFF OPEN for
-`wps_top`** (25 checks pass; slack, clocks, electrical and goals are open,
-each miss on the pending list). The block is therefore **not signed off**,
-and `signoff run --release` was not run. The own checks of scan shift,
-reset, context tables and targets pass; the clock-tree check (partition
-skew 84.3 ps against 80, skew across levels 149.7 ps against 100), the
-snapshot-load check (192 cycles against 180) and flat timing miss. The
-partition rebuilt in r62 is byte-identical to r59's through detailed
-routing. The top is r62's, built with the clock tree of r56; it is judged
-on its routed database, because the top's ECO stage does not yet route
-clean (r61). The RTL is frozen at `fb59cce`, with one change after the
-freeze, the VVC context table corrected at `d214f0d` (specification, "RTL
-freeze").
+Release 1.0 is commit `7c0b8b3` (run r62). Since then the top's ECO stage
+repairs both modes on the routed top and routes clean, and `make signoff`
+judges the top after it. Its latest run, r64 at `657c767`, gives
+**SIGNOFF PASS for `wps_port`** (27 checks) and **SIGNOFF OPEN for
+`wps_top`** (25 checks pass; slack, clocks and goals are open, each miss
+on the pending list). The block is therefore **not signed off**, and
+`signoff run --release` was not run. r64 ran in the build folder of r62
+and r63, in which every stage up to the top's routed database was up to
+date, so its partition and its routed top are the release's; the top's ECO
+stage, both sign-offs and the own checks ran at `657c767`. The own checks
+of scan shift, reset, context tables and targets pass; the clock-tree check
+(partition skew 84.3 ps against 80, skew across levels 154.1 ps against
+100), the snapshot-load check (192 cycles against 180) and flat timing
+miss. The RTL is frozen at `fb59cce`, with one change after the freeze, the
+VVC context table corrected at `d214f0d` (specification, "RTL freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
-commit is the one whose files the run used. Those of the release run r62
-come from `7c0b8b3`; the commits after it add its record and documents and
-run each own check in `make signoff` with `make -k`.
+commit is the one whose files the run used. The partition's figures are
+r62's (its layout is r59's); the top's are r64's unless another run is
+named. The commits after `657c767` add the records, the pending rows and
+the documents.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
 | cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,621 | r62, 7c0b8b3 |
 | cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r62 |
-| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,144 | r62 |
+| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,369 | r62; top placed r64 |
 | die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r62 |
-| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 |
+| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 / r64 |
 | setup WNS at SS, routed, `wps_port` | 0 | +65.6 ps | r62 (= r59) |
 | hold WNS, routed, `wps_port` | 0 | +7.5 ps (FF, both modes) | r62 |
-| setup WNS at SS, routed, `wps_top` | 0 | -70.3 ps (22 endpoints); output setup -73.8 ps on 13 scan outputs | r62 |
-| hold WNS, routed, `wps_top` | 0 | -232.1 ps func SS (engine inputs, see Open); -71.9 ps shift SS; output hold in shift -37.6 ps FF | r62 |
-| flat timing of both levels | no negative slack | func setup -81.8 ps SS (scan inputs, see Open), -38.3 ps on functional paths; func hold -16.9 ps SS, -37.2 ps FF; shift hold -153.1 ps SS | r62 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,694, 5.56% | r62 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.15% | r62 |
+| setup WNS at SS, `wps_top` after its ECO | 0 | -7.4 ps (5 endpoints); output setup -71.6 ps on 13 scan outputs | r64, 657c767 |
+| hold WNS, `wps_top` after its ECO | 0 | -232.1 ps func SS (engine inputs alone, see Open); shift -1.2 ps FF on 1 endpoint, met at SS and TT; output hold in shift met | r64 |
+| flat timing of both levels | no negative slack | func setup -130.3 ps SS (scan inputs, see Open), -8.7 ps on functional paths; func hold -18.0 ps SS, -38.3 ps FF; shift hold -57.6 ps SS, -89.6 ps FF | r64 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,875, 5.93% | r62 / r64 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.12% | r62 / r64 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r62 |
 | `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r62 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 574.2 ps, 149.7 ps at SS | r62 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 578.5 ps, 154.1 ps at SS | r64 |
 | `clk_core` skew inside a partition in place | 80 ps | 74.7 to 75.1 ps at SS | r62 |
-| clock-pin slew at TT | 60 ps | 57.0 ps partition; 134.5 ps on 23 top pins | r62 |
+| clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 134.3 ps on 24 top pins (r64) | r62, r64 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r62 |
-| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62 |
-| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62 |
+| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r64 |
+| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62, r64 |
 | scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r62 |
 | four-state reset simulation | no unknown control output | 163 outputs known | r62 |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r62 |
@@ -83,7 +84,8 @@ difference is listed as an open item rather than used as margin.
 ## Open
 
 Each miss stands in `signoff/pending` with its figure and cause; the
-figures are the release run's (r62) unless another run is named. By class,
+figures are r64's for the top and r62's for the partition unless another
+run is named. By class,
 with the pending key:
 
 - Partition `clk_core` skew (`clock_skew_port`, own check): 84.3 ps at SS
@@ -95,44 +97,49 @@ with the pending key:
   registers spread over the partition's height, so the next step is to keep
   each entry's registers together. The FIFO macro's read clock pin reaches
   77.0 ps at TT, which no limit covers.
-- Top setup (`wps_top:slack:setup/func/SS`, `output_setup/func/SS`): -70.3
-  ps on 22 endpoints, the partitions' progress counts into the scoreboard,
-  met at global route and lost in detailed routing (r48 -44.4 ps, r60 -55.8
-  ps, r62 -70.3 ps); -73.8 ps on 13 scan outputs, whose output budget the
-  partitions' later clock no longer leaves (met in r48).
-- Top hold in shift (`wps_top:slack:hold/shift/*`,
-  `output_hold/shift/*`): -71.9 ps at SS, `rst_core_n` into its
-  synchroniser and the register handshake (r48 -105.4, r60 -131.5, r62
-  -71.9); engine outputs -37.6 ps at FF against their shift budgets (r48
-  -178.5, r60 -93.9, r62 -37.6). The flow's repair keeps one clock a
-  domain and does not see these shift-mode checks; the next step is the
-  shift constraints as a mode of their own in the repair session.
-- Engine inputs at the top (`wps_top:slack:hold/func/*`, about 1,050
-  endpoints, -232.1 ps at SS): sign-off times them from the clock port,
-  because its mean clock arrival leaves the hardened partitions out while
-  their registers are the ones the budget counts from. This row starts with
-  `tool:`; it was tried again with signoff 1.6d and still stands. The
-  project's flat timing stands in for it.
-- Flat timing of both levels (`flat_timing_top`, own check): setup -81.8
-  ps at SS from the `scan_in` ports into the partitions' synchroniser scan
-  inputs, which sign-off's functional mode cuts by holding `scan_en` at 0
-  and the flat session does not, and -38.3 ps from the top's
-  `datapath_reset_n` register into partition registers; hold -16.9 ps at SS
-  and -37.2 ps at FF from the partitions' request registers into the top's
-  fabric; in shift -153.1 ps on the partitions' own engine-to-core
-  crossings, whose registers the test clock chains leave about 100 ps
-  apart.
-- Top electrical (`wps_top:electrical:slew/*`, `wps_top:clocks:slew/*`):
-  12 pins over the Liberty slew limit at SS (357.2 ps; 56 pins in r60),
-  none at TT or FF; clock-pin slew 134.5 ps at TT on 23 pins (limit 60).
+- Top setup (`wps_top:slack:setup/func/SS`, `output_setup/func/SS`): -7.4
+  ps on 5 endpoints after the ECO stage (r64), the partitions' progress
+  counts into the scoreboard, a one-cycle compare across half the die
+  (r48 -44.4 ps, r62 -70.3 ps routed, r63 -10.1 ps and r64 -7.4 ps after
+  the ECO's repair); -71.6 ps on 13 scan outputs, whose functional output
+  budget the partitions' later clock no longer leaves (met in r48), a path
+  from a partition register to a port that the top's ECO cannot shorten.
+- Top hold in shift (`wps_top:slack:hold/shift/*`): -1.2 ps at FF on one
+  scan hop (`scan_in[1]` into the fabric), met at SS and TT, after the ECO
+  stage's shift pass (r48 -105.4 ps, r60 -131.5 ps, r62 -71.9 ps, r63 -4.0
+  ps). The pass reads sign-off's shift constraints, so its hold repair sees
+  sign-off's checks; the remaining gap is the difference between its timing
+  and sign-off's at FF.
+- Engine inputs at the top (`wps_top:slack:hold/func/*`, 1,048 endpoints,
+  -232.1 ps at SS): sign-off times them from the clock port, because its
+  mean clock arrival leaves the hardened partitions out while their
+  registers are the ones the budget counts from. This row starts with
+  `tool:`; it was tried again with signoff 1.6d in r64 and still stands.
+  The project's flat timing stands in for it: every engine clock path holds
+  there by 9.5 ps or more at FF. They are the only func hold misses left at
+  the top.
+- Flat timing of both levels (`flat_timing_top`, own check, r64): setup
+  -130.3 ps at SS from the `scan_in` ports into the partitions'
+  synchroniser scan inputs, which sign-off's functional mode cuts by
+  holding `scan_en` at 0 and the flat session does not (the ECO's shift
+  hold buffers lengthen them), and -8.7 ps on functional paths from the
+  fabric into the partitions' request registers; hold -18.0 ps at SS and
+  -38.3 ps at FF from the partitions' request registers into the top's
+  fabric; in shift -89.6 ps at FF on the partitions' own engine-to-core
+  crossings (-153.1 ps before the ECO's engine chains).
+- Top clock-pin slew (`wps_top:clocks:slew/*`): 134.3 ps at TT on 24 pins
+  (limit 60), leaf nets of gated branches that run up to 51 um from their
+  buffer. Splitting those leaves in the ECO left 571 routing violations
+  beside the clock nets (r61), so they wait for the tree settings of the
+  next build of the top. The data pins now meet the Liberty slew limit at
+  every corner (12 over at SS in r62).
 - Top clock tree (`clock_tree_top`, own check): skew across both levels
-  149.7 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at global route, r62 149.7 routed); insertion
-  to the partitions' registers 574.2 ps now passes (600), as does the skew
-  inside a placed partition (74.7 to 75.1 ps).
-- Top ECO stage: it does not yet route clean. On r60 (r61) its detailed
-  route stopped with DRT-1231, and routed again it kept 571 violations,
-  most between the supply rails and the clock nets of gated branches; so
-  `make signoff` judges the top on its routed database.
+  154.1 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
+  global route, r62 149.7 routed); insertion to the partitions' registers
+  578.5 ps passes (600), as does the skew inside a placed partition.
+- The top's long descriptor nets reach the partitions' input pins with up
+  to 1.5 ns of transition at SS (`u_port0/desc_data[44]`, r63). The
+  partition's view sets no limit on its input pins, so no check covers it.
 - Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
   the pins against the interface specification's 180-cycle bound, which
   leaves out the FIFO crossings. Timed inside the block by
@@ -153,9 +160,9 @@ with the pending key:
   are not checked (Context tables).
 - Power at the top (241.7 mW) counts each partition with its own run's
   17.3 mW and the memories by their typical views: an estimate.
-- In r62, `make signoff`'s clock-tree step stopped after the partition's
-  miss, so the top's part was run by `make check-clock-tree-top` on the
-  same databases; own checks now run with `make -k` (2ddadfb).
+- The func and shift passes of the top's ECO stage share routing code
+  with the partition's ECO stage, and two of its procedures differ only in
+  the direction of their paths; the shared code is written out twice.
 
 ## Closed
 
@@ -177,9 +184,14 @@ with the pending key:
   chain at both levels, the four-state reset simulation and the context
   tables (r62).
 - At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC and
-  exceptions pass in sign-off (r62); `clk_core` insertion to the
-  partitions' registers (574.2 ps) and the skew inside a placed partition
-  pass (own check, r62).
+  exceptions pass in sign-off (r62, and after the ECO in r64);
+  `clk_core` insertion to the partitions' registers (578.5 ps) and the
+  skew inside a placed partition pass (own check, r64).
+- The top's ECO stage routes clean (r63, r64): a func pass and a shift
+  pass on the routed top, stepped detailed routing from 4,691 to 0
+  violations in six passes. After it, output hold in shift and the data
+  pins' Liberty slew limit are met at every corner, and func hold at the
+  top is met everywhere but on the engine inputs of the `tool:` row (r64).
 - `make signoff` from a clean checkout, end to end (r62), and `make views`
   with its read-back of the top's views at every corner and mode (r62, and
   before on r26 and r48).
@@ -203,9 +215,9 @@ with the pending key:
 | `make function-wps_top`, `make function-wps_port` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
-| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's has not yet routed clean (r52; r61 left 571 violations) |
+| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's runs a func and a shift pass and routes both passes' nets once (r63, r64, 44 min on 12 threads) |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
-| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top on its routed database (`SIGNOFF_TOP_VARIANT=eco` adds the top's ECO stage, which does not yet route clean, r61), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
+| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage (`SIGNOFF_TOP_VARIANT=base` judges the routed top without it), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
 | `make checks` | own checks (scan, reset, snapshot load, context tables, clock trees, targets, flat timing), those on layouts on both final layouts; `make check-selftests` feeds each a bad input |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
