@@ -118,6 +118,8 @@ folder, which has no specification lock beside it. Flat timing moved to
 (-153.1 in r62), and to -39.2 ps of func hold at FF; the own checks
 otherwise repeat r62's.
 
+The picture (``img/r63_wps_top.png``) shows the top after the stage.
+
 The gaps between this session and sign-off set the next run's margins: the
 scan inputs into the partitions read 8.7 ps of shift hold at FF here
 after routing and -4.0 ps in sign-off, and the ``prog_`` compares were

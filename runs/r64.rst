@@ -121,6 +121,8 @@ with the same figures:
 
     SIGNOFF OPEN wps_top (not signed off): 25 passed; open: slack, clocks, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+The picture (``img/r64_wps_top.png``) shows the top after the stage.
+
 What remains at the top, with its cause, is in ``signoff/pending``:
 setup of the ``prog_`` compares by 7.4 ps, the scan outputs' functional
 budget, one scan hop at FF by 1.2 ps, the engine inputs (``tool:``), clock
