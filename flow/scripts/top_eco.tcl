@@ -12,10 +12,41 @@ set func_db $::env(RESULTS_DIR)/6_0_eco_func.odb
 set func_nets $::env(RESULTS_DIR)/6_0_eco_func.nets
 
 # libraries and partition views at the three sign-off corners
+# The kit's clock gates (ICGx*) state their CLK to GCLK arcs under the
+# condition ENA + !ENA * SE. With scan_en held at 1 in shift, OpenSTA then
+# passes no clock edge through a gate, and the registers behind the gates
+# are left untimed in this session, while sign-off times them; r64's one
+# shift hold miss at FF (scan_in[1] into u_fabric.snapshot_access_data[24],
+# behind a gate) was never seen here. The sequential libraries are therefore
+# read from run-time copies, outside the repository, in which that condition
+# is left out; every other line is the kit's.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+proc eco_liberty {file} {
+  if {![string match *SEQ* [file tail $file]]} {
+    return $file
+  }
+  file mkdir $::env(OBJECTS_DIR)/eco_liberty
+  set name [file tail $file]
+  if {[file extension $name] eq ".gz"} {
+    set name [file rootname $name]
+  }
+  set copy $::env(OBJECTS_DIR)/eco_liberty/$name
+  set text [exec zcat -f $file]
+  set count [regexp -all -- ***=$::gate_condition $text]
+  set text [string map [list $::gate_condition {}] $text]
+  if {$count == 0 && [string first ICGx $text] >= 0} {
+    utl::error FLW 46 "no clock gate condition found in $file"
+  }
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  puts "eco: [file tail $file]: $count clock gate arcs read without their condition"
+  return $copy
+}
 define_corners SS TT FF
 foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
   foreach file $::env(${key}_LIB_FILES) {
-    read_liberty -corner $corner $file
+    read_liberty -corner $corner [eco_liberty $file]
   }
 }
 
@@ -23,10 +54,14 @@ foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
 # Nets that the repairs create or change have no parasitics in this session
 # and time as ideal wires. A placement estimate read under the extraction,
 # for those nets, stopped the first repair with EST-0104.
+# The shift pass reads the func pass's extraction, which holds the clock
+# nets that the func pass routed (below), where that pass wrote one.
+set func_spef $::env(RESULTS_DIR)/6_0_eco_func.spef
 log_cmd read_db [expr {$mode eq "func" ? "$source/6_final.odb" : $func_db}]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set spef [expr {$mode eq "shift" && [file exists $func_spef] ? $func_spef : "$source/6_final.spef"}]
 foreach corner {SS TT FF} {
-  log_cmd read_spef -corner $corner $source/6_final.spef
+  log_cmd read_spef -corner $corner $spef
 }
 
 # func: the constraints as the tree stage left them, with the flow's
@@ -35,13 +70,17 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(WPS_SDC)
   read_sdc $::env(WPS_FLOW_SDC)
+  # The partitions' scan outputs miss their functional output budget by up
+  # to 74 ps (r62 to r64) on paths from a partition register to the port,
+  # which this stage cannot shorten. In r64 the setup repair stayed on
+  # scan_out[14] as its worst endpoint and ended with 16 endpoints short,
+  # the scoreboard's compares among them (-7.4 ps at sign-off). The scan
+  # outputs are therefore left out of this session's setup repair alone;
+  # sign-off times them as the constraints say.
+  set_false_path -setup -to [get_ports scan_out*]
 } else {
   set ::env(SIGNOFF_MODE) shift
   read_sdc $::env(WPS_HOME)/constraints/wps_top.shift.sdc
-  # In r63 sign-off read the scan inputs into the partitions 4.0 ps short of
-  # hold at FF, where this session had repaired them to 10 ps and read 8.7 ps
-  # after routing, so their budget starts 15 ps earlier here.
-  set_input_delay {*}[at_mean_arrival scan_clk] -min -15 -add_delay [get_ports scan_in*]
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -69,13 +108,11 @@ proc eco_report {label} {
   }
 }
 
-# register clock pins over the 60 ps limit at TT, reported only
-# Splitting the slow leaves here (r61) rerouted clock nets beside the rails,
-# and the route stayed at 571 violations, so the leaves wait for the tree.
-proc slow_clock_pins {} {
+# register and clock gate clock pins at TT, as {instance pin slew} lists of
+# those over the limit given, worst first
+proc eco_clock_pin_slews {limit} {
   set typical [sta::find_scene TT]
-  set count 0
-  set worst 0.0
+  set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
@@ -85,13 +122,88 @@ proc slow_clock_pins {} {
       set vertex [lindex [$pin vertices] 0]
       set slew [expr {max([$vertex slew_scenes_string rise $typical max 0 1], \
         [$vertex slew_scenes_string fall $typical max 0 1])}]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > 60.0} {
-        incr count
+      if {$slew > $limit} {
+        lappend found [list [$iterm getInst] [[$iterm getMTerm] getName] $slew]
       }
     }
   }
-  puts [format "eco: worst register clock pin slew at TT %.1f ps, %d pins over 60 ps" $worst $count]
+  return [lsort -real -decreasing -index 2 $found]
+}
+
+proc slow_clock_pins {} {
+  set slow [eco_clock_pin_slews 60.0]
+  set worst [expr {[llength $slow] ? [lindex $slow 0 2] : 0.0}]
+  puts [format "eco: worst register clock pin slew at TT over 60 ps: %.1f ps, %d pins over 60 ps" $worst [llength $slow]]
+}
+
+# detailed routing of the changed nets
+# The router keeps every wire that it reads from the database and routes
+# only the nets without one. Its schedule then runs passes that also move
+# wires of other nets; the partition's ECO stopped on DRT-1231 in such a
+# pass (r54), and the top's restarted route stayed at 571 violations (r61),
+# so the route is stepped through the schedule's repair passes instead, as
+# in the partition's ECO. The first repair pass visits every tile, the
+# later ones only the tiles that hold a violation.
+set route_passes [list {7 0 3 8 0 8 0.95 3 1}]
+foreach offset {0 -1 -2 -3 -4 -5 -6} {
+  lappend route_passes [list 7 $offset 8 8 32 16 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4} {
+  lappend route_passes [list 7 $offset 8 16 32 24 0.95 0 0]
+}
+foreach offset {-5 -6} {
+  lappend route_passes [list 7 $offset 8 16 32 32 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4} {
+  lappend route_passes [list 7 $offset 8 32 32 80 0.95 0 0]
+}
+
+# A pass can stop with DRT-1231 on a kept net when a tile edge cuts one of
+# its pins (r54, r61). The routing so far is then written back, the net's
+# wire is removed, and the router reads the block afresh.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set round_start [clock seconds]
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -single_step_dr
+    set pass 0
+    set failed 0
+    foreach pass_args $::route_passes {
+      set pass_start [clock seconds]
+      utl::teeStringBegin
+      set failed [catch {drt::step_dr {*}$pass_args} message]
+      set log [utl::teeStringEnd]
+      if {$failed} break
+      set left [detailed_route_num_drvs]
+      puts "eco: routing pass $pass took [expr {[clock seconds] - $pass_start}] s, $left violations"
+      incr pass
+      if {$left == 0} break
+    }
+    drt::step_end
+    puts "eco: detailed route round $round took [expr {[clock seconds] - $round_start}] s"
+    if {!$failed} {
+      if {$left > 0} {
+        utl::error FLW 44 "detailed routing left $left violations after $pass passes"
+      }
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$pins eq ""} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] eq "NULL"} {
+        error $message
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: DRT-1231 on $pin in pass $pass, routing kept, wire of [$net getName] removed"
+    }
+    log_cmd pin_access
+  }
+  utl::error FLW 45 "detailed routing stopped on DRT-1231 in three rounds"
 }
 
 eco_report before
@@ -120,6 +232,10 @@ foreach corner {SS TT FF} {
   if {$mode eq "func" && ($slew_count > 0 || $cap_count > 0)} {
     lappend needed "slew or capacitance at $corner ($slew_count and $cap_count pins)"
   }
+}
+set leaf_limit 57.0
+if {$mode eq "func" && [llength [eco_clock_pin_slews $leaf_limit]] > 0} {
+  lappend needed "clock pin slew at TT ([llength [eco_clock_pin_slews $leaf_limit]] pins over $leaf_limit ps)"
 }
 
 # nets that the func pass changed, for the shift pass to route
@@ -164,6 +280,96 @@ if {$needed eq ""} {
   }
 }
 puts "eco: $mode: to repair: [join $needed {, }]"
+
+# slow clock leaves (func pass)
+# The global router gives the clock layers (M4 to M7) only to clock nets
+# without a register pin, so the leaf nets run on M2 and M3 (46 and 36 ohm
+# per um in the platform's figures), and a leaf whose registers lie far from
+# its buffer reaches them with up to 134 ps of slew at TT against the limit
+# of 60 ps (r64: 24 pins on six nets; one leaf holds 131 um of M2 and M3).
+# On each net with a pin over 57 ps, the pins over three quarters of that are
+# moved to one more tree buffer, placed at their centre. A new net has no
+# parasitics in this session and would time as an ideal wire, which would
+# put these registers' clock about 40 ps early, so the changed clock nets are
+# routed and extracted here, before any repair, and both passes then time
+# the clock as it will be built. The earlier attempt (r61) split leaves after
+# the repairs and restarted the router's whole schedule, which left 571
+# violations beside the clock nets; the route here is stepped as below.
+if {$mode eq "func"} {
+  file delete -force $func_spef
+  set slow [eco_clock_pin_slews $leaf_limit]
+  if {[llength $slow] > 0} {
+    set block [ord::get_db_block]
+    log_cmd remove_fillers
+    set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set leaf_nets {}
+    foreach item $slow {
+      lassign $item inst pin slew
+      dict set leaf_nets [[[$inst findITerm $pin] getNet] getName] 1
+    }
+    set leaf_index 0
+    set leaf_cells {}
+    foreach name [dict keys $leaf_nets] {
+      set net [$block findNet $name]
+      set moved {}
+      foreach item [eco_clock_pin_slews [expr {0.75 * $leaf_limit}]] {
+        lassign $item inst pin slew
+        if {[[[$inst findITerm $pin] getNet] getName] eq $name} {
+          lappend moved [$inst findITerm $pin]
+        }
+      }
+      set x 0
+      set y 0
+      foreach iterm $moved {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      while {[$block findInst wps_leaf_$leaf_index] ne "NULL"} {
+        incr leaf_index
+      }
+      set cell [odb::dbInst_create $block $leaf_master wps_leaf_$leaf_index]
+      set leaf_net [odb::dbNet_create $block wps_leaf_net_$leaf_index]
+      $leaf_net setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $leaf_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $cell setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+      $cell setPlacementStatus PLACED
+      lappend leaf_cells $cell
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: leaf $name: [llength $moved] of [llength [$net getITerms]] pins moved to wps_leaf_$leaf_index"
+    }
+    # legalise the new buffers alone
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $leaf_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    log_cmd detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    source $::env(FASTROUTE_TCL)
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_leaves.rpt
+    eco_detailed_route
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $func_spef
+    foreach corner {SS TT FF} {
+      read_spef -corner $corner $func_spef
+    }
+    eco_report leaves
+    slow_clock_pins
+  }
+}
 
 # cells and connections before the edit
 set block [ord::get_db_block]
@@ -214,6 +420,7 @@ if {$mode eq "func"} {
   eco_report design
   log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
   eco_report setup
+  report_checks -path_delay max -scenes SS -group_path_count 8 -format end
   eco_hold_repair
   eco_report repair
 } else {
@@ -225,23 +432,11 @@ if {$mode eq "func"} {
   # mux's scan_clk chain therefore grows by a tree buffer at a time while the
   # outputs miss and the inputs keep the hold margin. The functional engine
   # clocks do not pass these chains.
-  proc eco_port_hold {ports} {
+  # worst hold slack of the paths from or to the ports, over the corners
+  proc eco_port_hold {direction ports} {
     set worst ""
     foreach corner {SS TT FF} {
-      foreach path [find_timing_paths -path_delay min -scenes $corner -to $ports -group_path_count 1] {
-        set slack [sta::time_sta_ui [$path slack]]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-    }
-    return $worst
-  }
-
-  proc eco_input_hold {ports} {
-    set worst ""
-    foreach corner {SS TT FF} {
-      foreach path [find_timing_paths -path_delay min -scenes $corner -from $ports -group_path_count 1] {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -$direction $ports -group_path_count 1] {
         set slack [sta::time_sta_ui [$path slack]]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
@@ -267,8 +462,8 @@ if {$mode eq "func"} {
     set inputs [get_ports "eng${port}_tx_ready eng${port}_rx_data\[*\] eng${port}_rx_valid eng${port}_progress"]
     set mux [eco_mux_of "clk_eng\[$port\]"]
     set pin [$mux findITerm B]
-    set output_hold [eco_port_hold $outputs]
-    set input_hold [eco_input_hold $inputs]
+    set output_hold [eco_port_hold to $outputs]
+    set input_hold [eco_port_hold from $inputs]
     set first "$output_hold $input_hold"
     set added 0
     while {$output_hold < $hold_margin && $added < $chain_limit} {
@@ -286,8 +481,8 @@ if {$mode eq "func"} {
       $cell setLocation {*}[$mux getLocation]
       $cell setPlacementStatus PLACED
       incr added
-      set output_hold [eco_port_hold $outputs]
-      set input_hold [eco_input_hold $inputs]
+      set output_hold [eco_port_hold to $outputs]
+      set input_hold [eco_port_hold from $inputs]
       if {$input_hold < $hold_margin} {
         # the inputs lost their margin, so the last buffer leaves the chain
         set driver [$cell findITerm A]
@@ -297,8 +492,8 @@ if {$mode eq "func"} {
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $net
         incr added -1
-        set output_hold [eco_port_hold $outputs]
-        set input_hold [eco_input_hold $inputs]
+        set output_hold [eco_port_hold to $outputs]
+        set input_hold [eco_port_hold from $inputs]
         break
       }
     }
@@ -446,76 +641,6 @@ foreach name $rerouted {
   }
 }
 puts "eco: [llength $rerouted] nets to route, $unguided of them without a global route"
-
-# detailed routing of the changed nets
-# The router keeps every wire that it reads from the database and routes
-# only the nets without one. Its schedule then runs passes that also move
-# wires of other nets; the partition's ECO stopped on DRT-1231 in such a
-# pass (r54), and the top's restarted route stayed at 571 violations (r61),
-# so the route is stepped through the schedule's repair passes instead, as
-# in the partition's ECO. The first repair pass visits every tile, the
-# later ones only the tiles that hold a violation.
-set route_passes [list {7 0 3 8 0 8 0.95 3 1}]
-foreach offset {0 -1 -2 -3 -4 -5 -6} {
-  lappend route_passes [list 7 $offset 8 8 32 16 0.95 0 0]
-}
-foreach offset {0 -1 -2 -3 -4} {
-  lappend route_passes [list 7 $offset 8 16 32 24 0.95 0 0]
-}
-foreach offset {-5 -6} {
-  lappend route_passes [list 7 $offset 8 16 32 32 0.95 0 0]
-}
-foreach offset {0 -1 -2 -3 -4} {
-  lappend route_passes [list 7 $offset 8 32 32 80 0.95 0 0]
-}
-
-# A pass can stop with DRT-1231 on a kept net when a tile edge cuts one of
-# its pins (r54, r61). The routing so far is then written back, the net's
-# wire is removed, and the router reads the block afresh.
-proc eco_detailed_route {} {
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
-    set round_start [clock seconds]
-    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -single_step_dr
-    set pass 0
-    set failed 0
-    foreach pass_args $::route_passes {
-      set pass_start [clock seconds]
-      utl::teeStringBegin
-      set failed [catch {drt::step_dr {*}$pass_args} message]
-      set log [utl::teeStringEnd]
-      if {$failed} break
-      set left [detailed_route_num_drvs]
-      puts "eco: routing pass $pass took [expr {[clock seconds] - $pass_start}] s, $left violations"
-      incr pass
-      if {$left == 0} break
-    }
-    drt::step_end
-    puts "eco: detailed route round $round took [expr {[clock seconds] - $round_start}] s"
-    if {!$failed} {
-      if {$left > 0} {
-        utl::error FLW 44 "detailed routing left $left violations after $pass passes"
-      }
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$pins eq ""} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] eq "NULL"} {
-        error $message
-      }
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: DRT-1231 on $pin in pass $pass, routing kept, wire of [$net getName] removed"
-    }
-    log_cmd pin_access
-  }
-  utl::error FLW 45 "detailed routing stopped on DRT-1231 in three rounds"
-}
 
 set route_start [clock seconds]
 eco_detailed_route
