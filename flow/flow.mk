@@ -214,7 +214,9 @@ $(FLOW_BUILD)/wps_top/keys/eco: FORCE $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/do
 	@rm -f $@.new
 
 $(FLOW_BUILD)/wps_top/done/eco: $(FLOW_BUILD)/wps_top/keys/eco
-	rm -f $(addprefix $(TOP_ECO_RESULTS)/,$(ECO_FINAL_FILES) 6_0_eco_func.odb 6_0_eco_func.nets 6_0_eco_func.spef)
+	rm -f $(addprefix $(TOP_ECO_RESULTS)/,$(ECO_FINAL_FILES) 6_0_eco_leaves.odb 6_0_eco_leaves.spef 6_0_eco_func.odb 6_0_eco_func.nets)
+	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=leaves \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_leaves run
 	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=func \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
 	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=shift \

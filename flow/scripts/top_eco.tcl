@@ -1,11 +1,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set start [clock seconds]
 
-# The stage runs twice, once in each sign-off mode, since this OpenROAD
-# stops in its arrival search (ORD-2018 in enqueueRefPinInputDelays) once
-# two modes with reference-pin port budgets share a session. The func pass
-# repairs and legalises and leaves its nets unrouted; the shift pass repairs
-# the shift-mode hold checks on that database and routes both passes' nets.
+# The stage runs in three passes. The leaves pass splits the slow clock
+# leaves and routes them. The repairs then run once in each sign-off mode,
+# since this OpenROAD stops in its arrival search (ORD-2018 in
+# enqueueRefPinInputDelays) once two modes with reference-pin port budgets
+# share a session. The func pass repairs and legalises and leaves its nets
+# unrouted; the shift pass repairs the shift-mode hold checks on that
+# database and routes both passes' nets.
 set mode $::env(WPS_ECO_MODE)
 set source $::env(WPS_ECO_SOURCE)
 set func_db $::env(RESULTS_DIR)/6_0_eco_func.odb
@@ -54,12 +56,18 @@ foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
 # Nets that the repairs create or change have no parasitics in this session
 # and time as ideal wires. A placement estimate read under the extraction,
 # for those nets, stopped the first repair with EST-0104.
-# The shift pass reads the func pass's extraction, which holds the clock
-# nets that the func pass routed (below), where that pass wrote one.
-set func_spef $::env(RESULTS_DIR)/6_0_eco_func.spef
-log_cmd read_db [expr {$mode eq "func" ? "$source/6_final.odb" : $func_db}]
+# The leaves pass (below) writes a routed database and its extraction,
+# which the later passes read where it wrote them.
+set leaves_db $::env(RESULTS_DIR)/6_0_eco_leaves.odb
+set leaves_spef $::env(RESULTS_DIR)/6_0_eco_leaves.spef
+if {$mode eq "leaves"} {
+  file delete -force $leaves_db $leaves_spef
+}
+set db [dict get [list leaves $source/6_final.odb \
+  func [expr {[file exists $leaves_db] ? $leaves_db : "$source/6_final.odb"}] shift $func_db] $mode]
+log_cmd read_db $db
 source $::env(PLATFORM_DIR)/setRC.tcl
-set spef [expr {$mode eq "shift" && [file exists $func_spef] ? $func_spef : "$source/6_final.spef"}]
+set spef [expr {$mode ne "leaves" && [file exists $leaves_spef] ? $leaves_spef : "$source/6_final.spef"}]
 foreach corner {SS TT FF} {
   log_cmd read_spef -corner $corner $spef
 }
@@ -67,7 +75,7 @@ foreach corner {SS TT FF} {
 # func: the constraints as the tree stage left them, with the flow's
 # additions. shift: sign-off's shift mode as it stands.
 set ::clock_tree_built 1
-if {$mode eq "func"} {
+if {$mode in {leaves func}} {
   read_sdc $::env(WPS_SDC)
   read_sdc $::env(WPS_FLOW_SDC)
   # The partitions' scan outputs miss their functional output budget by up
@@ -209,79 +217,7 @@ proc eco_detailed_route {} {
 eco_report before
 slow_clock_pins
 
-# violations that call for a repair
-# The session repairs only on a real miss and then repairs to the margins
-# below, so that a block that meets every limit is never rerouted for a margin
-# alone.
-# In r63 sign-off read the prog_ compares 10.1 ps short at SS, where this
-# session had repaired them to a margin of 5 ps.
-set setup_margin 20.0
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set needed {}
-foreach corner {SS TT FF} {
-  set setup [sta::worst_slack -corner $corner -max]
-  if {$mode eq "func" && $setup < 0.0} {
-    lappend needed [format "setup at %s (%.1f ps)" $corner $setup]
-  }
-  set hold [sta::worst_slack -corner $corner -min]
-  if {$hold < 0.0} {
-    lappend needed [format "%s hold at %s (%.1f ps)" $mode $corner $hold]
-  }
-  set slew_count [lindex [eco_checks $corner max_slew] 1]
-  set cap_count [lindex [eco_checks $corner max_capacitance] 1]
-  if {$mode eq "func" && ($slew_count > 0 || $cap_count > 0)} {
-    lappend needed "slew or capacitance at $corner ($slew_count and $cap_count pins)"
-  }
-}
-set leaf_limit 57.0
-if {$mode eq "func" && [llength [eco_clock_pin_slews $leaf_limit]] > 0} {
-  lappend needed "clock pin slew at TT ([llength [eco_clock_pin_slews $leaf_limit]] pins over $leaf_limit ps)"
-}
-
-# nets that the func pass changed, for the shift pass to route
-set changed_before {}
-if {$mode eq "shift"} {
-  set file [open $func_nets]
-  set changed_before [read -nonewline $file]
-  close $file
-}
-
-# With no violation the source's final files are copied as they stand,
-# so that the variant's GDS, netlist and extraction are exactly the source's
-# and no net is routed again.
-proc eco_copy_source {source reason} {
-  foreach file {6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.v 6_final.def} {
-    file copy -force $source/$file $::env(RESULTS_DIR)/$file
-  }
-  puts "eco: $reason, 6_final copied from $source without rerouting"
-}
-
-proc eco_func_done {nets} {
-  if {[llength $nets] > 0} {
-    write_db $::func_db
-  } else {
-    file copy -force $::source/6_final.odb $::func_db
-  }
-  set file [open $::func_nets w]
-  puts $file [join $nets \n]
-  close $file
-  puts "eco: func pass took [expr {[clock seconds] - $::start}] s, [llength $nets] nets left to route"
-}
-
-if {$needed eq ""} {
-  if {$mode eq "func"} {
-    puts "eco: func: no violation"
-    eco_func_done {}
-    exit
-  }
-  if {$changed_before eq ""} {
-    eco_copy_source $source "no violation in either mode (setup and hold slack from 0 ps, no slew or capacitance violator)"
-    exit
-  }
-}
-puts "eco: $mode: to repair: [join $needed {, }]"
-
-# slow clock leaves (func pass)
+# slow clock leaves (leaves pass)
 # The global router gives the clock layers (M4 to M7) only to clock nets
 # without a register pin, so the leaf nets run on M2 and M3 (46 and 36 ohm
 # per um in the platform's figures), and a leaf whose registers lie far from
@@ -291,12 +227,12 @@ puts "eco: $mode: to repair: [join $needed {, }]"
 # moved to one more tree buffer, placed at their centre. A new net has no
 # parasitics in this session and would time as an ideal wire, which would
 # put these registers' clock about 40 ps early, so the changed clock nets are
-# routed and extracted here, before any repair, and both passes then time
-# the clock as it will be built. The earlier attempt (r61) split leaves after
+# routed and extracted in a pass of their own, before any repair, and both
+# later passes time the clock as it will be built. The earlier attempt (r61) split leaves after
 # the repairs and restarted the router's whole schedule, which left 571
 # violations beside the clock nets; the route here is stepped as below.
-if {$mode eq "func"} {
-  file delete -force $func_spef
+if {$mode eq "leaves"} {
+  set leaf_limit 57.0
   set slow [eco_clock_pin_slews $leaf_limit]
   if {[llength $slow] > 0} {
     set block [ord::get_db_block]
@@ -311,6 +247,7 @@ if {$mode eq "func"} {
     set leaf_cells {}
     foreach name [dict keys $leaf_nets] {
       set net [$block findNet $name]
+      set pins [llength [$net getITerms]]
       set moved {}
       foreach item [eco_clock_pin_slews [expr {0.75 * $leaf_limit}]] {
         lassign $item inst pin slew
@@ -343,7 +280,7 @@ if {$mode eq "func"} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "eco: leaf $name: [llength $moved] of [llength [$net getITerms]] pins moved to wps_leaf_$leaf_index"
+      puts "eco: leaf $name: [llength $moved] of $pins pins moved to wps_leaf_$leaf_index"
     }
     # legalise the new buffers alone
     set locked {}
@@ -360,16 +297,94 @@ if {$mode eq "func"} {
     source $::env(FASTROUTE_TCL)
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_leaves.rpt
     eco_detailed_route
+
+    # extract_parasitics drops the router's patches from the wires in memory
+    # (r65's first trial wrote the database after it, and the next pass's
+    # router found 2.3 million violations), so the database is written
+    # first and the session ends after the extraction
+    write_db $leaves_db
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $func_spef
+    write_spef $leaves_spef
     foreach corner {SS TT FF} {
-      read_spef -corner $corner $func_spef
+      read_spef -corner $corner $leaves_spef
     }
     eco_report leaves
     slow_clock_pins
   }
+  puts "eco: leaves pass took [expr {[clock seconds] - $start}] s"
+  exit
 }
+
+
+
+# violations that call for a repair
+# The session repairs only on a real miss and then repairs to the margins
+# below, so that a block that meets every limit is never rerouted for a margin
+# alone.
+# In r63 sign-off read the prog_ compares 10.1 ps short at SS, where this
+# session had repaired them to a margin of 5 ps.
+set setup_margin 20.0
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set needed {}
+foreach corner {SS TT FF} {
+  set setup [sta::worst_slack -corner $corner -max]
+  if {$mode eq "func" && $setup < 0.0} {
+    lappend needed [format "setup at %s (%.1f ps)" $corner $setup]
+  }
+  set hold [sta::worst_slack -corner $corner -min]
+  if {$hold < 0.0} {
+    lappend needed [format "%s hold at %s (%.1f ps)" $mode $corner $hold]
+  }
+  set slew_count [lindex [eco_checks $corner max_slew] 1]
+  set cap_count [lindex [eco_checks $corner max_capacitance] 1]
+  if {$mode eq "func" && ($slew_count > 0 || $cap_count > 0)} {
+    lappend needed "slew or capacitance at $corner ($slew_count and $cap_count pins)"
+  }
+}
+
+# nets that the func pass changed, for the shift pass to route
+set changed_before {}
+if {$mode eq "shift"} {
+  set file [open $func_nets]
+  set changed_before [read -nonewline $file]
+  close $file
+}
+
+# With no violation the source's final files are copied as they stand,
+# so that the variant's GDS, netlist and extraction are exactly the source's
+# and no net is routed again.
+proc eco_copy_source {source reason} {
+  foreach file {6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.v 6_final.def} {
+    file copy -force $source/$file $::env(RESULTS_DIR)/$file
+  }
+  puts "eco: $reason, 6_final copied from $source without rerouting"
+}
+
+proc eco_func_done {nets} {
+  if {[llength $nets] > 0} {
+    write_db $::func_db
+  } else {
+    file copy -force $::db $::func_db
+  }
+  set file [open $::func_nets w]
+  puts $file [join $nets \n]
+  close $file
+  puts "eco: func pass took [expr {[clock seconds] - $::start}] s, [llength $nets] nets left to route"
+}
+
+if {$needed eq ""} {
+  if {$mode eq "func"} {
+    puts "eco: func: no violation"
+    eco_func_done {}
+    exit
+  }
+  if {$changed_before eq ""} {
+    eco_copy_source $source "no violation in either mode (setup and hold slack from 0 ps, no slew or capacitance violator)"
+    exit
+  }
+}
+puts "eco: $mode: to repair: [join $needed {, }]"
 
 # cells and connections before the edit
 set block [ord::get_db_block]
