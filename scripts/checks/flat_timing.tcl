@@ -27,4 +27,39 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.rpt
 result [expr {$setup_wns >= 0}] setup [format "%s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $setup_wns $setup_tns]
 result [expr {$hold_wns >= 0}] hold [format "%s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $hold_wns $hold_tns]
+
+# ports of the engine clocks
+# every clk_eng register lies inside a partition, which sign-off's mean
+# clock arrival leaves out, so it counts these ports' budgets from the
+# clock port. here the budgets count from the partitions' registers, and
+# these figures stand in for sign-off's on these ports.
+proc port_slack {side direction ports} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1] {
+    set slack [ps [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set engine_inputs [get_ports {eng*_tx_ready eng*_rx_data[*] eng*_rx_valid eng*_progress}]
+set engine_outputs [get_ports {eng*_tx_data[*] eng*_tx_valid eng*_rx_ready eng*_grant}]
+set scan_outputs {}
+for {set p 0} {$p < 8} {incr p} {
+  foreach chain {2 3} {
+    lappend scan_outputs [get_ports "scan_out\[[expr {4 + 4 * $p + $chain}]\]"]
+  }
+}
+foreach {label direction ports} [list engine_inputs from $engine_inputs engine_outputs to $engine_outputs \
+    engine_scan_outputs to $scan_outputs] {
+  foreach side {max min} check {setup hold} {
+    set slack [port_slack $side $direction $ports]
+    if {$slack eq ""} {
+      result 0 $label "$check $mode $corner: no constrained path"
+    } else {
+      result [expr {$slack >= 0}] $label [format "%s %s %s: worst %.1f ps" $check $mode $corner $slack]
+    }
+  }
+}
 finish flat_timing
