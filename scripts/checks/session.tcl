@@ -48,20 +48,7 @@ if {$corner ni {slow fast} || $mode ni {func shift} || $level ni {wps_port wps_t
 }
 
 # liberty of the corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-# the releases that the platform's configuration names
-set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-  dict for {kind release} $releases {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_$release.lib*]
-    if {[llength $found] != 1} {
-      puts "FAIL  inputs  [llength $found] liberty files for $kind $vt $tag"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
-}
+source [file join [file dirname [info script]] liberty.tcl]
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
   need_file $lib_dir/$macro.lib "liberty of $macro"
   read_liberty $lib_dir/$macro.lib
