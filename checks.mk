@@ -66,11 +66,13 @@ check_flat_session = CHECK_LEVEL=wps_top CHECK_CORNER=$(1) CHECK_MODE=$(2) \
 .PHONY: checks check-selftests check-scan check-scan-port check-scan-top check-scan-selftest \
 	check-reset check-reset-selftest check-clock-tree check-clock-tree-port check-clock-tree-top \
 	check-clock-tree-selftest check-clock-tree-credit-selftest check-targets check-targets-port check-targets-top \
-	check-targets-selftest check-flat check-flat-selftest check-ctx-tables check-ctx-tables-selftest
+	check-targets-selftest check-flat check-flat-selftest check-ctx-tables check-ctx-tables-selftest \
+	check-liberty-selftest
 
 checks: check-scan check-reset check-snapshot check-clock-tree check-targets check-flat check-ctx-tables
 check-selftests: check-scan-selftest check-reset-selftest check-snapshot-selftest check-clock-tree-selftest \
-	check-clock-tree-credit-selftest check-targets-selftest check-flat-selftest check-ctx-tables-selftest
+	check-clock-tree-credit-selftest check-targets-selftest check-flat-selftest check-ctx-tables-selftest \
+	check-liberty-selftest
 
 # scan shift: the partition alone, then the top with the partition's netlist
 # in each of its eight instances
@@ -267,3 +269,25 @@ check-flat-selftest: $(check_flat_inputs)
 		> $(CHECK_FLAT_SELFTEST)/late.log 2>&1
 	grep -E '^FAIL  setup  func slow' $(CHECK_FLAT_SELFTEST)/late.log
 	grep -F 'u_port3/u_link.u_progress_sync.q' $(CHECK_FLAT_SELFTEST)/late.setup.rpt
+
+# the kit's libraries with the clock gate condition taken out of one
+# sequential library must stop a session, and a register behind a clock gate
+# must be timed in shift with the checks' liberty copies and untimed with the
+# kit's library
+CHECK_LIBERTY_SELFTEST = $(CHECK_BUILD)/liberty_selftest
+check_kit_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check-liberty-selftest:
+	rm -rf $(CHECK_LIBERTY_SELFTEST) && mkdir -p $(CHECK_LIBERTY_SELFTEST)/kit
+	ln -s $(check_kit_liberty)/* $(CHECK_LIBERTY_SELFTEST)/kit
+	rm $(CHECK_LIBERTY_SELFTEST)/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $(check_kit_liberty)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+		> $(CHECK_LIBERTY_SELFTEST)/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	grep -q 'cell (ICGx1_ASAP7_75t_R)' $(CHECK_LIBERTY_SELFTEST)/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	! CHECK_LEVEL=wps_top CHECK_CORNER=slow CHECK_MODE=shift CHECK_LIBERTY=$(CHECK_LIBERTY_SELFTEST)/kit \
+		$(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_LIBERTY_SELFTEST)/condition.log 2>&1
+	grep -E '^FAIL  inputs  clock gates without the condition .* in .*/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib$$' \
+		$(CHECK_LIBERTY_SELFTEST)/condition.log
+	$(check_sta) $(CHECK_SCRIPTS)/selftest_gate.tcl > $(CHECK_LIBERTY_SELFTEST)/copies.log 2>&1
+	grep -E '^pass  gate  u_flop/D behind u_gate timed' $(CHECK_LIBERTY_SELFTEST)/copies.log
+	! CHECK_GATE_LIBERTY=kit $(check_sta) $(CHECK_SCRIPTS)/selftest_gate.tcl > $(CHECK_LIBERTY_SELFTEST)/kit.log 2>&1
+	grep -E '^FAIL  gate  u_flop/D behind u_gate untimed' $(CHECK_LIBERTY_SELFTEST)/kit.log

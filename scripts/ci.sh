@@ -45,6 +45,7 @@ function_pid=$!
 ) &
 reset_pid=$!
 
+step liberty_selftest make --no-print-directory check-liberty-selftest
 step flow_port make --no-print-directory ci-flow
 step floorplan_selftest make --no-print-directory check-floorplan-selftest
 step early_port make --no-print-directory early-port
