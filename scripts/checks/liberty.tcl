@@ -35,7 +35,7 @@ foreach vt {LVT RVT SLVT} {
       set file $root/build/checks/liberty/[file tail [regsub {\.gz$} $file {}]]
       # written aside and renamed, since sessions run side by side
       set out [open $file.[pid] w]
-      puts -nonewline $out [string map [list $gate_condition {}] $text]
+      puts $out [string map [list $gate_condition {}] $text]
       close $out
       file rename -force $file.[pid] $file
     }
