@@ -24,6 +24,15 @@ in both modes (``func`` and ``shift``), one OpenROAD or OpenSTA session for
 each, with ``CHECK_THREADS`` threads (2 by default). Logs are written under
 ``build/checks``.
 
+Every session reads the sequential libraries of its corner from run-time
+copies in ``build/checks/liberty``, in which the condition ``(ENA) + (!ENA *
+SE)`` of the clock gates' CLK to GCLK arcs is left out, because OpenSTA
+passes no clock edge through a gate whose scan enable is held at 1 and would
+leave every register behind a gate untimed in ``shift``. A library with
+clock gates but without that condition fails the session, and
+``check-liberty-selftest``, which CI runs, expects this and a register
+behind a gate to be timed in ``shift``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
