@@ -256,7 +256,8 @@ check-flat: $(check_flat_inputs)
 	$(call check_summary,$(CHECK_FLAT)/*.log); exit $$status
 
 # the flat check must fail without the partition's parasitics, and on the
-# real inputs with 2 ns added to a clk_core path inside u_port3
+# real inputs with 2 ns added to a clk_core path inside u_port3 and to the
+# buffer of one engine output
 CHECK_FLAT_SELFTEST = $(CHECK_BUILD)/flat_selftest
 check-flat-selftest: $(check_flat_inputs)
 	rm -rf $(CHECK_FLAT_SELFTEST) && mkdir -p $(CHECK_FLAT_SELFTEST)
@@ -269,6 +270,7 @@ check-flat-selftest: $(check_flat_inputs)
 		> $(CHECK_FLAT_SELFTEST)/late.log 2>&1
 	grep -E '^FAIL  setup  func slow' $(CHECK_FLAT_SELFTEST)/late.log
 	grep -F 'u_port3/u_link.u_progress_sync.q' $(CHECK_FLAT_SELFTEST)/late.setup.rpt
+	grep -E '^FAIL  engine_outputs  setup func slow' $(CHECK_FLAT_SELFTEST)/late.log
 
 # the kit's libraries with the clock gate condition taken out of one
 # sequential library must stop a session, and a register behind a clock gate

@@ -346,14 +346,25 @@ chain after the ``pclk`` mux brings the ``pclk`` registers to the mean
 
 The top's ECO stage repairs the routed top in two passes, because this
 OpenROAD cannot time the two modes in one session when both hold port
-budgets with a reference pin (run r63). The first pass reads the flow's
+budgets with a reference pin (run r63). A pass of its own splits the slow
+clock leaves before them and routes the new clock nets, so that both
+repairs time the clock as it will be built (run r65). The first pass reads the flow's
 constraints as above. The second reads ``wps_top.shift.sdc`` as sign-off
 does, so that its hold repair sees the shift-mode checks themselves. In
 that pass each engine mux's ``scan_clk`` chain grows by a tree buffer at a
 time while the engine outputs miss hold in shift and the engine inputs keep
 10 ps. The outputs launch from the partitions' ``clk_eng`` registers,
 whose arrival in shift fell up to 51 ps before the top registers' mean,
-against which their shift budgets count (r62). For the repair alone, the
-``scan_in`` ports' shift budget starts 15 ps earlier, the gap by which
-sign-off read less hold into the partitions' scan inputs than the session
-did in r63.
+against which their shift budgets count (r62).
+
+Every ECO pass reads the kit's sequential libraries through run-time copies
+in which the clock gates' ``CLK`` to ``GCLK`` arcs carry no ``when``
+condition. The kit states them under ``ENA + !ENA * SE``, and with
+``scan_en`` held at 1 OpenSTA then passes no clock edge through a gate, so
+every register behind a gate went untimed in the shift pass (r64's one
+shift hold miss at FF lay behind the snapshot access gate). Sign-off times
+those registers. The func pass also leaves the scan outputs out of its
+setup repair, because their paths run from a partition register to the
+port, where the top's ECO cannot gain 70 ps, and the repair otherwise
+stays on them as its worst endpoint. Sign-off times them as the
+constraints above say.
