@@ -380,10 +380,20 @@ given in the partition's constraints. It reports the worst and total
 negative setup and hold slack and writes the five worst paths of each to
 ``build/checks/flat``.
 
+Every register of an engine clock lies inside a partition, and sign-off's
+mean clock arrival leaves the partitions out, so sign-off counts the
+budgets of the engine inputs, the engine outputs and the engine clocks'
+scan outputs from the clock port. In the flat session the mean includes
+the partitions' registers, and the check reports the worst setup and hold
+slack of each of these three groups of ports on its own line. These lines
+stand in for sign-off's on those ports.
+
 The self-test names a partition SPEF that does not exist and expects the
 check to fail without timing anything. It then adds 2 ns to the wire into
 the second stage of one synchronizer in ``u_port3``, a ``clk_core`` path,
-and expects a setup miss with that path among the worst. This part needs a
+and 2 ns to the buffer that drives ``eng3_tx_data[0]``, and expects a setup
+miss with the first path among the worst and a setup miss on the engine
+outputs' line. This part needs a
 top that meets timing otherwise, so it can first be seen to work on the
 final top.
 

@@ -382,10 +382,10 @@ Figures
 
 Release 1.0 is commit 7c0b8b3. Its ``make signoff`` (run r62) built both
 levels from a clean checkout. The partition of r62 is byte-identical to
-r59's through detailed routing, and the top holds it. Run r64 then judged
+r59's through detailed routing, and the top holds it. Run r65 then judged
 the top after its ECO stage on the same routed databases. The figures
 below are at SS unless stated, the partition's from r62 and the top's from
-r64. The block is not signed off: the partition gives SIGNOFF PASS, the
+r65. The block is not signed off: the partition gives SIGNOFF PASS, the
 top SIGNOFF OPEN.
 
 .. list-table:: Clock trees as built
@@ -410,13 +410,13 @@ top SIGNOFF OPEN.
      - r62
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 578.5 ps
-     - r64
+     - up to 577.6 ps
+     - r65
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - within 80 ps, 154.1 ps
-     - r64
+     - within 80 ps, 168.6 ps
+     - r65
 
 .. list-table:: Level figures
    :header-rows: 1
@@ -425,15 +425,15 @@ top SIGNOFF OPEN.
    * - item
      - limit
      - wps_port (r62)
-     - wps_top (r64)
+     - wps_top (r65)
    * - hold buffers, share of standard-cell area
      - under 8% (port), under 10% (top)
      - 954 cells, 96.3 of 3,458.2 um2, 2.78%
-     - 2,875 cells, 266.5 of 4,493.3 um2, 5.93%
+     - 2,888 cells, 267.8 of 4,494.5 um2, 5.96%
    * - SLVT cells
      - at most 25%
      - 5.43%
-     - 11.12%
+     - 11.18%
    * - static IR drop
      - 1% (port), 2% (top)
      - 0.55%
@@ -457,21 +457,24 @@ Those that touch integration are:
 * in the partition, ``clk_core`` skew of 84.3 ps at SS against the 80 ps of
   the specification (the project's own check; sign-off passes), and the
   FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
-* setup at SS at the top, -7.4 ps on 5 endpoints (the ``prog_`` compares
-  into the scoreboard), and -71.6 ps on 13 scan outputs in func;
-* hold at the top in shift mode, -1.2 ps at FF on one scan hop; the engine
-  outputs meet their shift budgets since the ECO stage lengthens each
-  engine mux's ``scan_clk`` chain (by 4 to 7 tree buffers), which delays
-  the partitions' ``clk_eng`` registers in shift only;
-* the engine inputs at the top, which sign-off times from the clock port
-  (-232.1 ps of hold at SS, a tool limitation); flat timing of both levels
-  times them from the registers and finds every engine clock path holding
-  by 9.5 ps or more at FF, and its worst func hold misses, -18.0 ps at SS
-  and -38.3 ps at FF, run from the partitions' request registers into the
-  top's fabric;
+* setup at SS at the top, -2.9 ps on 2 endpoints (the ``prog_`` compares
+  into the scoreboard);
+* the engine clocks' ports at the top, which sign-off times from the clock
+  port, because its mean clock arrival leaves the partitions' registers
+  out (a tool limitation): the engine inputs' hold (-232.1 ps at SS) and
+  the engine clocks' scan outputs' setup in func (-71.6 ps). Flat timing
+  of both levels counts these budgets from the partitions' registers and
+  finds them met in func (engine inputs' hold +73.0 ps at SS, +19.9 ps at
+  FF; scan outputs' setup +381.0 ps). In shift the engine inputs read
+  -51.6 ps at SS there, because the ECO stage lengthens each engine mux's
+  ``scan_clk`` chain (by 3 to 7 tree buffers) so that the engine outputs
+  meet their shift budgets, which delays the partitions' ``clk_eng``
+  registers in shift only;
+* flat timing's other misses: func hold -18.4 ps at SS and -38.7 ps at FF
+  from the partitions' request registers into the top's fabric, and shift
+  hold -100.2 ps at FF on the partitions' own engine-to-core crossings;
 * the top's descriptor nets reach the partitions' input pins with up to
   1.5 ns of transition at SS, which no limit covers, because the
   partition's view sets none on its inputs;
-* ``clk_core`` skew across levels at the top (154.1 ps against 100), and
-  skew inside the partition;
-* clock-pin slew at TT (134.3 ps at the top on 24 pins, against 60 ps).
+* ``clk_core`` skew across levels at the top (168.6 ps against 100), and
+  skew inside the partition.

@@ -602,3 +602,16 @@ estimates.
      - 4,493
      - 64.5%
      - 657c767
+   * - r65
+     - 2026-12-26
+     - wps_top
+     - make signoff with the ECO stage (clock gates timed in shift, slow clock leaves split and routed first, scan outputs out of the setup repair), routed clean; a first trial's router crashed on a database written after extraction
+     - -2.9 (sign-off)
+     -
+     - -232.1 (engine inputs); shift met, +3.3 FF
+     - 0
+     - 0
+     - 31,382
+     - 4,495
+     - 64.5%
+     - acbacec (ECO), e4efde1 (sign-off)

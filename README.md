@@ -16,7 +16,7 @@ eight times (`u_port0` to `u_port7`); each holds a descriptor queue, the
 context sequencer with the init unit, and two asynchronous FIFOs
 (`fakeregfile_128x64`) to its engine's own clock.
 
-![wps_top after its ECO stage, density map (run r64)](runs/img/r64_wps_top.png)
+![wps_top after its ECO stage, density map (run r65)](runs/img/r65_wps_top.png)
 
 The specification, the interface specification (ports, registers, messages,
 resets and ordering rules), the constraints, the own checks, the
@@ -26,48 +26,49 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 Release 1.0 is commit `7c0b8b3` (run r62). Since then the top's ECO stage
 repairs both modes on the routed top and routes clean, and `make signoff`
-judges the top after it. Its latest run, r64 at `657c767`, gives
-**SIGNOFF PASS for `wps_port`** (27 checks) and **SIGNOFF OPEN for
-`wps_top`** (25 checks pass; slack, clocks and goals are open, each miss
-on the pending list). The block is therefore **not signed off**, and
-`signoff run --release` was not run. r64 ran in the build folder of r62
-and r63, in which every stage up to the top's routed database was up to
-date, so its partition and its routed top are the release's; the top's ECO
-stage, both sign-offs and the own checks ran at `657c767`. The own checks
-of scan shift, reset, context tables and targets pass; the clock-tree check
-(partition skew 84.3 ps against 80, skew across levels 154.1 ps against
+judges the top after it. Its latest run, r65 (ECO at `acbacec`, sign-off
+and own checks at `e4efde1`), gives **SIGNOFF PASS for `wps_port`** (27
+checks) and **SIGNOFF OPEN for `wps_top`** (26 checks pass; slack and
+goals are open, each miss on the pending list, two of them `tool:` rows).
+The block is therefore **not signed off**, and `signoff run --release` was
+not run. r65 ran in the build folder of r62 to r64, in which every stage up
+to the top's routed database was up to date, so its partition and its
+routed top are the release's. Shift hold and clock-pin slew at the top are
+met since r65; setup misses by 2.9 ps on two endpoints. The own checks of
+scan shift, reset, context tables and targets pass; the clock-tree check
+(partition skew 84.3 ps against 80, skew across levels 168.6 ps against
 100), the snapshot-load check (192 cycles against 180) and flat timing
 miss. The RTL is frozen at `fb59cce`, with one change after the freeze, the
 VVC context table corrected at `d214f0d` (specification, "RTL freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. The partition's figures are
-r62's (its layout is r59's); the top's are r64's unless another run is
-named. The commits after `657c767` add the records, the pending rows and
-the documents.
+r62's (its layout is r59's, and r65's sign-off repeats them); the top's are
+r65's unless another run is named. The commits after `e4efde1` add the
+record, the pending rows' final figures and the documents.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
 | cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,621 | r62, 7c0b8b3 |
 | cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r62 |
-| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,369 | r62; top placed r64 |
+| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,382 | r62; top placed r65 |
 | die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r62 |
-| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 / r64 |
+| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 / r65 |
 | setup WNS at SS, routed, `wps_port` | 0 | +65.6 ps | r62 (= r59) |
 | hold WNS, routed, `wps_port` | 0 | +7.5 ps (FF, both modes) | r62 |
-| setup WNS at SS, `wps_top` after its ECO | 0 | -7.4 ps (5 endpoints); output setup -71.6 ps on 13 scan outputs | r64, 657c767 |
-| hold WNS, `wps_top` after its ECO | 0 | -232.1 ps func SS (engine inputs alone, see Open); shift -1.2 ps FF on 1 endpoint, met at SS and TT; output hold in shift met | r64 |
-| flat timing of both levels | no negative slack | func setup -130.3 ps SS (scan inputs, see Open), -8.7 ps on functional paths; func hold -18.0 ps SS, -38.3 ps FF; shift hold -57.6 ps SS, -89.6 ps FF | r64 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,875, 5.93% | r62 / r64 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.12% | r62 / r64 |
+| setup WNS at SS, `wps_top` after its ECO | 0 | -2.9 ps (2 endpoints); output setup -71.6 ps on 13 scan outputs of the engine clocks (`tool:`, flat +381.0 ps) | r65 |
+| hold WNS, `wps_top` after its ECO | 0 | -232.1 ps func SS (engine inputs alone, `tool:`, flat +73.0 ps SS, +19.9 ps FF); shift met, +3.3 ps FF, +11.1 ps SS | r65 |
+| flat timing of both levels | no negative slack | func setup -130.4 ps SS (scan inputs, see Open); func hold -18.4 ps SS, -38.7 ps FF; shift hold -71.7 ps SS, -100.2 ps FF (registers behind clock gates timed since r65) | r65 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,888, 5.96% | r62 / r65 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.18% | r62 / r65 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r62 |
 | `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r62 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 578.5 ps, 154.1 ps at SS | r64 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 577.6 ps, 168.6 ps at SS | r65 |
 | `clk_core` skew inside a partition in place | 80 ps | 74.7 to 75.1 ps at SS | r62 |
-| clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 134.3 ps on 24 top pins (r64) | r62, r64 |
+| clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 45.8 ps at the top (r65) | r62, r65 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r62 |
-| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r64 |
-| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62, r64 |
+| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r65 |
+| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62, r65 |
 | scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r62 |
 | four-state reset simulation | no unknown control output | 163 outputs known | r62 |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r62 |
@@ -84,7 +85,7 @@ difference is listed as an open item rather than used as margin.
 ## Open
 
 Each miss stands in `signoff/pending` with its figure and cause; the
-figures are r64's for the top and r62's for the partition unless another
+figures are r65's for the top and r62's for the partition unless another
 run is named. By class,
 with the pending key:
 
@@ -97,46 +98,45 @@ with the pending key:
   registers spread over the partition's height, so the next step is to keep
   each entry's registers together. The FIFO macro's read clock pin reaches
   77.0 ps at TT, which no limit covers.
-- Top setup (`wps_top:slack:setup/func/SS`, `output_setup/func/SS`): -7.4
-  ps on 5 endpoints after the ECO stage (r64), the partitions' progress
-  counts into the scoreboard, a one-cycle compare across half the die
-  (r48 -44.4 ps, r62 -70.3 ps routed, r63 -10.1 ps and r64 -7.4 ps after
-  the ECO's repair); -71.6 ps on 13 scan outputs, whose functional output
-  budget the partitions' later clock no longer leaves (met in r48), a path
-  from a partition register to a port that the top's ECO cannot shorten.
-- Top hold in shift (`wps_top:slack:hold/shift/*`): -1.2 ps at FF on one
-  scan hop (`scan_in[1]` into the fabric), met at SS and TT, after the ECO
-  stage's shift pass (r48 -105.4 ps, r60 -131.5 ps, r62 -71.9 ps, r63 -4.0
-  ps). The pass reads sign-off's shift constraints, so its hold repair sees
-  sign-off's checks; the remaining gap is the difference between its timing
-  and sign-off's at FF.
-- Engine inputs at the top (`wps_top:slack:hold/func/*`, 1,048 endpoints,
-  -232.1 ps at SS): sign-off times them from the clock port, because its
-  mean clock arrival leaves the hardened partitions out while their
-  registers are the ones the budget counts from. This row starts with
-  `tool:`; it was tried again with signoff 1.6d in r64 and still stands.
-  The project's flat timing stands in for it: every engine clock path holds
-  there by 9.5 ps or more at FF. They are the only func hold misses left at
+- Top setup (`wps_top:slack:setup/func/SS`): -2.9 ps on 2 endpoints after
+  the ECO stage (r65), the partitions' progress counts into the
+  scoreboard, a one-cycle compare across half the die (r48 -44.4 ps, r62
+  -70.3 ps routed, r63 -10.1 ps, r64 -7.4 ps, r65 -2.9 ps after the ECO).
+  The ECO's func pass repaired them to +20.2 ps in its session, where the
+  nets it changes time as ideal wires until they are routed; a second ECO
+  round on the routed and extracted result is the next step.
+- Engine clocks' ports at the top, two `tool:` rows. Sign-off counts port
+  budgets from the mean clock arrival at the registers, and its mean leaves
+  the hardened partitions out, so for the engine clocks, whose registers
+  all lie inside the partitions, the budgets count from the clock port,
+  about 330 ps ahead of the registers. Hence the engine inputs' hold
+  (`wps_top:slack:hold/func/*`, 1,048 endpoints, -232.1 ps at SS) and the
+  engine clocks' scan outputs' setup (`wps_top:slack:output_setup/func/SS`,
+  13 outputs, -71.6 ps at SS). Both were tried again with signoff 1.6d in
+  r65 and still stand. The project's flat timing counts these budgets from
+  the partitions' registers and stands in: in func the engine inputs hold
+  by +73.0 ps at SS and +19.9 ps at FF, and the scan outputs meet setup by
+  +381.0 ps at SS. They are the only func hold and output misses left at
   the top.
-- Flat timing of both levels (`flat_timing_top`, own check, r64): setup
-  -130.3 ps at SS from the `scan_in` ports into the partitions'
+- Flat timing of both levels (`flat_timing_top`, own check, r65): setup
+  -130.4 ps at SS from the `scan_in` ports into the partitions'
   synchroniser scan inputs, which sign-off's functional mode cuts by
   holding `scan_en` at 0 and the flat session does not (the ECO's shift
-  hold buffers lengthen them), and -8.7 ps on functional paths from the
-  fabric into the partitions' request registers; hold -18.0 ps at SS and
-  -38.3 ps at FF from the partitions' request registers into the top's
-  fabric; in shift -89.6 ps at FF on the partitions' own engine-to-core
-  crossings (-153.1 ps before the ECO's engine chains).
-- Top clock-pin slew (`wps_top:clocks:slew/*`): 134.3 ps at TT on 24 pins
-  (limit 60), leaf nets of gated branches that run up to 51 um from their
-  buffer. Splitting those leaves in the ECO left 571 routing violations
-  beside the clock nets (r61), so they wait for the tree settings of the
-  next build of the top. The data pins now meet the Liberty slew limit at
-  every corner (12 over at SS in r62).
+  hold buffers lengthen them); hold -18.4 ps at SS and -38.7 ps at FF from
+  the partitions' request registers into the top's fabric; in shift -71.7
+  ps at SS and -100.2 ps at FF on the partitions' own engine-to-core
+  crossings, and -51.6 ps at SS on the engine inputs, whose partition
+  registers the ECO's engine chains delay in shift for the engine outputs'
+  hold. Since r65 the own checks time the registers behind clock gates in
+  shift, as sign-off does, which r64's figures left out.
 - Top clock tree (`clock_tree_top`, own check): skew across both levels
-  154.1 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
-  global route, r62 149.7 routed); insertion to the partitions' registers
-  578.5 ps passes (600), as does the skew inside a placed partition.
+  168.6 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
+  global route, r62 149.7 routed, r64 154.1); the late register is now one
+  of the three `u_line.commit_count` registers that the ECO's leaves pass
+  moved to a new buffer, about 14 ps later, since the pass does not
+  balance a split leaf to its old latency. Insertion to the partitions'
+  registers (577.6 ps) passes (600), as does the skew inside a placed
+  partition.
 - The top's long descriptor nets reach the partitions' input pins with up
   to 1.5 ns of transition at SS (`u_port0/desc_data[44]`, r63). The
   partition's view sets no limit on its input pins, so no check covers it.
@@ -160,9 +160,13 @@ with the pending key:
   are not checked (Context tables).
 - Power at the top (241.7 mW) counts each partition with its own run's
   17.3 mW and the memories by their typical views: an estimate.
-- The func and shift passes of the top's ECO stage share routing code
-  with the partition's ECO stage, and two of its procedures differ only in
-  the direction of their paths; the shared code is written out twice.
+- The top's ECO stage shares its routing code with the partition's ECO
+  stage, and its leaves pass locks and legalises new cells with a loop that
+  the top's post-tree script also has; both are written out twice
+  (`duplicates`). The own checks' guard on the
+  clock gates' arc condition refuses a library without it but does not
+  count the 40 occurrences that the kit has; the top's ECO has the same
+  gap.
 
 ## Closed
 
@@ -183,15 +187,19 @@ with the pending key:
 - The hold-buffer and SLVT shares of both levels, scan shift of every
   chain at both levels, the four-state reset simulation and the context
   tables (r62).
-- At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC and
-  exceptions pass in sign-off (r62, and after the ECO in r64);
-  `clk_core` insertion to the partitions' registers (578.5 ps) and the
-  skew inside a placed partition pass (own check, r64).
-- The top's ECO stage routes clean (r63, r64): a func pass and a shift
-  pass on the routed top, stepped detailed routing from 4,691 to 0
-  violations in six passes. After it, output hold in shift and the data
+- At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC,
+  exceptions and, since r65, clocks (clock-pin slew at TT 45.8 ps against
+  60) pass in sign-off (r62, r64, r65); hold in shift is met at every
+  corner (r65); `clk_core` insertion to the partitions' registers (577.6
+  ps) and the skew inside a placed partition pass (own check, r65).
+- The top's ECO stage routes clean (r63 to r65): a leaves pass that splits
+  the slow clock leaves and routes them, then a func pass and a shift pass
+  on the routed top, stepped detailed routing from 4,780 to 0 violations
+  in six passes. Its sessions time the registers behind clock gates in
+  shift as sign-off does, and its shift hold reading after routing agrees
+  with sign-off's to within 1 ps (r65). Output hold in shift and the data
   pins' Liberty slew limit are met at every corner, and func hold at the
-  top is met everywhere but on the engine inputs of the `tool:` row (r64).
+  top is met everywhere but on the engine inputs of the `tool:` row.
 - `make signoff` from a clean checkout, end to end (r62), and `make views`
   with its read-back of the top's views at every corner and mode (r62, and
   before on r26 and r48).
@@ -215,7 +223,7 @@ with the pending key:
 | `make function-wps_top`, `make function-wps_port` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
-| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's runs a func and a shift pass and routes both passes' nets once (r63, r64, 44 min on 12 threads) |
+| `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's splits the slow clock leaves and routes them in a pass of its own, then runs a func and a shift pass and routes both passes' nets once (r65: 32 min for the leaves, 45 min for the rest, on 12 threads) |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage (`SIGNOFF_TOP_VARIANT=base` judges the routed top without it), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
