@@ -205,28 +205,40 @@ TOP_ECO_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc \
 	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
-top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=eco
+TOP_ECO2_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco2
 
-$(FLOW_BUILD)/wps_top/keys/eco: FORCE $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/done/final
-	@mkdir -p $(@D)
-	@{ cat $(TOP_ECO_INPUTS) $(FLOW_BUILD)/wps_top/done/final; echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+# $(1) variant, $(2) its results, $(3) the source's results, $(4) the
+# source's done file
+define top_eco_stage
+$(FLOW_BUILD)/wps_top/keys/$(1): FORCE $(TOP_ECO_INPUTS) $(4)
+	@mkdir -p $$(@D)
+	@{ cat $(TOP_ECO_INPUTS) $(4); echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
 
-$(FLOW_BUILD)/wps_top/done/eco: $(FLOW_BUILD)/wps_top/keys/eco
-	rm -f $(addprefix $(TOP_ECO_RESULTS)/,$(ECO_FINAL_FILES) 6_0_eco_leaves.odb 6_0_eco_leaves.spef 6_0_eco_func.odb 6_0_eco_func.nets)
-	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=leaves \
+$(FLOW_BUILD)/wps_top/done/$(1): $(FLOW_BUILD)/wps_top/keys/$(1)
+	rm -f $$(addprefix $(2)/,$(ECO_FINAL_FILES) 6_0_eco_leaves.odb 6_0_eco_leaves.spef 6_0_eco_func.odb 6_0_eco_func.nets)
+	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=leaves \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_leaves run
-	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=func \
+	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=func \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
-	$(top_eco) WPS_ECO_SOURCE=$(TOP_RESULTS) WPS_ECO_MODE=shift \
+	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=shift \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
-	if [ -f $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
-		$(top_eco) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
-	@mkdir -p $(@D)
-	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef > $@
+	if [ -f $(2)/6_1_fill.odb ]; then \
+		$$(call top_eco,$(1)) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
+	@mkdir -p $$(@D)
+	sha256sum $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.spef > $$@
+endef
+top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(1)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
+$(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/wps_top/done/final))
+# a second round on the first round's routed and extracted result, where
+# the nets that the first round changed have their parasitics: its func
+# pass read +20.2 ps on the prog_ compares with those nets as ideal wires,
+# and sign-off -2.9 ps after routing (r65)
+$(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2
 top-synth: $(FLOW_BUILD)/wps_top/done/synth
 top-floorplan: $(FLOW_BUILD)/wps_top/done/floorplan
 top-place: $(FLOW_BUILD)/wps_top/done/place
@@ -235,6 +247,7 @@ top-grt: $(FLOW_BUILD)/wps_top/done/grt
 top-route: $(FLOW_BUILD)/wps_top/done/route
 top-final: $(FLOW_BUILD)/wps_top/done/final
 top-eco: $(FLOW_BUILD)/wps_top/done/eco
+top-eco2: $(FLOW_BUILD)/wps_top/done/eco2
 
 # timing, clocks and size of a stage's database of the top
 TOP_REPORT_STAGE ?= place
