@@ -433,12 +433,7 @@ if {$mode eq "func"} {
   # (third trial of r52).
   log_cmd repair_design -verbose
   eco_report design
-  # On a source that an ECO round wrote, the repair's buffer removal stopped
-  # the session (SIGSEGV in GlobalRouter::getPinGridPositions, from the
-  # removal's slew estimate, r66), so a later round leaves buffers in place.
-  # The first round removed none in r64 and r65.
-  set removal [expr {[file exists $source/6_0_eco_func.odb] ? "-skip_buffer_removal" : ""}]
-  log_cmd repair_timing -setup -setup_margin $setup_margin {*}$removal -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
   eco_report setup
   report_checks -path_delay max -scenes SS -group_path_count 8 -format end
   eco_hold_repair
