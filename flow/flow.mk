@@ -235,7 +235,9 @@ $(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/
 # a second round on the first round's routed and extracted result, where
 # the nets that the first round changed have their parasitics: its func
 # pass read +20.2 ps on the prog_ compares with those nets as ideal wires,
-# and sign-off -2.9 ps after routing (r65)
+# and sign-off -2.9 ps after routing (r65). Its setup repair stops with
+# SIGSEGV in the global router's callbacks (r66), so make signoff does not
+# use it.
 $(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2

@@ -615,3 +615,16 @@ estimates.
      - 4,495
      - 64.5%
      - acbacec (ECO), e4efde1 (sign-off)
+   * - r66
+     - 2026-12-26
+     - wps_top
+     - second ECO round on r65 (trial by hand): setup repair stopped with SIGSEGV in the global router's callbacks, with and without buffer removal
+     - -2.9 (session)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - c0990fa, 4cbb778

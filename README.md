@@ -103,8 +103,11 @@ with the pending key:
   scoreboard, a one-cycle compare across half the die (r48 -44.4 ps, r62
   -70.3 ps routed, r63 -10.1 ps, r64 -7.4 ps, r65 -2.9 ps after the ECO).
   The ECO's func pass repaired them to +20.2 ps in its session, where the
-  nets it changes time as ideal wires until they are routed; a second ECO
-  round on the routed and extracted result is the next step.
+  nets it changes time as ideal wires until they are routed. A second
+  round of the stage on r65's routed and extracted result (`top-eco2`,
+  trial r66) stopped in its setup repair with SIGSEGV in the global
+  router's callbacks, so the next steps are that crash's cause, or a func
+  pass margin taken from the measured gap of 23 ps.
 - Engine clocks' ports at the top, two `tool:` rows. Sign-off counts port
   budgets from the mean clock arrival at the registers, and its mean leaves
   the hardened partitions out, so for the engine clocks, whose registers
@@ -224,6 +227,7 @@ with the pending key:
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's splits the slow clock leaves and routes them in a pass of its own, then runs a func and a shift pass and routes both passes' nets once (r65: 32 min for the leaves, 45 min for the rest, on 12 threads) |
+| `make -f flow/flow.mk top-eco2` | a second round of the top's ECO stage on the first round's routed and extracted result (flow variant `eco2`); it stops in its setup repair with SIGSEGV (r66) and is not part of `make signoff` |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage (`SIGNOFF_TOP_VARIANT=base` judges the routed top without it), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
