@@ -138,5 +138,5 @@ has no specification lock beside it; CI's lock check runs on every commit.
 The picture (``img/r65_wps_top.png``) shows the top after the stage.
 
 What remains at the top is in ``signoff/pending``: setup of two compares
-by 2.9 ps, which a second ECO round on this result did not reach (r66); the two ``tool:`` rows of the engine clocks' ports; and the
-snapshot goal.
+by 2.9 ps, which a second ECO round on this result did not reach (r66),
+the two ``tool:`` rows of the engine clocks' ports, and the snapshot goal.
