@@ -45,7 +45,10 @@ Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. The partition's figures are
 r62's (its layout is r59's, and r65's sign-off repeats them); the top's are
 r65's unless another run is named. The commits after `e4efde1` add the
-record, the pending rows' final figures and the documents.
+records, the pending rows' final figures and the documents, and write the
+top's ECO stage as a make template with a second round (`top-eco2`, trial
+r66), which `make signoff` does not use; the first round's commands and
+script are those that r65 ran.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
