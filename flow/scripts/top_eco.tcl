@@ -265,10 +265,29 @@ if {$mode eq "leaves"} {
       while {[$block findInst wps_leaf_$leaf_index] ne "NULL"} {
         incr leaf_index
       }
-      set cell [odb::dbInst_create $block $leaf_master wps_leaf_$leaf_index]
+      # The new buffer hangs beside the leaf's own buffer, on the same
+      # input net and of the same cell, so that the moved registers keep
+      # the leaf's latency. In r65 it hung below the leaf buffer, one stage
+      # later: three u_line.commit_count registers came about 14 ps later
+      # and became the late end of the skew across levels (168.6 ps, r64
+      # 154.1 ps). A leaf driven by anything but a one-input buffer (a
+      # clock gate) still gets the buffer below it.
+      set master $leaf_master
+      set input_net $net
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set driver_master [[$driver getInst] getMaster]
+        set driver_input [[$driver getInst] findITerm A]
+        if {[string match BUF* [$driver_master getName]] && $driver_input ne "NULL" \
+            && [$driver_input getNet] ne "NULL"} {
+          set master $driver_master
+          set input_net [$driver_input getNet]
+        }
+      }
+      set cell [odb::dbInst_create $block $master wps_leaf_$leaf_index]
       set leaf_net [odb::dbNet_create $block wps_leaf_net_$leaf_index]
       $leaf_net setSigType CLOCK
-      [$cell findITerm A] connect $net
+      [$cell findITerm A] connect $input_net
       [$cell findITerm Y] connect $leaf_net
       foreach iterm $moved {
         $iterm disconnect
@@ -277,10 +296,12 @@ if {$mode eq "leaves"} {
       $cell setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
       $cell setPlacementStatus PLACED
       lappend leaf_cells $cell
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      foreach changed [lsort -unique [list $net $input_net]] {
+        if {[$changed getWire] ne "NULL"} {
+          odb::dbWire_destroy [$changed getWire]
+        }
       }
-      puts "eco: leaf $name: [llength $moved] of $pins pins moved to wps_leaf_$leaf_index"
+      puts "eco: leaf $name: [llength $moved] of $pins pins moved to wps_leaf_$leaf_index ([$master getName] on [$input_net getName])"
     }
     # legalise the new buffers alone
     set locked {}
@@ -322,9 +343,13 @@ if {$mode eq "leaves"} {
 # The session repairs only on a real miss and then repairs to the margins
 # below, so that a block that meets every limit is never rerouted for a margin
 # alone.
-# In r63 sign-off read the prog_ compares 10.1 ps short at SS, where this
-# session had repaired them to a margin of 5 ps.
-set setup_margin 20.0
+# The nets that the func pass changes time as ideal wires until the shift
+# pass routes them, so sign-off reads the repaired paths later than this
+# session does. On the prog_ compares the gap was 15.1 ps in r63 (repaired
+# to 5 ps, -10.1 ps in sign-off), 27.4 ps in r64 (20 ps, -7.4 ps) and
+# 23.1 ps in r65 (+20.2 ps, -2.9 ps). The margin covers the largest of
+# these.
+set setup_margin 30.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set needed {}
 foreach corner {SS TT FF} {
