@@ -272,9 +272,15 @@ if {$mode eq "leaves"} {
       # and became the late end of the skew across levels (168.6 ps, r64
       # 154.1 ps). A leaf driven by anything but a one-input buffer (a
       # clock gate) still gets the buffer below it.
+      # Where every register of the leaf moves, the leaf's buffer itself
+      # moves to their centre instead, and its long wire becomes part of
+      # the input net, which the router keeps on the clock layers (r67's
+      # first trial left wps_balance_60 with no load, and the detailed
+      # router stopped on DRT-0222).
       set master $leaf_master
       set input_net $net
       set driver [$net getFirstOutput]
+      set beside 0
       if {$driver ne "NULL"} {
         set driver_master [[$driver getInst] getMaster]
         set driver_input [[$driver getInst] findITerm A]
@@ -282,7 +288,21 @@ if {$mode eq "leaves"} {
             && [$driver_input getNet] ne "NULL"} {
           set master $driver_master
           set input_net [$driver_input getNet]
+          set beside 1
         }
+      }
+      if {$beside && [llength $moved] == $pins - 1} {
+        set cell [$driver getInst]
+        $cell setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $cell setPlacementStatus PLACED
+        lappend leaf_cells $cell
+        foreach changed [list $net $input_net] {
+          if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+          }
+        }
+        puts "eco: leaf $name: all [llength $moved] registers moved, so [$cell getName] moved to their centre"
+        continue
       }
       set cell [odb::dbInst_create $block $master wps_leaf_$leaf_index]
       set leaf_net [odb::dbNet_create $block wps_leaf_net_$leaf_index]
