@@ -273,9 +273,9 @@ check-flat-selftest: $(check_flat_inputs)
 	grep -E '^FAIL  engine_outputs  setup func slow' $(CHECK_FLAT_SELFTEST)/late.log
 
 # the kit's libraries with the clock gate condition taken out of one
-# sequential library must stop a session, and a register behind a clock gate
-# must be timed in shift with the checks' liberty copies and untimed with the
-# kit's library
+# sequential library, or from one of its gates, must stop a session, and a
+# register behind a clock gate must be timed in shift with the checks'
+# liberty copies and untimed with the kit's library
 CHECK_LIBERTY_SELFTEST = $(CHECK_BUILD)/liberty_selftest
 check_kit_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 check-liberty-selftest:
@@ -287,8 +287,17 @@ check-liberty-selftest:
 	grep -q 'cell (ICGx1_ASAP7_75t_R)' $(CHECK_LIBERTY_SELFTEST)/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 	! CHECK_LEVEL=wps_top CHECK_CORNER=slow CHECK_MODE=shift CHECK_LIBERTY=$(CHECK_LIBERTY_SELFTEST)/kit \
 		$(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_LIBERTY_SELFTEST)/condition.log 2>&1
-	grep -E '^FAIL  inputs  clock gates without the condition .* in .*/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib$$' \
+	grep -E '^FAIL  inputs  clock gate ICGx1_ASAP7_75t_R without the condition .* in .*/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib$$' \
 		$(CHECK_LIBERTY_SELFTEST)/condition.log
+	mkdir -p $(CHECK_LIBERTY_SELFTEST)/one
+	ln -s $(check_kit_liberty)/* $(CHECK_LIBERTY_SELFTEST)/one
+	rm $(CHECK_LIBERTY_SELFTEST)/one/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	sed '/cell (ICGx3_ASAP7_75t_R)/,/cell (ICGx4DC_ASAP7_75t_R)/s/when : "(ENA) + (!ENA \* SE)";//' \
+		$(check_kit_liberty)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib > $(CHECK_LIBERTY_SELFTEST)/one/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	! CHECK_LEVEL=wps_top CHECK_CORNER=slow CHECK_MODE=shift CHECK_LIBERTY=$(CHECK_LIBERTY_SELFTEST)/one \
+		$(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_LIBERTY_SELFTEST)/one_gate.log 2>&1
+	grep -E '^FAIL  inputs  clock gate ICGx3_ASAP7_75t_R without the condition .* in .*/one/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib$$' \
+		$(CHECK_LIBERTY_SELFTEST)/one_gate.log
 	$(check_sta) $(CHECK_SCRIPTS)/selftest_gate.tcl > $(CHECK_LIBERTY_SELFTEST)/copies.log 2>&1
 	grep -E '^pass  gate  u_flop/D behind u_gate timed' $(CHECK_LIBERTY_SELFTEST)/copies.log
 	! CHECK_GATE_LIBERTY=kit $(check_sta) $(CHECK_SCRIPTS)/selftest_gate.tcl > $(CHECK_LIBERTY_SELFTEST)/kit.log 2>&1

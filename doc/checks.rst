@@ -28,10 +28,13 @@ Every session reads the sequential libraries of its corner from run-time
 copies in ``build/checks/liberty``, in which the condition ``(ENA) + (!ENA *
 SE)`` of the clock gates' CLK to GCLK arcs is left out, because OpenSTA
 passes no clock edge through a gate whose scan enable is held at 1 and would
-leave every register behind a gate untimed in ``shift``. A library with
-clock gates but without that condition fails the session, and
-``check-liberty-selftest``, which CI runs, expects this and a register
-behind a gate to be timed in ``shift``.
+leave every register behind a gate untimed in ``shift``. The session fails
+on a library in which any clock gate lacks that condition or another cell
+carries it (the kit's sequential libraries hold it four times in each of
+their ten gates, and the session's log counts them), and
+``check-liberty-selftest``, which CI runs, expects it to fail on a library
+without the condition and on one with a single gate without it, and a
+register behind a gate to be timed in ``shift``.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,10 @@
 # passes no clock edge through a gate and leaves every register behind one
 # untimed. The sequential libraries are therefore read from copies under the
 # build folder without that condition, as sign-off and the top's ECO read
-# them. A library with clock gates but without the condition is refused,
-# since its copy would not be the library intended.
+# them. A library in which a clock gate lacks the condition, or another cell
+# carries it, is refused, since its copy would not be the library intended
+# (the kit's sequential libraries hold it four times in each of their ten
+# gates).
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 if {[info exists ::env(CHECK_LIBERTY)] && $::env(CHECK_LIBERTY) ne ""} {
   set lib_dir $::env(CHECK_LIBERTY)
@@ -26,10 +28,29 @@ foreach vt {LVT RVT SLVT} {
     if {$kind eq "SEQ"} {
       set text [exec zcat -f $file]
       set count [regexp -all -- ***=$gate_condition $text]
-      if {$count == 0 && [string first ICGx $text] >= 0} {
-        puts "FAIL  inputs  clock gates without the condition '$gate_condition' in $file"
+      set starts [regexp -all -indices -inline {\mcell\s*\(\s*"?([A-Za-z0-9_]+)} $text]
+      set in_gates 0
+      set gates 0
+      set cells [expr {[llength $starts] / 2}]
+      for {set i 0} {$i < $cells} {incr i} {
+        set begin [lindex $starts [expr {2 * $i}] 0]
+        set cell [string range $text {*}[lindex $starts [expr {2 * $i + 1}]]]
+        set end [expr {$i + 1 < $cells ? [lindex $starts [expr {2 * $i + 2}] 0] - 1 : [string length $text]}]
+        set in_cell [regexp -all -- ***=$gate_condition [string range $text $begin $end]]
+        if {[string match ICG* $cell]} {
+          incr gates
+          if {$in_cell == 0} {
+            puts "FAIL  inputs  clock gate $cell without the condition '$gate_condition' in $file"
+            exit 1
+          }
+          incr in_gates $in_cell
+        }
+      }
+      if {$in_gates != $count} {
+        puts "FAIL  inputs  [expr {$count - $in_gates}] of $count conditions '$gate_condition' outside the clock gates in $file"
         exit 1
       }
+      puts "note  inputs  [file tail $file]: $count conditions in $gates clock gates"
       incr gate_arcs $count
       file mkdir $root/build/checks/liberty
       set file $root/build/checks/liberty/[file tail [regsub {\.gz$} $file {}]]

@@ -169,10 +169,9 @@ with the pending key:
 - The top's ECO stage shares its routing code with the partition's ECO
   stage, and its leaves pass locks and legalises new cells with a loop that
   the top's post-tree script also has; both are written out twice
-  (`duplicates`). The own checks' guard on the
-  clock gates' arc condition refuses a library without it but does not
-  count the 40 occurrences that the kit has; the top's ECO has the same
-  gap.
+  (`duplicates`). The top's ECO refuses a sequential library without the
+  clock gates' arc condition but does not check it gate by gate, as the
+  own checks now do.
 
 ## Closed
 
