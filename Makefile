@@ -45,10 +45,12 @@ SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_RECORD ?=
 # the top is signed off after its ECO stage (top-eco), which repairs the
-# misses of both modes on the routed database and routes clean since r63.
-# SIGNOFF_TOP_VARIANT=base judges the routed database itself.
-SIGNOFF_TOP_VARIANT ?= eco
-SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),top-eco)
+# misses of both modes on the routed database and routes clean since r63,
+# and the threshold swaps on its result (top-vt). SIGNOFF_TOP_VARIANT=eco
+# judges the ECO's result, and base the routed database itself.
+SIGNOFF_TOP_VARIANT ?= vt
+SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco vt,$(SIGNOFF_TOP_VARIANT)),top-eco) \
+	$(if $(filter vt,$(SIGNOFF_TOP_VARIANT)),top-vt)
 SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat
 SIGNOFF_STEPS = $(SIGNOFF_BUILD:%=build.%) $(LEVELS:%=signoff.%) $(SIGNOFF_CHECKS:%=check.%)
 # the steps' own makes are left out of a dry run (make -n signoff), which
@@ -82,7 +84,8 @@ signoff:
 	$(call signoff_quiet,signoff.wps_port,$(SIGNOFF) run signoff/wps_port.toml -j $(SIGNOFF_PORT_JOBS) $(call signoff_vars,wps_port) \
 		--out $(SIGNOFF_OUT)/wps_port$(if $(SIGNOFF_RECORD), --record)) & \
 	$(call signoff_build,top-final); \
-	$(if $(filter eco,$(SIGNOFF_TOP_VARIANT)),$(call signoff_build,top-eco);) \
+	$(if $(filter eco vt,$(SIGNOFF_TOP_VARIANT)),$(call signoff_build,top-eco);) \
+	$(if $(filter vt,$(SIGNOFF_TOP_VARIANT)),$(call signoff_build,top-vt);) \
 	wait; tail -n 3 $(SIGNOFF_LOGS)/signoff.wps_port.log
 	@$(call signoff_step,signoff.wps_top,$(SIGNOFF) run signoff/wps_top.toml -j $(JOBS) $(call signoff_vars,wps_top) \
 		--out $(SIGNOFF_OUT)/wps_top$(if $(SIGNOFF_RECORD), --record))

@@ -368,3 +368,16 @@ setup repair, because their paths run from a partition register to the
 port, where the top's ECO cannot gain 70 ps, and the repair otherwise
 stays on them as its worst endpoint. Sign-off times them as the
 constraints above say.
+
+The func pass times the nets that it changes on their old wires or as
+ideal wires, and the shift pass then routes them again. On the ``prog_``
+compares into ``u_scoreboard.grant_count`` routing took 15 to 42 ps of the
+repaired slack (runs r63 to r67), because the repair upsizes cells near the
+partitions' pins and their nets come back longer. The stage ``top-vt``
+therefore reads the ECO's routed and extracted result in sign-off's two
+modes and swaps the cells of the top's failing setup paths at SS to their
+SLVT twins. A twin has the same footprint and pin shapes, so no net is
+routed again and the extraction stands. A swap is kept only where hold at
+the top's registers stays at or above 0 ps at SS, TT and FF, and the shift
+session fails the stage if hold in shift is lost at any corner. The final
+stage then writes the layout and its extraction again (run r67).

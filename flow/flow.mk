@@ -240,7 +240,31 @@ $(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/
 # use it.
 $(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2
+# threshold swaps on the ECO's routed result: the failing setup paths'
+# cells go to their SLVT twins, which keep the footprint and pin shapes, so
+# nothing is routed again and the GDS is written anew
+TOP_VT_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/vt
+TOP_VT_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_vt.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
+	$(FLOW_SCRIPTS)/top_final_report.tcl $(FLOW_ROOT)/constraints/wps_top.func.sdc \
+	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
+top_vt = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=vt \
+	WPS_VT_SOURCE=$(TOP_ECO_RESULTS) WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/eco/eco_liberty
+
+$(FLOW_BUILD)/wps_top/keys/vt: FORCE $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/eco
+	@mkdir -p $(@D)
+	@{ cat $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/eco; echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(FLOW_BUILD)/wps_top/done/vt: $(FLOW_BUILD)/wps_top/keys/vt
+	rm -f $(addprefix $(TOP_VT_RESULTS)/,$(ECO_FINAL_FILES) 6_0_vt_func.odb 6_0_vt_func.swaps)
+	$(top_vt) WPS_VT_MODE=func RUN_SCRIPT=$(FLOW_SCRIPTS)/top_vt.tcl RUN_LOG_NAME_STEM=6_0_vt_func run
+	$(top_vt) WPS_VT_MODE=shift RUN_SCRIPT=$(FLOW_SCRIPTS)/top_vt.tcl RUN_LOG_NAME_STEM=6_0_vt_shift run
+	$(top_vt) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds
+	@mkdir -p $(@D)
+	sha256sum $(TOP_VT_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_final.gds $(TOP_VT_RESULTS)/6_final.spef > $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-vt
 top-synth: $(FLOW_BUILD)/wps_top/done/synth
 top-floorplan: $(FLOW_BUILD)/wps_top/done/floorplan
 top-place: $(FLOW_BUILD)/wps_top/done/place
@@ -250,6 +274,7 @@ top-route: $(FLOW_BUILD)/wps_top/done/route
 top-final: $(FLOW_BUILD)/wps_top/done/final
 top-eco: $(FLOW_BUILD)/wps_top/done/eco
 top-eco2: $(FLOW_BUILD)/wps_top/done/eco2
+top-vt: $(FLOW_BUILD)/wps_top/done/vt
 
 # timing, clocks and size of a stage's database of the top
 TOP_REPORT_STAGE ?= place

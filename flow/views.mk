@@ -6,9 +6,10 @@ VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
 views_results = $(VIEWS_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(2)
 
-# each level's final database, the ECO's where one exists
+# each level's final database: the top's threshold swaps or its ECO, the
+# partition's ECO, where one exists
 VIEWS_PORT_VARIANT ?= $(if $(wildcard $(call views_results,wps_port,eco)/6_final.odb),eco,base)
-VIEWS_TOP_VARIANT ?= $(if $(wildcard $(call views_results,wps_top,eco)/6_final.odb),eco,base)
+VIEWS_TOP_VARIANT ?= $(if $(wildcard $(call views_results,wps_top,vt)/6_final.odb),vt,$(if $(wildcard $(call views_results,wps_top,eco)/6_final.odb),eco,base))
 views_variant = $(if $(filter wps_top,$(1)),$(VIEWS_TOP_VARIANT),$(VIEWS_PORT_VARIANT))
 views_source = $(call views_results,$(1),$(call views_variant,$(1)))
 views_inputs = $(addprefix $(call views_source,$(1))/6_final,.odb .spef .gds .v)

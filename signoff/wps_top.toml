@@ -2,7 +2,8 @@ include = "signoff/wps_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow variant judged: base, or eco for the ECO on the routed database
+# the flow variant judged: base, eco for the ECO on the routed database,
+# or vt for the threshold swaps on the ECO's result
 [vars]
 variant = "base"
 # the partition's variant whose GDS the top's layout holds
