@@ -16,7 +16,7 @@ wps_port,timed_endpoints,19341
 wps_port,wire_length_um,167835
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
-wps_top,cell_area_um2,4494.53
+wps_top,cell_area_um2,4495.09
 wps_top,core_area_um2,114687
 wps_top,die_area_um2,117762
 wps_top,excepted_endpoints,178
@@ -24,8 +24,8 @@ wps_top,exceptions,10
 wps_top,hold_slack_ns,-0.232122
 wps_top,max_delays_ns,1.111
 wps_top,period_ns,1.111
-wps_top,power_mw,241.682
-wps_top,setup_slack_ns,-0.071615
+wps_top,power_mw,241.67
+wps_top,setup_slack_ns,-0.071654
 wps_top,synth_cells,22894
 wps_top,timed_endpoints,27622
-wps_top,wire_length_um,748168
+wps_top,wire_length_um,748286
