@@ -382,11 +382,12 @@ Figures
 
 Release 1.0 is commit 7c0b8b3. Its ``make signoff`` (run r62) built both
 levels from a clean checkout. The partition of r62 is byte-identical to
-r59's through detailed routing, and the top holds it. Run r65 then judged
-the top after its ECO stage on the same routed databases. The figures
-below are at SS unless stated, the partition's from r62 and the top's from
-r65. The block is not signed off: the partition gives SIGNOFF PASS, the
-top SIGNOFF OPEN.
+r59's through detailed routing, and the top holds it. Run r67 then judged
+the top after its ECO stage and its threshold swaps on the same routed
+databases. The figures below are at SS unless stated, the partition's from
+r62 and the top's from r67. The block is not signed off: the partition
+gives SIGNOFF PASS, the top SIGNOFF OPEN once its capacitance miss is on
+the pending list.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -410,13 +411,13 @@ top SIGNOFF OPEN.
      - r62
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 577.6 ps
-     - r65
+     - up to 576.2 ps
+     - r67
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - within 80 ps, 168.6 ps
-     - r65
+     - within 80 ps, 154.4 ps
+     - r67
 
 .. list-table:: Level figures
    :header-rows: 1
@@ -425,15 +426,15 @@ top SIGNOFF OPEN.
    * - item
      - limit
      - wps_port (r62)
-     - wps_top (r65)
+     - wps_top (r67)
    * - hold buffers, share of standard-cell area
      - under 8% (port), under 10% (top)
      - 954 cells, 96.3 of 3,458.2 um2, 2.78%
-     - 2,888 cells, 267.8 of 4,494.5 um2, 5.96%
+     - 2,897 cells, 268.8 of 4,495.1 um2, 5.98%
    * - SLVT cells
      - at most 25%
      - 5.43%
-     - 11.18%
+     - 11.28%
    * - static IR drop
      - 1% (port), 2% (top)
      - 0.55%
@@ -457,24 +458,29 @@ Those that touch integration are:
 * in the partition, ``clk_core`` skew of 84.3 ps at SS against the 80 ps of
   the specification (the project's own check; sign-off passes), and the
   FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
-* setup at SS at the top, -2.9 ps on 2 endpoints (the ``prog_`` compares
-  into the scoreboard);
+* one pin over its capacitance limit at the top at FF (``place11155``,
+  driving ``desc_data[44]`` into five partitions, 92.39 fF against 92.16
+  fF);
 * the engine clocks' ports at the top, which sign-off times from the clock
   port, because its mean clock arrival leaves the partitions' registers
   out (a tool limitation): the engine inputs' hold (-232.1 ps at SS) and
-  the engine clocks' scan outputs' setup in func (-71.6 ps). Flat timing
+  the engine clocks' scan outputs' setup in func (-71.7 ps). Flat timing
   of both levels counts these budgets from the partitions' registers and
   finds them met in func (engine inputs' hold +73.0 ps at SS, +19.9 ps at
   FF; scan outputs' setup +381.0 ps). In shift the engine inputs read
-  -51.6 ps at SS there, because the ECO stage lengthens each engine mux's
+  -52.1 ps at SS there, because the ECO stage lengthens each engine mux's
   ``scan_clk`` chain (by 3 to 7 tree buffers) so that the engine outputs
   meet their shift budgets, which delays the partitions' ``clk_eng``
   registers in shift only;
-* flat timing's other misses: func hold -18.4 ps at SS and -38.7 ps at FF
+* flat timing's other misses: func hold -20.3 ps at SS and -38.3 ps at FF
   from the partitions' request registers into the top's fabric, and shift
-  hold -100.2 ps at FF on the partitions' own engine-to-core crossings;
+  hold -100.2 ps at FF on the partitions' own engine-to-core crossings.
+  The flat session times each net that crosses the partition boundary on
+  the partition's part alone, so the first of these is pessimistic by the
+  top's wire (34.2 ps on ``u_port5``'s ``req_hold``), and the partitions'
+  registers read early by the clock wire into their pins;
 * the top's descriptor nets reach the partitions' input pins with up to
   1.5 ns of transition at SS, which no limit covers, because the
   partition's view sets none on its inputs;
-* ``clk_core`` skew across levels at the top (168.6 ps against 100), and
+* ``clk_core`` skew across levels at the top (154.4 ps against 100), and
   skew inside the partition.

@@ -628,3 +628,16 @@ estimates.
      -
      -
      - c0990fa, 4cbb778
+   * - r67
+     - 2026-12-26
+     - wps_top
+     - make signoff with split leaves beside their buffer, setup repaired to 30 ps, and the new threshold-swap stage (15 SLVT swaps, nothing rerouted); setup met, one capacitance miss at FF; a first trial stopped on DRT-0222
+     - +9.3 (sign-off)
+     -
+     - -232.1 (engine inputs); shift met
+     - 0
+     - 0
+     - 31,389
+     - 4,495
+     - 64.5%
+     - ccf3ca0 (ECO), 484793f (sign-off)

@@ -25,53 +25,58 @@ verification plan and the design review are in `doc/` (reStructuredText).
 ## Status
 
 Release 1.0 is commit `7c0b8b3` (run r62). Since then the top's ECO stage
-repairs both modes on the routed top and routes clean, and `make signoff`
-judges the top after it. Its latest run, r65 (ECO at `acbacec`, sign-off
-and own checks at `e4efde1`), gives **SIGNOFF PASS for `wps_port`** (27
-checks) and **SIGNOFF OPEN for `wps_top`** (26 checks pass; slack and
-goals are open, each miss on the pending list, two of them `tool:` rows).
-The block is therefore **not signed off**, and `signoff run --release` was
-not run. r65 ran in the build folder of r62 to r64, in which every stage up
-to the top's routed database was up to date, so its partition and its
-routed top are the release's. Shift hold and clock-pin slew at the top are
-met since r65; setup misses by 2.9 ps on two endpoints. The own checks of
-scan shift, reset, context tables and targets pass; the clock-tree check
-(partition skew 84.3 ps against 80, skew across levels 168.6 ps against
-100), the snapshot-load check (192 cycles against 180) and flat timing
-miss. The RTL is frozen at `fb59cce`, with one change after the freeze, the
-VVC context table corrected at `d214f0d` (specification, "RTL freeze").
+repairs both modes on the routed top and routes clean, a threshold-swap
+stage (`top-vt`) takes the last setup misses on its result without routing
+again, and `make signoff` judges the top after both. Its latest run, r67
+(ECO at `ccf3ca0`, sign-off and own checks at `484793f`), gives **SIGNOFF
+PASS for `wps_port`** (27 checks) and **SIGNOFF FAIL for `wps_top`** (25
+checks pass) on one new miss, a pin 0.23 fF over its capacitance limit at
+FF. With that miss added to the pending list (`26a6aae`), the top's
+sign-off on the same build reads **SIGNOFF OPEN** (slack, electrical and
+goals open, each miss on the list, two of them `tool:` rows). The block is
+therefore **not signed off**, and `signoff run --release` was not run. r67
+ran in a copy of r65's build folder, in which every stage up to the top's
+routed database was up to date, so its partition and its routed top are
+the release's. Setup at the top is met since r67 (+9.3 ps at SS), as are
+shift hold and clock-pin slew since r65. The own checks of scan shift,
+reset, context tables and targets pass; the clock-tree check (partition
+skew 84.3 ps against 80, skew across levels 154.4 ps against 100), the
+snapshot-load check (192 cycles against 180) and flat timing miss, and the
+flat figures across the partition boundary are known to be off (see
+Open). The RTL is frozen at `fb59cce`, with one change after the freeze,
+the VVC context table corrected at `d214f0d` (specification, "RTL
+freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. The partition's figures are
-r62's (its layout is r59's, and r65's sign-off repeats them); the top's are
-r65's unless another run is named. The commits after `e4efde1` add the
-records, the pending rows' final figures and the documents, and write the
-top's ECO stage as a make template with a second round (`top-eco2`, trial
-r66), which `make signoff` does not use; the first round's commands and
-script are those that r65 ran.
+r62's (its layout is r59's, and r67's sign-off repeats them); the top's are
+r67's unless another run is named. The commits after `484793f` add the
+capacitance row, the records, the pending rows' final figures and the
+documents.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
 | cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,621 | r62, 7c0b8b3 |
 | cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r62 |
-| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,382 | r62; top placed r65 |
+| cells, both levels | about 175,000 | 171,455 (8 x 18,824 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,442 and 31,389 | r62; top placed r67 |
 | die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r62 |
-| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 / r65 |
+| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 58.4% / 64.5% after routing | r62 / r67 |
 | setup WNS at SS, routed, `wps_port` | 0 | +65.6 ps | r62 (= r59) |
 | hold WNS, routed, `wps_port` | 0 | +7.5 ps (FF, both modes) | r62 |
-| setup WNS at SS, `wps_top` after its ECO | 0 | -2.9 ps (2 endpoints); output setup -71.6 ps on 13 scan outputs of the engine clocks (`tool:`, flat +381.0 ps) | r65 |
-| hold WNS, `wps_top` after its ECO | 0 | -232.1 ps func SS (engine inputs alone, `tool:`, flat +73.0 ps SS, +19.9 ps FF); shift met, +3.3 ps FF, +11.1 ps SS | r65 |
-| flat timing of both levels | no negative slack | func setup -130.4 ps SS (scan inputs, see Open); func hold -18.4 ps SS, -38.7 ps FF; shift hold -71.7 ps SS, -100.2 ps FF (registers behind clock gates timed since r65) | r65 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,888, 5.96% | r62 / r65 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.18% | r62 / r65 |
+| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | +9.3 ps; output setup -71.7 ps on 13 scan outputs of the engine clocks (`tool:`, flat +381.0 ps) | r67 |
+| hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -232.1 ps func SS (engine inputs alone, `tool:`, flat +73.0 ps SS, +19.9 ps FF); shift met at every corner | r67 |
+| slew and capacitance, `wps_top` | Liberty and SDC limits | slew met; one pin over capacitance at FF, 92.39 fF against 92.16 (`place11155`, `desc_data[44]`) | r67 |
+| flat timing of both levels | no negative slack | func setup -130.4 ps SS (scan inputs, see Open); func hold -20.3 ps SS, -38.3 ps FF; shift hold -76.2 ps SS, -100.2 ps FF; boundary nets timed on the partition's part alone (see Open) | r67 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,897, 5.98% | r62 / r67 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.28% | r62 / r67 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r62 |
 | `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r62 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 577.6 ps, 168.6 ps at SS | r65 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 576.2 ps, 154.4 ps at SS | r67 |
 | `clk_core` skew inside a partition in place | 80 ps | 74.7 to 75.1 ps at SS | r62 |
-| clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 45.8 ps at the top (r65) | r62, r65 |
+| clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 50.2 ps at the top (r67) | r62, r67 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r62 |
-| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r65 |
-| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62, r65 |
+| DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r67 |
+| power at TT, workload run (estimate) | none | 17.3 mW a partition; 241.7 mW in all | r62, r67 |
 | scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r62 |
 | four-state reset simulation | no unknown control output | 163 outputs known | r62 |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r62 |
@@ -88,7 +93,7 @@ difference is listed as an open item rather than used as margin.
 ## Open
 
 Each miss stands in `signoff/pending` with its figure and cause; the
-figures are r65's for the top and r62's for the partition unless another
+figures are r67's for the top and r62's for the partition unless another
 run is named. By class,
 with the pending key:
 
@@ -101,16 +106,13 @@ with the pending key:
   registers spread over the partition's height, so the next step is to keep
   each entry's registers together. The FIFO macro's read clock pin reaches
   77.0 ps at TT, which no limit covers.
-- Top setup (`wps_top:slack:setup/func/SS`): -2.9 ps on 2 endpoints after
-  the ECO stage (r65), the partitions' progress counts into the
-  scoreboard, a one-cycle compare across half the die (r48 -44.4 ps, r62
-  -70.3 ps routed, r63 -10.1 ps, r64 -7.4 ps, r65 -2.9 ps after the ECO).
-  The ECO's func pass repaired them to +20.2 ps in its session, where the
-  nets it changes time as ideal wires until they are routed. A second
-  round of the stage on r65's routed and extracted result (`top-eco2`,
-  trial r66) stopped in its setup repair with SIGSEGV in the global
-  router's callbacks, so the next steps are that crash's cause, or a func
-  pass margin taken from the measured gap of 23 ps.
+- Capacitance at the top (`wps_top:electrical:capacitance/*/FF`, new in
+  r67): `place11155` drives `desc_data[44]` into five partitions at 92.39
+  fF against its 92.16 fF limit at FF (89.74 fF in r65). The ECO stage did
+  not touch the net and read no pin over its limit after routing, so the
+  2.65 fF came with its rerouted neighbours and the small difference
+  between the stage's extraction and sign-off's. The fix is a capacitance
+  margin in the ECO's design repair, which needs the stage to run again.
 - Engine clocks' ports at the top, two `tool:` rows. Sign-off counts port
   budgets from the mean clock arrival at the registers, and its mean leaves
   the hardened partitions out, so for the engine clocks, whose registers
@@ -118,30 +120,42 @@ with the pending key:
   about 330 ps ahead of the registers. Hence the engine inputs' hold
   (`wps_top:slack:hold/func/*`, 1,048 endpoints, -232.1 ps at SS) and the
   engine clocks' scan outputs' setup (`wps_top:slack:output_setup/func/SS`,
-  13 outputs, -71.6 ps at SS). Both were tried again with signoff 1.6d in
-  r65 and still stand. The project's flat timing counts these budgets from
+  13 outputs, -71.7 ps at SS). Both were tried again with signoff 1.6d in
+  r65 and r67 and still stand. The project's flat timing counts these budgets from
   the partitions' registers and stands in: in func the engine inputs hold
   by +73.0 ps at SS and +19.9 ps at FF, and the scan outputs meet setup by
   +381.0 ps at SS. They are the only func hold and output misses left at
   the top.
-- Flat timing of both levels (`flat_timing_top`, own check, r65): setup
-  -130.4 ps at SS from the `scan_in` ports into the partitions'
-  synchroniser scan inputs, which sign-off's functional mode cuts by
-  holding `scan_en` at 0 and the flat session does not (the ECO's shift
-  hold buffers lengthen them); hold -18.4 ps at SS and -38.7 ps at FF from
-  the partitions' request registers into the top's fabric; in shift -71.7
-  ps at SS and -100.2 ps at FF on the partitions' own engine-to-core
-  crossings, and -51.6 ps at SS on the engine inputs, whose partition
-  registers the ECO's engine chains delay in shift for the engine outputs'
-  hold. Since r65 the own checks time the registers behind clock gates in
-  shift, as sign-off does, which r64's figures left out.
+- Flat timing of both levels (`flat_timing_top`, own check, r67): setup
+  -130.4 ps at SS from the `scan_in` ports of the engine-clock chains into
+  the partitions' synchroniser scan inputs, which sign-off times at +281.7
+  ps because it counts those ports' budgets from the clock port, the cause
+  of the two `tool:` rows (the ECO's shift hold buffers lengthen these
+  paths); hold -20.3 ps at SS and -38.3 ps at FF from the partitions'
+  request registers into the top's fabric; in shift -76.2 ps at SS and
+  -100.2 ps at FF on the partitions' own engine-to-core crossings, and
+  -52.1 ps at SS on the engine inputs, whose partition registers the ECO's
+  engine chains delay in shift for the engine outputs' hold.
+- The flat sessions of the own checks (flat timing and the clock tree
+  across levels) read the top's SPEF and the partition's SPEF in each
+  instance, and the timer then keeps only one part of each net that
+  crosses the boundary: a partition output is timed on its wire inside the
+  partition alone (on `u_port5`'s `req_hold` the top's 34.2 ps of wire to
+  the fabric is left out), and the top's clock wire into each partition
+  pin (about 18 ps) is missing. The flat hold misses on the partitions'
+  outputs are therefore pessimistic, flat setup there optimistic, and the
+  partitions' registers read early in the skew across levels. Found after
+  r67; the figures above stand until the sessions read one stitched SPEF.
 - Top clock tree (`clock_tree_top`, own check): skew across both levels
-  168.6 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
-  global route, r62 149.7 routed, r64 154.1); the late register is now one
-  of the three `u_line.commit_count` registers that the ECO's leaves pass
-  moved to a new buffer, about 14 ps later, since the pass does not
-  balance a split leaf to its old latency. Insertion to the partitions'
-  registers (577.6 ps) passes (600), as does the skew inside a placed
+  154.4 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
+  global route, r62 149.7 routed, r64 154.1, r65 168.6 with the split
+  leaves one buffer below their old one, which r67 undid). The early end
+  is `u_port4`'s registers, whose `clk_core` pin arrives about 27 ps before
+  the other ports' but two, and the late end `u_line.commit_count[58]`; the
+  two share only the root mux, so a partition's own spread as placed (109
+  to 113 ps before common-path credit) already exceeds the limit unless
+  the trees share more of their path. Insertion to the partitions'
+  registers (576.2 ps) passes (600), as does the skew inside a placed
   partition.
 - The top's long descriptor nets reach the partitions' input pins with up
   to 1.5 ns of transition at SS (`u_port0/desc_data[44]`, r63). The
@@ -193,10 +207,17 @@ with the pending key:
   chain at both levels, the four-state reset simulation and the context
   tables (r62).
 - At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC,
-  exceptions and, since r65, clocks (clock-pin slew at TT 45.8 ps against
-  60) pass in sign-off (r62, r64, r65); hold in shift is met at every
-  corner (r65); `clk_core` insertion to the partitions' registers (577.6
-  ps) and the skew inside a placed partition pass (own check, r65).
+  exceptions and, since r65, clocks (clock-pin slew at TT 50.2 ps against
+  60 in r67) pass in sign-off (r62 to r67); setup is met (+9.3 ps at SS,
+  r67) and hold in shift at every corner (r65, r67); `clk_core` insertion
+  to the partitions' registers (576.2 ps) and the skew inside a placed
+  partition pass (own check, r67).
+- Setup of the `prog_` compares into the scoreboard (r48 -44.4 ps, r62
+  -70.3 ps routed, r63 to r65 -10.1 to -2.9 ps after the ECO): the ECO's
+  own repair lost 15 to 42 ps to routing because its upsized cells' nets
+  came back longer, and the threshold-swap stage now takes the last of it
+  on the routed result with 15 SLVT swaps and no routing (r67, +18.3 ps on
+  the compares).
 - The top's ECO stage routes clean (r63 to r65): a leaves pass that splits
   the slow clock leaves and routes them, then a func pass and a shift pass
   on the routed top, stepped detailed routing from 4,780 to 0 violations
@@ -204,7 +225,9 @@ with the pending key:
   shift as sign-off does, and its shift hold reading after routing agrees
   with sign-off's to within 1 ps (r65). Output hold in shift and the data
   pins' Liberty slew limit are met at every corner, and func hold at the
-  top is met everywhere but on the engine inputs of the `tool:` row.
+  top is met everywhere but on the engine inputs of the `tool:` row. The
+  split leaves hang beside their old buffer since r67, which brought the
+  skew across levels back from 168.6 to 154.4 ps.
 - `make signoff` from a clean checkout, end to end (r62), and `make views`
   with its read-back of the top's views at every corner and mode (r62, and
   before on r26 and r48).
@@ -229,17 +252,18 @@ with the pending key:
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's splits the slow clock leaves and routes them in a pass of its own, then runs a func and a shift pass and routes both passes' nets once (r65: 32 min for the leaves, 45 min for the rest, on 12 threads) |
+| `make -f flow/flow.mk top-vt` | threshold swaps on the top's ECO result (flow variant `vt`): the cells of the top's failing setup paths at SS go to their SLVT twins, which keep footprint and pin shapes, so nothing is routed again; each swap is kept only where hold at the top's registers holds at SS, TT and FF, and a shift session fails the stage if shift hold is lost; then the final report and GDS (r67: 15 swaps, about 14 min) |
 | `make -f flow/flow.mk top-eco2` | a second round of the top's ECO stage on the first round's routed and extracted result (flow variant `eco2`); it stops in its setup repair with SIGSEGV (r66) and is not part of `make signoff` |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
-| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage (`SIGNOFF_TOP_VARIANT=base` judges the routed top without it), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
-| `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the ECO's final database where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
+| `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage and its threshold swaps (`SIGNOFF_TOP_VARIANT=eco` judges the ECO's result, `base` the routed top), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
+| `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the final database of the top's threshold swaps or ECO, and the partition's ECO, where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
 | `make checks` | own checks (scan, reset, snapshot load, context tables, clock trees, targets, flat timing), those on layouts on both final layouts; `make check-selftests` feeds each a bad input |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
 | `make model` | the ordering models |
 
 Stages are keyed on the content of their inputs, so a stage runs again only
 when an input changed. Each level runs on a pinned thread count
-(`PORT_THREADS` 8, `TOP_THREADS` 12, and 8 and 12 for the ECO stages).
+(`PORT_THREADS` 8, `TOP_THREADS` 12, 8 and 12 for the ECO stages, and 12 for the threshold swaps).
 OpenROAD reads a stage's script as the stage runs, so a script must not be
 edited while a run uses it (r57 failed that way). `build/` holds every result and can be
 removed.
