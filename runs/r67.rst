@@ -65,7 +65,9 @@ did not touch that net, and its own reading after routing found no pin
 over its limit, so the 2.65 fF came with the rerouted neighbours and the
 small difference between the stage's extraction and sign-off's. The miss
 went into ``signoff/pending`` (26a6aae), and the top's sign-off ran again
-on the same build with that list.
+on the same build with that list::
+
+    SIGNOFF OPEN wps_top (not signed off): 26 passed; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
 
 .. list-table:: The top at SS unless stated, in sign-off
    :header-rows: 1
