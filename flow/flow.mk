@@ -289,7 +289,7 @@ top-report:
 check_floorplan = $(call flow_orfs,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	RUN_LOG_NAME_STEM=check_floorplan WPS_CHECK_ODB=$(2) run
 
-.PHONY: port-check-floorplan top-check-floorplan check-floorplan-selftest ci-flow
+.PHONY: port-check-floorplan top-check-floorplan check-floorplan-selftest top-vt-selftest ci-flow
 port-check-floorplan: port-place
 	$(call check_floorplan,wps_port,$(PORT_RESULTS)/3_place.odb)
 top-check-floorplan: top-place
@@ -305,6 +305,18 @@ check-floorplan-selftest: port-place
 		openroad -exit -no_init -no_splash -threads 1 $(FLOW_SCRIPTS)/selftest_flip_macro.tcl
 	! $(call check_floorplan,wps_port,$(FLOW_SELFTEST)/3_place.odb) > $(FLOW_SELFTEST)/check.log 2>&1
 	grep -q "^FAIL  macro_orientation  .*fifo_down.* MY" $(FLOW_SELFTEST)/check.log
+
+# the threshold swaps' shift session must stop the stage when shift hold
+# is lost: 200 ps of hold uncertainty on r67's swapped database
+top-vt-selftest: $(FLOW_BUILD)/wps_top/done/vt
+	rm -rf $(FLOW_SELFTEST)/vt && mkdir -p $(FLOW_SELFTEST)/vt
+	echo 'set_clock_uncertainty -hold 200 [all_clocks]' > $(FLOW_SELFTEST)/vt/hold.tcl
+	! $(call flow_orfs,wps_top) NUM_CORES=2 FLOW_VARIANT=vt_selftest WPS_VT_SOURCE=$(TOP_ECO_RESULTS) \
+		WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/eco/eco_liberty WPS_VT_MODE=shift \
+		WPS_VT_FUNC_DB=$(TOP_VT_RESULTS)/6_0_vt_func.odb WPS_VT_INJECT=$(FLOW_SELFTEST)/vt/hold.tcl \
+		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_vt.tcl RUN_LOG_NAME_STEM=6_0_vt_shift run > $(FLOW_SELFTEST)/vt/shift.log 2>&1
+	grep -E 'FLW-0048\] shift hold at SS is -' $(FLOW_SELFTEST)/vt/shift.log
+	test ! -e $(FLOW_BUILD)/wps_top/results/asap7/wps_top/vt_selftest/6_1_fill.odb
 
 ci-flow:
 	$(FLOW_ROOT)/scripts/ci_flow.sh

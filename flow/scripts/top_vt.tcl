@@ -14,6 +14,10 @@ set mode $::env(WPS_VT_MODE)
 set source $::env(WPS_VT_SOURCE)
 set func_db $::env(RESULTS_DIR)/6_0_vt_func.odb
 set swap_list $::env(RESULTS_DIR)/6_0_vt_func.swaps
+if {[info exists ::env(WPS_VT_FUNC_DB)]} {
+  set func_db $::env(WPS_VT_FUNC_DB)
+  set swap_list [file rootname $func_db].swaps
+}
 
 # libraries, with the ECO stage's copies of the sequential ones (without
 # the clock gates' arc condition, as sign-off reads them)
@@ -43,6 +47,11 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(WPS_HOME)/constraints/wps_top.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# a self-test's bad input
+if {[info exists ::env(WPS_VT_INJECT)]} {
+  source $::env(WPS_VT_INJECT)
+}
 
 proc ps {time} {
   return [expr {[sta::time_sta_ui $time]}]
