@@ -106,15 +106,17 @@ class Spef:
             elif section == "*CONN" and keyword in ("*P", "*I") and len(words) >= 3:
                 if keyword == "*P":
                     net.ports.append(self.resolve(words[1], number))
+                else:
+                    self.resolve(words[1].partition(delimiter)[0], number)
                 net.conn.append((number, words))
             elif section == "*CAP" and len(words) in (3, 4):
                 self.number(words[-1], number)
                 net.caps.append((number, text))
-                self.note_ids(net, words[1:-1], delimiter)
+                self.note_ids(net, words[1:-1], delimiter, number)
             elif section == "*RES" and len(words) == 4:
                 self.number(words[-1], number)
                 net.res.append((number, text))
-                self.note_ids(net, words[1:-1], delimiter)
+                self.note_ids(net, words[1:-1], delimiter, number)
             else:
                 raise StitchError(f"{self.where(number)}: unparsed line '{text}'")
         if net is not None:
@@ -131,10 +133,11 @@ class Spef:
         except ValueError:
             raise StitchError(f"{self.where(number)}: no value in '{text}'")
 
-    @staticmethod
-    def note_ids(net, nodes, delimiter):
+    def note_ids(self, net, nodes, delimiter, number):
         prefix = net.token + delimiter
         for node in nodes:
+            if node.startswith("*") and node.partition(delimiter)[0] not in self.names:
+                raise StitchError(f"{self.where(number)}: no name map entry {node.partition(delimiter)[0]}")
             if node.startswith(prefix):
                 suffix = node[len(prefix):]
                 if suffix.isdigit() and int(suffix) > net.top_id:
