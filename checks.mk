@@ -59,20 +59,41 @@ check_flat_spef = $(if $(filter wps_port,$(1)),$(CHECK_PORT_SPEF),$(CHECK_TOP_SP
 else
 $(error CHECK_FLAT_FROM is flow or signoff)
 endif
+
+# one SPEF of the whole block for each corner: the top's with the
+# partition's in each of its instances. The timer takes the parasitics of a
+# net that crosses into a partition from one file only, so the two levels'
+# files are joined beforehand at every partition pin.
+CHECK_STITCH = $(CHECK_BUILD)/stitch
+CHECK_PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
+check_flat_stitched = $(CHECK_STITCH)/$(CHECK_FLAT_FROM).$(call check_stem,$(call check_flat_spef,wps_top,$(1))).$(call check_stem,$(call check_flat_spef,wps_port,$(1))).spef
+define check_stitch_rule
+$(call check_flat_stitched,$(1)): $(call check_flat_spef,wps_top,$(1)) $(call check_flat_spef,wps_port,$(1))
+	@mkdir -p $$(@D)
+	$(CHECK_SCRIPTS)/spef_stitch.py --top '$(call check_flat_spef,wps_top,$(1))' \
+		--partition '$(call check_flat_spef,wps_port,$(1))' $(CHECK_PORT_INSTANCES:%=--instance %) --out $$@ \
+		> $$@.log 2>&1 || { cat $$@.log; exit 1; }
+endef
+$(eval $(call check_stitch_rule,slow))
+ifneq ($(call check_flat_stitched,slow),$(call check_flat_stitched,fast))
+$(eval $(call check_stitch_rule,fast))
+endif
+check_flat_stitched_all = $(sort $(foreach corner,$(CHECK_CORNERS),$(call check_flat_stitched,$(corner))))
+
 check_flat_session = CHECK_LEVEL=wps_top CHECK_CORNER=$(1) CHECK_MODE=$(2) \
 	CHECK_NETLIST=$(call check_flat_netlist,wps_top) CHECK_PORT_NETLIST=$(call check_flat_netlist,wps_port) \
-	CHECK_SPEF=$(call check_flat_spef,wps_top,$(1)) CHECK_PORT_SPEF=$(call check_flat_spef,wps_port,$(1))
+	CHECK_SPEF=$(call check_flat_stitched,$(1))
 
 .PHONY: checks check-selftests check-scan check-scan-port check-scan-top check-scan-selftest \
 	check-reset check-reset-selftest check-clock-tree check-clock-tree-port check-clock-tree-top \
 	check-clock-tree-selftest check-clock-tree-credit-selftest check-targets check-targets-port check-targets-top \
 	check-targets-selftest check-flat check-flat-selftest check-ctx-tables check-ctx-tables-selftest \
-	check-liberty-selftest
+	check-liberty-selftest check-spef-stitch-selftest
 
 checks: check-scan check-reset check-snapshot check-clock-tree check-targets check-flat check-ctx-tables
 check-selftests: check-scan-selftest check-reset-selftest check-snapshot-selftest check-clock-tree-selftest \
 	check-clock-tree-credit-selftest check-targets-selftest check-flat-selftest check-ctx-tables-selftest \
-	check-liberty-selftest
+	check-liberty-selftest check-spef-stitch-selftest
 
 # scan shift: the partition alone, then the top with the partition's netlist
 # in each of its eight instances
@@ -175,7 +196,7 @@ check-clock-tree-port: $(CHECK_PORT_ODB)
 	@status=0; $(foreach corner,$(CHECK_CORNERS),$(call check_tree_port,$(corner))) \
 	$(call check_summary,$(CHECK_TREES)/wps_port.*.log); exit $$status
 
-check-clock-tree-top: $(check_flat_inputs)
+check-clock-tree-top: $(check_flat_inputs) $(check_flat_stitched_all)
 	@mkdir -p $(CHECK_TREES)
 	@status=0; $(foreach corner,$(CHECK_CORNERS),$(call check_tree_top,$(corner))) \
 	$(call check_summary,$(CHECK_TREES)/wps_top.*.log); exit $$status
@@ -250,27 +271,71 @@ CHECK_FLAT = $(CHECK_BUILD)/flat
 check_flat = $(call check_run,$(call check_flat_session,$(1),$(2)) CHECK_REPORT=$(CHECK_FLAT)/$(1).$(2) \
 	$(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECK_FLAT)/$(1).$(2).log)
 
-check-flat: $(check_flat_inputs)
+check-flat: $(check_flat_inputs) $(check_flat_stitched_all)
 	@mkdir -p $(CHECK_FLAT)
 	@status=0; $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call check_flat,$(corner),$(mode)))) \
 	$(call check_summary,$(CHECK_FLAT)/*.log); exit $$status
 
-# the flat check must fail without the partition's parasitics, and on the
-# real inputs with 2 ns added to a clk_core path inside u_port3 and to the
-# buffer of one engine output
+# the flat check must fail on the top's SPEF alone, which leaves every net
+# inside a partition without parasitics and every net that crosses into one
+# partly annotated, and on the real inputs with 2 ns added to a clk_core path
+# inside u_port3 and to the buffer of one engine output
 CHECK_FLAT_SELFTEST = $(CHECK_BUILD)/flat_selftest
-check-flat-selftest: $(check_flat_inputs)
+check-flat-selftest: $(check_flat_inputs) $(call check_flat_stitched,slow)
 	rm -rf $(CHECK_FLAT_SELFTEST) && mkdir -p $(CHECK_FLAT_SELFTEST)
-	! $(call check_flat_session,slow,func) CHECK_PORT_SPEF=$(CHECK_FLAT_SELFTEST)/missing.spef \
-		CHECK_REPORT=$(CHECK_FLAT_SELFTEST)/missing $(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl \
-		> $(CHECK_FLAT_SELFTEST)/missing.log 2>&1
-	grep -E '^FAIL  inputs  no partition SPEF' $(CHECK_FLAT_SELFTEST)/missing.log
+	! $(call check_flat_session,slow,func) CHECK_SPEF=$(call check_flat_spef,wps_top,slow) \
+		CHECK_REPORT=$(CHECK_FLAT_SELFTEST)/top_only $(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl \
+		> $(CHECK_FLAT_SELFTEST)/top_only.log 2>&1
+	grep -E '^FAIL  inputs  [0-9]+ loaded nets without parasitics' $(CHECK_FLAT_SELFTEST)/top_only.log
+	grep -E '^FAIL  inputs  [0-9]+ loads outside the parasitics of their net' $(CHECK_FLAT_SELFTEST)/top_only.log
 	! $(call check_flat_session,slow,func) CHECK_INJECT=$(CHECK_SCRIPTS)/selftest_flat.tcl \
 		CHECK_REPORT=$(CHECK_FLAT_SELFTEST)/late $(check_sta) $(CHECK_SCRIPTS)/flat_timing.tcl \
 		> $(CHECK_FLAT_SELFTEST)/late.log 2>&1
 	grep -E '^FAIL  setup  func slow' $(CHECK_FLAT_SELFTEST)/late.log
 	grep -F 'u_port3/u_link.u_progress_sync.q' $(CHECK_FLAT_SELFTEST)/late.setup.rpt
 	grep -E '^FAIL  engine_outputs  setup func slow' $(CHECK_FLAT_SELFTEST)/late.log
+
+# the stitcher on the hand-written case of two partition instances, whose
+# result the timer must read with every driver annotated and both parts of
+# each boundary net, and on broken copies of that case, each of which it
+# must refuse
+CHECK_STITCH_SELFTEST = $(CHECK_BUILD)/stitch_selftest
+CHECK_STITCH_CASE = $(CHECK_ROOT)/tests/cases/spef_stitch
+check_stitch_case = $(CHECK_SCRIPTS)/spef_stitch.py --top $(1) --partition $(2) --instance u_port0 --instance u_port1 \
+	--out $(CHECK_STITCH_SELFTEST)/$(3).out.spef > $(CHECK_STITCH_SELFTEST)/$(3).log 2>&1
+check_comma = ,
+check_stitch_refused = ! $(call check_stitch_case,$(1),$(2),$(3)) && \
+	grep -E '^FAIL  spef_stitch  $(strip $(4))$$' $(CHECK_STITCH_SELFTEST)/$(3).log
+check-spef-stitch-selftest:
+	rm -rf $(CHECK_STITCH_SELFTEST) && mkdir -p $(CHECK_STITCH_SELFTEST)
+	$(call check_stitch_case,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_CASE)/partition.spef,good)
+	grep -E '^pass  spef_stitch  7 nets of the top, 4 of them joined to the partition at 6 pins, .* 2 coupling' \
+		$(CHECK_STITCH_SELFTEST)/good.log
+	CHECK_SPEF=$(CHECK_STITCH_SELFTEST)/good.out.spef $(check_sta) $(CHECK_SCRIPTS)/selftest_stitch.tcl \
+		> $(CHECK_STITCH_SELFTEST)/good_read.log 2>&1
+	! CHECK_SPEF=$(CHECK_STITCH_CASE)/top.spef $(check_sta) $(CHECK_SCRIPTS)/selftest_stitch.tcl \
+		> $(CHECK_STITCH_SELFTEST)/top_read.log 2>&1
+	grep -E '^FAIL  stitch_read  [0-9]+ partially unannotated drivers' $(CHECK_STITCH_SELFTEST)/top_read.log
+	sed '/^\*D_NET \*2 /,/^\*END/d' $(CHECK_STITCH_CASE)/partition.spef > $(CHECK_STITCH_SELFTEST)/no_inner.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/no_inner.spef,no_inner,\
+		boundary net w_out0 at u_port0:o is in the top.s SPEF and not in the partition.s)
+	sed '/^\*D_NET \*3 /,/^\*END/d' $(CHECK_STITCH_CASE)/top.spef > $(CHECK_STITCH_SELFTEST)/no_outer.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_SELFTEST)/no_outer.spef,$(CHECK_STITCH_CASE)/partition.spef,no_outer,\
+		boundary net u_port1/o is in the partition.s SPEF and not in the top.s)
+	sed '/^\*8 u_out$$/d' $(CHECK_STITCH_CASE)/partition.spef > $(CHECK_STITCH_SELFTEST)/name_map.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/name_map.spef,name_map,\
+		name_map.spef line [0-9]+: no name map entry \*8)
+	sed 's/^\(\*I \*8:a I \*D\) stitch_port$$/\1 other_port/' $(CHECK_STITCH_CASE)/top.spef > $(CHECK_STITCH_SELFTEST)/design.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_SELFTEST)/design.spef,$(CHECK_STITCH_CASE)/partition.spef,design,\
+		design.spef line [0-9]+: u_port1 is a other_port$(check_comma) not stitch_port)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1 FF/' $(CHECK_STITCH_CASE)/partition.spef > $(CHECK_STITCH_SELFTEST)/unit.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/unit.spef,unit,\
+		\*C_UNIT differs: .1 PF. in the top$(check_comma) .1 FF. in the partition)
+	sed 's/^2 \*1:1 \*6:A 50$$/2 *1:1 *6:A/' $(CHECK_STITCH_CASE)/partition.spef > $(CHECK_STITCH_SELFTEST)/unparsed.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/unparsed.spef,unparsed,\
+		unparsed.spef line [0-9]+: unparsed line .2 \*1:1 \*6:A.)
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/missing.spef,missing,\
+		cannot read .*missing.spef: No such file or directory)
 
 # the kit's libraries with the clock gate condition taken out of one
 # sequential library, or from one of its gates, must stop a session, and a

@@ -83,25 +83,26 @@ named and missing fails the check. Netlists are written from the databases
 into ``build/checks/netlists``.
 
 Where a SPEF is read, every driver of a net with loads must be annotated,
-apart from tie cells. In the flat sessions a net that crosses into a
-partition has its two parts in two SPEF files, and the timer reports the
-loads on the far side as outside the net's parasitics. These are counted in
-a ``note`` line. Any other partly annotated net fails the check.
+apart from tie cells, and every load of a net must lie inside its
+parasitics. A net with a load outside them (partly annotated) fails the
+check as well.
 
 The flat sessions (``check-clock-tree-top``, ``check-flat``) read these
-netlists and the flow's SPEF of each level by default. With
+netlists and one flat SPEF of the block, which ``spef_stitch.py`` joins
+from the flow's SPEF of each level by default (see Flat parasitics). With
 ``CHECK_FLAT_FROM=signoff`` they read instead the final netlist and the
 parasitics of each corner that the sign-off command extracted in a whole
 run of each level (``layout/final.v`` and ``parasitics/SS.spef`` or
 ``FF.spef`` under ``build/signoff/wps_port`` and ``build/signoff/wps_top``,
-or under ``CHECK_SIGNOFF_OUT``).
+or under ``CHECK_SIGNOFF_OUT``), and the flat SPEF of each corner is joined
+from those.
 
 CI runs ``check-reset``, ``check-ctx-tables`` and their self-tests, and
 ``check-snapshot-selftest``, beside the flow (``check-snapshot`` misses its
 bound on one load and stays out of CI as a listed miss), and
 ``check-scan-port``, ``check-scan-selftest`` (both with
 ``CHECK_PORT_STAGE=3_place``) and ``check-clock-tree-selftest`` on the placed
-partition that it builds. The other checks need a routed database and run
+partition that it builds, and ``check-spef-stitch-selftest``. The other checks need a routed database and run
 outside CI.
 
 Scan shift
@@ -367,12 +368,57 @@ share, that bus's spread and delay, and the slew to fail while the other
 buses pass. The Gray buses need a built tree, so the self-test runs on the
 final database.
 
+Flat parasitics
+---------------
+
+A net that crosses into a partition has two parts, one in each level's
+SPEF. OpenSTA looks up the parasitics of a driver under the highest net
+that the driver's net connects to, which for such a net is the top's net,
+and it takes the parasitics of one net from one ``D_NET`` only. Read as two
+files (the partition's with ``read_spef -path`` for each instance), a
+partition output is therefore timed with the pin loads alone and no wire
+of either level, and a partition input with the top's wire alone. The
+timer reports these nets as partly annotated.
+
+``spef_stitch.py`` writes one SPEF of the top in which the partition's SPEF
+is placed in each of ``u_port0`` to ``u_port7``. The partition's names are
+renamed under their instance. Every net that crosses a partition pin
+becomes one ``D_NET`` under the top's net name, which holds the top's part,
+the partition part of each instance pin on the net, both parts' capacitors
+and resistors, and the sum of their total capacitances. The two parts meet
+at the node of the partition pin (``u_port5:req_hold``), and the subnodes of
+the partition's part are numbered on above the top's own.
+
+Coupling capacitors of a joined net that sit at a cell pin inside a
+partition are written as ground capacitors at that pin. The timer takes
+such a pin for a node of the partition's inner net and would otherwise
+drop them, although it grounds every other coupling capacitor of the net.
+The flat SPEF is meant for the default coupling treatment and is not read
+with ``-keep_capacitive_coupling``.
+
+The stitcher fails with a ``FAIL  spef_stitch`` line on anything that it
+cannot place: a boundary net in only one of the two files, an instance that
+is missing from the top's name map or is another design, a node without a
+name map entry, different units, divider or design flow, a net that runs
+through the partition between two ports, an unreadable file and any line
+that it does not parse. The flat SPEF is written under
+``build/checks/stitch``.
+
+The self-test, ``check-spef-stitch-selftest``, uses a hand-written case of
+two partition instances in ``tests/cases/spef_stitch``. The stitched case
+must pass and OpenSTA must read it with every driver annotated and with the
+wire capacitance of both parts on each boundary net, while the top's SPEF
+alone must show partly annotated drivers. Copies of the case without one
+boundary net in either file, without one name map entry, with another
+design at one instance pin, with another capacitance unit and with one
+resistor line cut short, and a missing file, must each be refused with
+their own message.
+
 Flat timing
 -----------
 
 ``flat_timing.tcl`` runs in OpenSTA with the top's netlist, the partition's
-netlist linked into all eight instances, the partition's SPEF read with
-``read_spef -path`` for each instance, and the top's SPEF. It reads the top's
+netlist linked into all eight instances, and the flat SPEF. It reads the top's
 SDC of one mode (``SIGNOFF_MODE`` set, so that the test inputs are held by
 case analysis as in sign-off) and the liberty of one corner in each session.
 The top's constraints do not bound the crossings inside the partitions, so
@@ -391,8 +437,9 @@ the partitions' registers, and the check reports the worst setup and hold
 slack of each of these three groups of ports on its own line. These lines
 stand in for sign-off's on those ports.
 
-The self-test names a partition SPEF that does not exist and expects the
-check to fail without timing anything. It then adds 2 ns to the wire into
+The self-test reads the top's SPEF alone and expects the check to fail
+without timing anything, on nets without parasitics inside the partitions
+and on partly annotated nets across their pins. It then adds 2 ns to the wire into
 the second stage of one synchronizer in ``u_port3``, a ``clk_core`` path,
 and 2 ns to the buffer that drives ``eng3_tx_data[0]``, and expects a setup
 miss with the first path among the worst and a setup miss on the engine

@@ -110,24 +110,20 @@ if {$odb ne ""} {
     set parasitics "placement estimate"
   }
 } else {
-  set port_spef [optional CHECK_PORT_SPEF]
-  need_file $port_spef "partition SPEF"
-  need_file $spef "top SPEF"
+  need_file $spef "flat SPEF"
   for {set p 0} {$p < 8} {incr p} {
     if {[llength [get_cells u_port$p]] != 1} {
       puts "FAIL  inputs  no instance u_port$p in $netlist"
       exit 1
     }
-    read_spef -path u_port$p $port_spef
   }
   read_spef $spef
-  set parasitics "$spef, $port_spef on u_port0 to u_port7"
+  set parasitics "SPEF $spef"
 }
 
 # every driver of a loaded net must carry extracted parasitics; tie cells
-# and the tree's dummy loads are left out by the extraction. flat, a net that
-# crosses into a partition has its two parts in two SPEF files, which the
-# timer reports as partly annotated; any other partial net fails.
+# and the tree's dummy loads are left out by the extraction. a net whose
+# parasitics leave out one of its loads fails too.
 proc pin_of {name} {
   set pin [get_pins -quiet $name]
   set port [get_ports -quiet $name]
@@ -136,15 +132,12 @@ proc pin_of {name} {
   }
   return $pin
 }
-proc instance_of {name} {
-  return [expr {[regexp {^(u_port\d+)/} $name -> instance] ? $instance : ""}]
-}
 if {$spef ne ""} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set missing {}
-  set crossing 0
+  set partial {}
   set section ""
   set driver ""
   foreach line [split $text \n] {
@@ -153,11 +146,7 @@ if {$spef ne ""} {
     set name [string trim $line]
     if {$section eq "partially unannotated"} {
       if {[string match "  *" $line]} {
-        if {[instance_of $name] ne [instance_of $driver]} {
-          incr crossing
-        } else {
-          lappend missing "$driver to $name"
-        }
+        lappend partial "$driver to $name"
       } else {
         set driver $name
       }
@@ -181,10 +170,12 @@ if {$spef ne ""} {
   }
   if {[llength $missing] > 0} {
     puts "FAIL  inputs  [llength $missing] loaded nets without parasitics, such as [lrange $missing 0 4]"
-    exit 1
   }
-  if {$crossing > 0} {
-    puts "note  inputs  $crossing loads inside a partition that the timer reports outside the parasitics of a net that crosses into it"
+  if {[llength $partial] > 0} {
+    puts "FAIL  inputs  [llength $partial] loads outside the parasitics of their net, such as [lrange $partial 0 4]"
+  }
+  if {[llength $missing] + [llength $partial] > 0} {
+    exit 1
   }
 }
 
