@@ -127,6 +127,10 @@ class Spef:
         if self.header["*DIVIDER"] != "/" or self.header["*DELIMITER"] != ":":
             raise StitchError(f"{os.path.basename(self.path)}: divider and delimiter must be / and :")
 
+    def port_node(self, token):
+        name = self.names.get(token, token) if token.startswith("*") else token
+        return name if ":" not in token and name in self.ports else None
+
     def number(self, text, number):
         try:
             return float(text)
@@ -241,8 +245,9 @@ def stitch(top, partition, instances, out):
             if found is not None:
                 return found
             name, delimiter, suffix = token.partition(":")
-            if not delimiter and token in partition.ports:
-                found = f"{owner}:{token}"
+            port = partition.port_node(token)
+            if port is not None:
+                found = f"{owner}:{port}"
             elif delimiter and suffix.isdigit() and (owner, name) in offsets:
                 net_token, offset = offsets[(owner, name)]
                 found = f"{net_token}:{int(suffix) + offset}"
@@ -291,11 +296,11 @@ def stitch(top, partition, instances, out):
                 total += part.total
                 own_pins = {words[1] for _, words in part.conn if words[0] == "*I"}
                 conn.extend(["*I", rename(words[1])] + words[2:] for _, words in part.conn if words[0] == "*I")
-                own = own_pins | {pin}
                 for number, text in part.caps:
                     words = text.split()
                     if len(words) == 4:
-                        first, second = (is_own(node, own, part.token) for node in words[1:3])
+                        first, second = (node in own_pins or partition.port_node(node) == pin
+                                         or node.startswith(part.token + ":") for node in words[1:3])
                         if not first and not second:
                             raise StitchError(f"{partition.where(number)}: coupling capacitor "
                                               f"{words[0]} has no node on net {part.name}")
@@ -331,10 +336,6 @@ def stitch(top, partition, instances, out):
     return figures
 
 
-def is_own(node, own, token):
-    return node in own or node.startswith(token + ":")
-
-
 def write_net(write, token, total, conn, caps, res):
     write(f"\n*D_NET {token} {total:.7g}\n*CONN\n")
     for words in conn:
@@ -356,10 +357,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
+        if len(set(args.instance)) != len(args.instance):
+            raise StitchError("an instance is named twice")
         top = Spef(args.top)
         partition = Spef(args.partition)
         figures = stitch(top, partition, args.instance, args.out)
     except StitchError as error:
+        if os.path.exists(args.out + ".new"):
+            os.remove(args.out + ".new")
         print(f"FAIL  spef_stitch  {error}")
         sys.exit(1)
     print(f"pass  spef_stitch  {len(top.nets)} nets of the top, {figures['joined']} of them joined to "
