@@ -336,6 +336,13 @@ check-spef-stitch-selftest:
 		unparsed.spef line [0-9]+: unparsed line .2 \*1:1 \*6:A.)
 	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/missing.spef,missing,\
 		cannot read .*missing.spef: No such file or directory)
+	! $(CHECK_SCRIPTS)/spef_stitch.py --top $(CHECK_STITCH_CASE)/top.spef --partition $(CHECK_STITCH_CASE)/partition.spef \
+		--instance u_port0 --out $(CHECK_STITCH_SELFTEST)/one.out.spef > $(CHECK_STITCH_SELFTEST)/one.log 2>&1
+	grep -E '^FAIL  spef_stitch  top.spef line [0-9]+: instance u_port1 of stitch_port is not among the stitched instances$$' \
+		$(CHECK_STITCH_SELFTEST)/one.log
+	sed 's/^\*I \*6:A I \*D BUFx2_ASAP7_75t_R$$/*P clk I/' $(CHECK_STITCH_CASE)/partition.spef > $(CHECK_STITCH_SELFTEST)/through.spef
+	$(call check_stitch_refused,$(CHECK_STITCH_CASE)/top.spef,$(CHECK_STITCH_SELFTEST)/through.spef,through,\
+		partition net a reaches 2 ports$(check_comma) and a net through the partition cannot be joined)
 
 # the kit's libraries with the clock gate condition taken out of one
 # sequential library, or from one of its gates, must stop a session, and a

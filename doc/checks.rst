@@ -410,8 +410,9 @@ must pass and OpenSTA must read it with every driver annotated and with the
 wire capacitance of both parts on each boundary net, while the top's SPEF
 alone must show partly annotated drivers. Copies of the case without one
 boundary net in either file, without one name map entry, with another
-design at one instance pin, with another capacitance unit and with one
-resistor line cut short, and a missing file, must each be refused with
+design at one instance pin, with another capacitance unit, with one
+resistor line cut short and with a net through the partition, a missing
+file, and a stitch that leaves out one instance, must each be refused with
 their own message.
 
 Flat timing
