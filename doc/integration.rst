@@ -385,9 +385,9 @@ levels from a clean checkout. The partition of r62 is byte-identical to
 r59's through detailed routing, and the top holds it. Run r67 then judged
 the top after its ECO stage and its threshold swaps on the same routed
 databases. The figures below are at SS unless stated, the partition's from
-r62 and the top's from r67. The block is not signed off: the partition
-gives SIGNOFF PASS, the top SIGNOFF OPEN once its capacitance miss is on
-the pending list.
+r62 and the top's from r67, with its own checks on one stitched SPEF. The
+block is not signed off: the partition gives SIGNOFF PASS, the top SIGNOFF
+OPEN once its capacitance miss is on the pending list.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -411,12 +411,12 @@ the pending list.
      - r62
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 576.2 ps
+     - up to 634.7 ps
      - r67
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - within 80 ps, 154.4 ps
+     - 82.9 to 86.7 ps, 188.8 ps
      - r67
 
 .. list-table:: Level figures
@@ -468,19 +468,17 @@ Those that touch integration are:
   of both levels counts these budgets from the partitions' registers and
   finds them met in func (engine inputs' hold +73.0 ps at SS, +19.9 ps at
   FF; scan outputs' setup +381.0 ps). In shift the engine inputs read
-  -52.1 ps at SS there, because the ECO stage lengthens each engine mux's
+  -17.6 ps at SS there, because the ECO stage lengthens each engine mux's
   ``scan_clk`` chain (by 3 to 7 tree buffers) so that the engine outputs
   meet their shift budgets, which delays the partitions' ``clk_eng``
   registers in shift only;
-* flat timing's other misses: func hold -20.3 ps at SS and -38.3 ps at FF
-  from the partitions' request registers into the top's fabric, and shift
-  hold -100.2 ps at FF on the partitions' own engine-to-core crossings.
-  The flat session times each net that crosses the partition boundary on
-  the partition's part alone, so the first of these is pessimistic by the
-  top's wire (34.2 ps on ``u_port5``'s ``req_hold``), and the partitions'
-  registers read early by the clock wire into their pins;
+* flat timing's other misses, on one stitched SPEF of the block: shift
+  hold -144.7 ps at FF on the partitions' own engine-to-core crossings;
 * the top's descriptor nets reach the partitions' input pins with up to
-  1.5 ns of transition at SS, which no limit covers, because the
-  partition's view sets none on its inputs;
-* ``clk_core`` skew across levels at the top (154.4 ps against 100), and
-  skew inside the partition.
+  1.5 ns of transition at SS, which the partition's view does not limit
+  and its scalar check arcs do not time. Flat timing finds func setup
+  -390.4 ps at SS on ``desc_data[44]`` into the partitions' queues;
+* ``clk_core`` skew across levels at the top (188.8 ps against 100),
+  insertion to the partitions' registers (634.7 ps against 600) and skew
+  inside each placed partition (82.9 to 86.7 ps against 80), all with the
+  top's clock wire into the partitions, and the partition's own skew.

@@ -95,7 +95,7 @@ on the same build with that list::
      - 50.2 ps
    * - skew across levels (own check)
      - 168.6 ps SS, 137.0 ps FF
-     - 154.4 ps SS, 123.5 ps FF
+     - 154.4 ps SS, 123.5 ps FF (188.8 and 168.5 ps on the stitched SPEF)
    * - hold buffers, SLVT (own check)
      - 2,888, 5.96%; 11.18%
      - 2,897, 5.98%; 11.28%
@@ -107,21 +107,35 @@ on the same build with that list::
      - 0.80%, 241.7 mW
 
 The leaves change brought the skew across levels back to r64's figure
-(154.4 ps at SS). Flat timing reads func hold -20.3 ps at SS and -38.3 ps
-at FF (partition request registers into the fabric), shift hold -76.2 ps
-at SS and -100.2 ps at FF (the partitions' own ``progress_gray`` crossings),
-func setup -130.4 ps at SS (``scan_in`` ports into the partitions'
-synchroniser scan inputs), and engine inputs' hold in shift -52.1 ps at
-SS. Sign-off times the last of these scan input paths at +281.7 ps, since
-it counts the engine clocks' port budgets from the clock port, about 371
-ps ahead of the registers that the flat session counts from. The flat
-session keeps only the partition's part of each net that crosses into
-the top, which makes its figures on the partitions' outputs pessimistic
-for hold and its clock arrival at the partitions early; that weakness was
-found after this run and is listed in the README. The scan, reset,
-context-table and target checks pass, and the snapshot check repeats r65
-(192 cycles in ``engines``). The partition's figures repeat r62's.
+(154.4 ps at SS) in the first reading of the own checks. That reading
+still timed each net that crosses a partition pin on the partition's part
+alone, which left out the top's wire to the fabric (34.2 ps on
+``u_port5``'s ``req_hold``) and the top's clock wire into each partition
+pin. Its flat figures were func setup -130.4 ps at SS (``scan_in`` ports,
+which sign-off times at +281.7 ps from the clock port), func hold -20.3 ps
+at SS and -38.3 ps at FF, and shift hold -76.2 ps at SS and -100.2 ps at
+FF. The top's flat and clock-tree checks were then run again on the same
+layouts with one stitched SPEF of the block (8fe1f54)::
+
+    FAIL  setup  func slow: WNS -390.4 ps, TNS -14056.1 ps
+    pass  hold  func fast: WNS 5.1 ps, TNS 0.0 ps
+    FAIL  hold  shift fast: WNS -144.7 ps, TNS -19967.6 ps
+    FAIL  skew  clk_core slow func, 37223 registers, 33 macro pins: 439.9 to 634.7 ps, skew 188.8 ps ... across both levels, limit 100
+    FAIL  insertion  clk_core u_port2 slow func, 4099 registers, 2 macro pins: 634.7 ps from the top's clock port ..., limit 600
+
+The func hold misses were artefacts and are gone. The setup miss is on
+``desc_data[44]``, the net of the capacitance row: 88.4 fF and about 12
+kohm of wire to five partition pins, and 1,577 ps of slew at the far
+partition's first hold buffer, which the view's scalar check arcs do not
+see. With the top's clock wire in, insertion to four partitions' registers
+exceeds 600 ps, skew inside each placed partition reads 82.9 to 86.7 ps,
+and shift hold on the partitions' own synchroniser crossings is worse.
+The scan, reset, context-table and target checks pass, and the snapshot
+check repeats r65 (192 cycles in ``engines``). The partition's figures
+repeat r62's.
 
 The picture (``img/r67_wps_top.png``) shows the top after ``top-vt``.
-The shift-session guard of ``top-vt`` and its hold guard on a swap were
-not exercised: no swap cost hold, and shift hold held.
+The hold guard of ``top-vt`` on a swap was not exercised, since no swap
+cost hold. Its shift-session guard was seen to stop the stage on a bad
+input afterwards (``top-vt-selftest``, 200 ps of hold uncertainty:
+``[ERROR FLW-0048] shift hold at SS is -180.1 ps after 15 swaps``).

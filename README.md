@@ -40,10 +40,14 @@ routed database was up to date, so its partition and its routed top are
 the release's. Setup at the top is met since r67 (+9.3 ps at SS), as are
 shift hold and clock-pin slew since r65. The own checks of scan shift,
 reset, context tables and targets pass; the clock-tree check (partition
-skew 84.3 ps against 80, skew across levels 154.4 ps against 100), the
-snapshot-load check (192 cycles against 180) and flat timing miss, and the
-flat figures across the partition boundary are known to be off (see
-Open). The RTL is frozen at `fb59cce`, with one change after the freeze,
+skew 84.3 ps against 80; on the top, skew across levels 188.8 ps against
+100, insertion to the partitions' registers 634.7 ps against 600 and skew
+inside a placed partition 86.7 ps against 80), the snapshot-load check (192
+cycles against 180) and flat timing (func setup -390.4 ps on a descriptor
+net, shift hold -144.7 ps) miss. The flat sessions read one stitched SPEF
+of the block since `8fe1f54`; r67's checks were run again with it, and
+their first reading, which left out the top's part of each net into a
+partition, is in the run record. The RTL is frozen at `fb59cce`, with one change after the freeze,
 the VVC context table corrected at `d214f0d` (specification, "RTL
 freeze").
 
@@ -52,7 +56,10 @@ commit is the one whose files the run used. The partition's figures are
 r62's (its layout is r59's, and r67's sign-off repeats them); the top's are
 r67's unless another run is named. The commits after `484793f` add the
 capacitance row, the records, the pending rows' final figures and the
-documents.
+documents, give the threshold-swap stage's shift session a self-test
+input (`4123e94`), which leaves its commands unchanged, and make the flat
+sessions read one stitched SPEF (`8fe1f54`, with which the top's clock-tree
+and flat checks of r67 were run again).
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
@@ -66,13 +73,13 @@ documents.
 | setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | +9.3 ps; output setup -71.7 ps on 13 scan outputs of the engine clocks (`tool:`, flat +381.0 ps) | r67 |
 | hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -232.1 ps func SS (engine inputs alone, `tool:`, flat +73.0 ps SS, +19.9 ps FF); shift met at every corner | r67 |
 | slew and capacitance, `wps_top` | Liberty and SDC limits | slew met; one pin over capacitance at FF, 92.39 fF against 92.16 (`place11155`, `desc_data[44]`) | r67 |
-| flat timing of both levels | no negative slack | func setup -130.4 ps SS (scan inputs, see Open); func hold -20.3 ps SS, -38.3 ps FF; shift hold -76.2 ps SS, -100.2 ps FF; boundary nets timed on the partition's part alone (see Open) | r67 |
+| flat timing of both levels, one stitched SPEF | no negative slack | func setup -390.4 ps SS (`desc_data[44]` into the partitions' queues, see Open); func hold met (+16.2 ps SS, +5.1 ps FF); shift hold -121.6 ps SS, -144.7 ps FF | r67, checks at 8fe1f54 |
 | hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 954, 2.78% / 2,897, 5.98% | r62 / r67 |
 | SLVT share, `wps_port` / `wps_top` | at most 25% | 5.43% / 11.28% | r62 / r67 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 337.1 ps, 69.4 ps at SS | r62 |
 | `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 332.9 ps, 84.3 ps at SS (49.0 ps at the late derate alone) | r62 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 576.2 ps, 154.4 ps at SS | r67 |
-| `clk_core` skew inside a partition in place | 80 ps | 74.7 to 75.1 ps at SS | r62 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 634.7 ps, 188.8 ps at SS (576.2 and 154.4 ps without the top's clock wire into the partitions) | r67, checks at 8fe1f54 |
+| `clk_core` skew inside a partition in place | 80 ps | 82.9 to 86.7 ps at SS (74.8 to 75.1 ps without the top's clock wire) | r67, checks at 8fe1f54 |
 | clock-pin slew at TT | 60 ps | 57.0 ps partition (r62); 50.2 ps at the top (r67) | r62, r67 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 186.4 ps (`u_link.u_progress_sync`), 249.3 ps | r62 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r62, r67 |
@@ -126,40 +133,42 @@ with the pending key:
   by +73.0 ps at SS and +19.9 ps at FF, and the scan outputs meet setup by
   +381.0 ps at SS. They are the only func hold and output misses left at
   the top.
-- Flat timing of both levels (`flat_timing_top`, own check, r67): setup
-  -130.4 ps at SS from the `scan_in` ports of the engine-clock chains into
-  the partitions' synchroniser scan inputs, which sign-off times at +281.7
-  ps because it counts those ports' budgets from the clock port, the cause
-  of the two `tool:` rows (the ECO's shift hold buffers lengthen these
-  paths); hold -20.3 ps at SS and -38.3 ps at FF from the partitions'
-  request registers into the top's fabric; in shift -76.2 ps at SS and
-  -100.2 ps at FF on the partitions' own engine-to-core crossings, and
-  -52.1 ps at SS on the engine inputs, whose partition registers the ECO's
-  engine chains delay in shift for the engine outputs' hold.
+- Flat timing of both levels (`flat_timing_top`, own check, r67 with the
+  stitched SPEF): func setup -390.4 ps at SS from `u_dispatch.desc_data[44]`
+  into the partitions' descriptor queues. `place11155` (the capacitance
+  row's pin) drives 88.4 fF and about 12 kohm of wire to five partition
+  pins, and the far partition's first hold buffer sees 1,577 ps of slew.
+  Sign-off times the path through the partition's view, whose check arcs
+  take no input slew. Func hold is met (+16.2 ps at SS, +5.1 ps at FF). In
+  shift, hold misses by -121.6 ps at SS and -144.7 ps at FF on the
+  partitions' own engine-to-core synchroniser crossings, and by -17.6 ps at
+  SS on the engine inputs, whose partition registers the ECO's engine
+  chains delay in shift for the engine outputs' hold.
 - The flat sessions of the own checks (flat timing and the clock tree
-  across levels) read the top's SPEF and the partition's SPEF in each
-  instance, and the timer then keeps only one part of each net that
-  crosses the boundary: a partition output is timed on its wire inside the
-  partition alone (on `u_port5`'s `req_hold` the top's 34.2 ps of wire to
-  the fabric is left out), and the top's clock wire into each partition
-  pin (about 18 ps) is missing. The flat hold misses on the partitions'
-  outputs are therefore pessimistic, flat setup there optimistic, and the
-  partitions' registers read early in the skew across levels. Found after
-  r67; the figures above stand until the sessions read one stitched SPEF.
-- Top clock tree (`clock_tree_top`, own check): skew across both levels
-  154.4 ps at SS against 100 (r60 415.9 with r48's tree, r56 117.5 at
-  global route, r62 149.7 routed, r64 154.1, r65 168.6 with the split
-  leaves one buffer below their old one, which r67 undid). The early end
-  is `u_port4`'s registers, whose `clk_core` pin arrives about 27 ps before
-  the other ports' but two, and the late end `u_line.commit_count[58]`; the
-  two share only the root mux, so a partition's own spread as placed (109
-  to 113 ps before common-path credit) already exceeds the limit unless
-  the trees share more of their path. Insertion to the partitions'
-  registers (576.2 ps) passes (600), as does the skew inside a placed
-  partition.
+  across levels) read one SPEF of the block since `8fe1f54`, in which
+  `scripts/checks/spef_stitch.py` joins each net that crosses a partition
+  pin into one net under the top's name. Before, the timer kept one part
+  of such a net: a partition output was timed without the top's wire
+  (34.2 ps of it on `u_port5`'s `req_hold`), and the top's clock wire into
+  each partition pin was missing. r67's first reading of these checks had
+  that fault, which made its func hold misses (-38.3 ps at FF) artefacts
+  and hid the descriptor net's setup and the clock figures below.
+- Top clock tree (`clock_tree_top`, own check, r67 with the stitched SPEF):
+  skew across both levels 188.8 ps at SS against 100, `clk_core` insertion
+  to the partitions' registers up to 634.7 ps against 600 (`u_port2`,
+  `u_port3`, `u_port6`, `u_port7`), and skew inside each placed partition
+  82.9 to 86.7 ps against 80. The top's clock wire into each partition pin
+  reaches the partition's two first clock buffers at a slower slew, which
+  spreads and lengthens its tree. Earlier readings without that wire: r60
+  415.9, r62 149.7, r64 154.1, r65 168.6 (split leaves one buffer below
+  their old one, undone in r67), r67 154.4 ps. The top's tree shares only
+  the root mux with the partitions' branch, so a partition's own spread
+  (117 to 122 ps in place before common-path credit) already exceeds the
+  limit unless the trees share more of their path.
 - The top's long descriptor nets reach the partitions' input pins with up
   to 1.5 ns of transition at SS (`u_port0/desc_data[44]`, r63). The
-  partition's view sets no limit on its input pins, so no check covers it.
+  partition's view sets no limit on its input pins, so sign-off does not
+  see it; flat timing now does (the func setup miss above).
 - Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
   the pins against the interface specification's 180-cycle bound, which
   leaves out the FIFO crossings. Timed inside the block by
@@ -209,9 +218,7 @@ with the pending key:
 - At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC,
   exceptions and, since r65, clocks (clock-pin slew at TT 50.2 ps against
   60 in r67) pass in sign-off (r62 to r67); setup is met (+9.3 ps at SS,
-  r67) and hold in shift at every corner (r65, r67); `clk_core` insertion
-  to the partitions' registers (576.2 ps) and the skew inside a placed
-  partition pass (own check, r67).
+  r67) and hold in shift at every corner (r65, r67).
 - Setup of the `prog_` compares into the scoreboard (r48 -44.4 ps, r62
   -70.3 ps routed, r63 to r65 -10.1 to -2.9 ps after the ECO): the ECO's
   own repair lost 15 to 42 ps to routing because its upsized cells' nets
@@ -226,8 +233,8 @@ with the pending key:
   with sign-off's to within 1 ps (r65). Output hold in shift and the data
   pins' Liberty slew limit are met at every corner, and func hold at the
   top is met everywhere but on the engine inputs of the `tool:` row. The
-  split leaves hang beside their old buffer since r67, which brought the
-  skew across levels back from 168.6 to 154.4 ps.
+  split leaves hang beside their old buffer since r67 (skew across levels
+  168.6 to 154.4 ps on the unstitched reading).
 - `make signoff` from a clean checkout, end to end (r62), and `make views`
   with its read-back of the top's views at every corner and mode (r62, and
   before on r26 and r48).
@@ -252,7 +259,7 @@ with the pending key:
 | `make -f flow/flow.mk port-final`, `top-final` | a level to GDS; earlier stages are `-place`, `-cts`, `-grt`, `-route` |
 | `make -f flow/flow.mk port-abstract` | the partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk port-eco`, `top-eco` | each level's scripted ECO on its routed database, in flow variant `eco` (judged with `signoff run ... -D variant=eco`). The partition's ran to GDS in r51 and copies the routed block when it finds no violation (r59, r62); the top's splits the slow clock leaves and routes them in a pass of its own, then runs a func and a shift pass and routes both passes' nets once (r65: 32 min for the leaves, 45 min for the rest, on 12 threads) |
-| `make -f flow/flow.mk top-vt` | threshold swaps on the top's ECO result (flow variant `vt`): the cells of the top's failing setup paths at SS go to their SLVT twins, which keep footprint and pin shapes, so nothing is routed again; each swap is kept only where hold at the top's registers holds at SS, TT and FF, and a shift session fails the stage if shift hold is lost; then the final report and GDS (r67: 15 swaps, about 14 min) |
+| `make -f flow/flow.mk top-vt` | threshold swaps on the top's ECO result (flow variant `vt`): the cells of the top's failing setup paths at SS go to their SLVT twins, which keep footprint and pin shapes, so nothing is routed again; each swap is kept only where hold at the top's registers holds at SS, TT and FF, and a shift session fails the stage if shift hold is lost; then the final report and GDS (r67: 15 swaps, about 14 min); `top-vt-selftest` gives the shift session 200 ps of hold uncertainty and expects the stage to stop |
 | `make -f flow/flow.mk top-eco2` | a second round of the top's ECO stage on the first round's routed and extracted result (flow variant `eco2`); it stops in its setup repair with SIGSEGV (r66) and is not part of `make signoff` |
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage and its threshold swaps (`SIGNOFF_TOP_VARIANT=eco` judges the ECO's result, `base` the routed top), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
