@@ -123,7 +123,7 @@ module wps_port
   logic        write_hold;
   logic [2:0]  write_hold_port;
   logic [9:0]  write_hold_need;
-  logic        request_ready;
+  logic        write_ready;
 
   logic        init_start;
   logic        init_vvc;
@@ -270,7 +270,7 @@ module wps_port
     .oldest_valid   (oldest_valid),
     .oldest         (oldest),
     .oldest_done    (oldest_done),
-    .write_ready    (request_ready),
+    .write_ready    (write_ready),
     .write_valid    (write_valid),
     .write_kind     (write_kind),
     .write_store    (write_store),
@@ -291,6 +291,7 @@ module wps_port
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .write_valid    (write_valid),
+    .write_ready    (write_ready),
     .write_kind     (write_kind),
     .write_store    (write_store),
     .write_addr     (write_addr),
@@ -310,7 +311,6 @@ module wps_port
     .read_hold      (read_hold),
     .read_hold_port (read_hold_port),
     .read_hold_need (read_hold_need),
-    .in_ready       (request_ready),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_kind       (req_kind),

@@ -2,8 +2,9 @@ module wps_port_request (
   input  logic        clk,
   input  logic        rst_n,
 
-  // upstream writes, taken first
+  // upstream writes
   input  logic        write_valid,
+  output logic        write_ready,
   input  logic [1:0]  write_kind,
   input  logic        write_store,
   input  logic [6:0]  write_addr,
@@ -15,7 +16,7 @@ module wps_port_request (
   input  logic [2:0]  write_hold_port,
   input  logic [9:0]  write_hold_need,
 
-  // downstream reads
+  // downstream reads, taken first
   input  logic        read_valid,
   output logic        read_accept,
   input  logic        read_store,
@@ -25,8 +26,6 @@ module wps_port_request (
   input  logic        read_hold,
   input  logic [2:0]  read_hold_port,
   input  logic [9:0]  read_hold_need,
-
-  output logic        in_ready,
 
   // store request port
   output logic        req_valid,
@@ -53,20 +52,24 @@ module wps_port_request (
   logic [FIELD_W-1:0] skid_fields;
   logic [63:0]        skid_data;
   logic               skid_valid;
+  logic               in_ready;
   logic               out_free;
 
-  // source select
-  assign read_accept = read_valid && !write_valid && in_ready;
+  // source select, reads ahead of writes
+  // a read may pass the port's own queued writes, because the fabric holds it
+  // until its slot carries the tag or the upper row's commit covers its column
+  assign read_accept = read_valid && in_ready;
+  assign write_ready = in_ready && !read_valid;
   assign in_valid    = (write_valid || read_valid) && in_ready;
   assign in_data     = write_data;
 
   always_comb begin
-    if (write_valid) begin
-      in_fields = {write_kind, write_store, write_addr, write_word, write_last,
-                   write_tag, write_hold, write_hold_port, write_hold_need};
-    end else begin
+    if (read_valid) begin
       in_fields = {wps_pkg::REQ_READ, read_store, read_addr, read_words, 1'b0,
                    read_tag, read_hold, read_hold_port, read_hold_need};
+    end else begin
+      in_fields = {write_kind, write_store, write_addr, write_word, write_last,
+                   write_tag, write_hold, write_hold_port, write_hold_need};
     end
   end
 
