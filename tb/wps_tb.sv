@@ -1259,6 +1259,14 @@ module wps_tb;
     write_ctrl(32'h0000_0010);
     picture(1, 0, 1, 37, 0, 16, 3, 0);
     run_picture(80000.0);
+
+    phase("the same engine taking beats slowly and sending at full rate, so that each load waits for the port");
+    stall_on_snapshots(0.0);
+    knob_tx_ready[4] = 15;
+    knob_rx_gap[4] = 0;
+    knob_empty[4] = 0;
+    picture(1, 0, 2, 41, 0, 24, 6, 0);
+    run_picture(80000.0);
   endtask
 
   // engine e sends a LINE after its row's last one at one beat per 60
