@@ -429,9 +429,16 @@ Ordering where requests meet
        served word by word, round robin, in no fixed order between ports.
        The snapshot store serves load words ahead of capture words, round
        robin within each group. Each port's writes and commits are performed
-       in the order it made them. A read that waits for its tag or its hold
-       may be passed by the same port's later writes, since those writes can
-       be what another row waits on.
+       in the order it made them. A port's reads are not ordered against its
+       own writes. The port sends a read ahead of the upstream writes that it
+       has queued, and a read that waits for its tag or its hold may be
+       passed by the same port's later writes, since those writes can be
+       what another row waits on. A read depends only on the writes whose
+       data it returns, and its tag or hold orders it after them, whichever
+       port made them. For the snapshot load of row s these are the SNAP
+       words of row s-1, the last of which tags the slot. For the read of
+       column c by row r they are row r-1's LINE words of c and the commit
+       of the CTU that covers c, which follows them.
    * - requests of an aborted port
      - Accepted and discarded. Its waiting read and held requests are
        dropped. Words already granted are still performed and delivered.

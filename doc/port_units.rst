@@ -34,7 +34,7 @@ specified in :doc:`interface`.
      - upstream parser: SNAP and LINE messages to store writes and commits
    * - ``wps_port_request``
      - core
-     - store request register with one skid entry; upstream writes take precedence over reads
+     - store request register with one skid entry; reads take precedence over upstream writes
    * - ``wps_port_link``
      - core
      - core side of the reset handshake, ``prog_count``, status
@@ -62,9 +62,11 @@ with ``req_hold`` set. The column of CTU c is requested once the row has
 been granted at least c CTUs, in column order, and only one read is
 outstanding at a time.
 
-A read that waits in a store for its tag or its hold is passed by the
-port's later writes, so the CTX read of the next row can be requested while
-the engine still sends the upstream data of the previous row.
+The request register takes a read ahead of the upstream writes that the
+parser offers, which wait while ``read_valid`` is high. A read that waits in
+a store for its tag or its hold is passed by the port's later writes, so the
+CTX read of the next row can be requested while the engine still sends the
+upstream data of the previous row.
 
 The buffer drains one word per cycle into ``u_fifo_down`` while that FIFO is
 not full, and a word that meets an empty buffer is written into the FIFO in

@@ -139,6 +139,14 @@ is written. A load for row s+1 waits in the snapshot-store controller until
 the slot carries tag s. Because every row depends on the row before it, row
 s+8 cannot capture before row s+1 has loaded.
 
+A port sends its store reads ahead of the upstream writes that it has
+queued. A read depends only on the writes whose data it returns, which are
+row s's SNAP words for the load of row s+1 and row r-1's LINE words and CTU
+commit for a column read of row r. The tag or the hold orders the read after
+them in the store controller, also when the reading port made them itself,
+so the port needs no order of its own between reads and writes. A snapshot
+load therefore does not wait for the port's own LINE writes.
+
 Each store performs one access per ``clk_core`` cycle and arbitrates word by
 word among the ports, so no burst holds a store. A port asks for a read burst
 only when it has room for the whole message in its CTX buffer and downstream
@@ -403,6 +411,17 @@ which leaves 20 cycles for the pipeline.
 When the slot is tagged after the port became idle, the request is already
 waiting in the controller and the first two stages drop out. Either way 12
 cycles remain within the bound.
+
+The request register takes the read ahead of any upstream write that the
+port has queued. A write that already stands in its output stage or skid
+entry still goes first, because a request on ``req_`` is never withdrawn, and
+the fabric takes a port's next request only once it has passed on the write
+that it holds for that port. With no other port contending, the fabric takes
+one line write of a port in three cycles, so these three writes can delay the
+read by about nine cycles. Contention for the line store, or a held write
+that waits for its commit hold, adds more. The bound therefore rests on the
+margin measured by the testbench runs and is not guaranteed for every
+traffic pattern.
 
 The store returns words without back pressure, so the port reserves room for
 the whole message before it asks. A VVC snapshot CTX message is 81 beats, 162
