@@ -225,119 +225,160 @@ also counts the write into the CTX buffer one cycle later, so its count for
 the same load is one higher.
 
 The table gives both figures of every run of ``check-snapshot`` at
-``f9fd455``: the specified interval over every load that the run makes, and
-``snapshot_cycles`` where the run prints it.
+``794eeef``: the specified interval over every load that the run makes, what
+started the worst load, and ``snapshot_cycles`` where the run prints it. The
+column before the last gives the worst interval of the same testbench on the
+RTL before ``d468641``, whose request register took the port's upstream
+writes ahead of its reads. With that RTL ``reset_engine`` times 86 loads
+instead of 83, because its resets fall at other points of the loads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 24 22 22
+   :widths: 16 10 16 20 18 20
 
    * - run
      - loads
      - specified interval, worst
      - started by
+     - writes first, worst
      - ``snapshot_cycles``
    * - ``workload``
      - 15
      - 167
      - slot
+     - 167
      - 184
    * - ``pictures``
      - 17
      - 167
      - slot
+     - 167
      -
    * - ``widest``
      - 2
      - 39
      - slot
+     - 39
      -
    * - ``slices``
      - 14
      - 167
      - slot
+     - 167
      -
    * - ``tiles``
      - 8
      - 167
      - slot
+     - 167
      -
    * - ``ordering``
      - 9
      - 167
      - slot
+     - 167
      -
    * - ``engines``
-     - 25
-     - 192 (fails)
+     - 30
+     - 171
      - port idle
+     - 204 (fails)
      -
    * - ``clocks``
      - 9
      - 167
      - slot
+     - 167
      - 197
    * - ``reset_core``
      - 11
      - 39
      - slot
+     - 39
      -
    * - ``reset_engine``
-     - 86
+     - 83
      - 167
      - slot
+     - 167
      -
    * - ``reset_apb``
      - 9
      - 167
      - slot
+     - 167
      -
    * - ``reset_all``
      - 12
      - 167
      - slot
+     - 167
      -
 
-Every load but one starts when the slot takes its tag, with the consumer
-port long idle, and a VVC load then takes 167 cycles: 8 from the tag to the
-edge at which the port's input register takes the first word, where the
+Every load in the round robin over eight engines starts when the slot takes
+its tag, with the consumer port long idle, because the consumer's previous
+row is eight rows back. A VVC load then takes 167 cycles: 8 from the tag to
+the edge at which the port's input register takes the first word, where the
 specification's stage table counts 6 after the tag check, and 159 more for
-the other words. In the round robin over
-eight engines the consumer's previous row is eight rows back, so its port is
-idle long before the producer's SNAP arrives. The port-idle start is reached
-only at the end of ``engines``, where engine 4 runs a VVC picture 16 CTUs
-wide alone and each row loads the snapshot of the row before it on the same
-port. Row ``seq`` 17 takes 192 cycles from the port becoming idle, 12 over
-the bound:
+the other words.
+
+The port-idle start is reached at the end of ``engines``, where engine 4
+runs two VVC pictures alone, so that each row loads the snapshot of the row
+before it on the same port. In the second picture (24 CTUs wide, six rows)
+the engine takes a beat in about one cycle of seven and sends its SNAP and
+full LINE messages at once, so its port becomes idle long after the slot is
+tagged, while the port's own LINE writes stream into the request register.
+Four of the run's 30 loads start from the port becoming idle, five with
+writes first. The probe gives these loads, counted from the later of the two
+events:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 14 26
+   :widths: 40 15 15 15 15
 
-   * - step
-     - cycles
-     - from the start
-   * - descriptor pop, launch once the room frees, read request raised
-     - 2
-     - 2
-   * - read request waits in the port behind seven of the port's own
-       upstream LINE writes, which the fabric takes one in three cycles,
-       because writes go first in the request register
-     - 23
+   * - load
+     - read at the fabric
+     - first word
+     - last word
+     - started by
+   * - row 17, writes first
      - 25
-   * - fabric, store pipeline and port input register to the first word
-     - 8
      - 33
-   * - the other 159 words
-     - 159
      - 192
+     - port idle
+   * - row 20, writes first
+     - 37
+     - 45
+     - 204
+     - port idle
+   * - row 17, reads first
+     - -102
+     - 8
+     - 167
+     - slot
+   * - row 20, reads first
+     - 4
+     - 12
+     - 171
+     - port idle
 
-The slot was tagged 637 cycles before the port became idle, so the load
-waits on the port alone. The specification's table has the read request
-enter the request register at once and leaves no cycles for the port's own
-writes. The bound is therefore missed where a port's own upstream writes
-compete with its snapshot read. The bound and the RTL are left as they are,
-and ``check-snapshot`` fails on ``engines``.
+With writes first, the parser offered a write in every cycle in which the
+request register had room, and the read entered only when the parser paused
+between two messages. The fabric takes a port's held line writes one in
+three cycles, so one 24-word LINE message holds the register for 72 cycles.
+Row 17's read was raised 2 cycles after the port became idle and waited 23
+cycles, behind the last seven words of a LINE message. The port's column
+reads waited in the same way, which held back its LINE messages and so the
+point at which it became idle.
+
+With reads first, the column reads of row 16 no longer wait, the port becomes
+idle 106 cycles before the slot is tagged, and row 17 starts from its slot.
+The read of row 20 still waits for the writes that already stand in the
+request register and the fabric. In a traced build of the same run, whose
+random stream differs, it waited 7 cycles behind three such writes. That
+wait can reach about nine cycles, or more under line-store contention or a
+commit hold (Specification, "Snapshot load"), so these runs, which leave 9
+cycles of margin, do not cover the worst case.
 
 Runs
 ----
@@ -399,9 +440,12 @@ Runs
        once but the SNAP for a row without ``capture``), a flush that clears
        the sticky bits and restarts at the first enabled engine; then each
        engine in turn, with no row left to it, sends a LINE after its row's
-       last one at one payload beat per 60 cycles while ``STATUS`` is read
+       last one at one payload beat per 60 cycles while ``STATUS`` is read;
+       then engine 4 alone on two VVC pictures, each row loading the
+       snapshot of the row before it on the same port, the second 24 CTUs
+       wide with the engine taking beats slowly and sending at full rate
      - R3 (one and two engines), dispatch, registers, errors, idle while
-       dropping
+       dropping, snapshot loads that start when the port becomes idle
    * - ``clocks``
      - engines from 112 to 900 MHz, including 150 MHz, each at its own
        speed, changed between pictures; a VVC picture 4 CTUs by 5 rows, HEVC
