@@ -918,3 +918,9 @@ Changes after the freeze:
        (``sao_merge_left_flag`` initType 0, ``lfnst_idx``, ``run_copy_flag``
        and ``abs_level_gtx_flag``). The reason is the entry-by-entry
        comparison of ``check-ctx-tables``, which failed on these entries.
+   * - ``d468641``
+     - The port's request register (``wps_port_request``) takes a store
+       read ahead of the port's own queued upstream writes. The reason is
+       ``check-snapshot``, which timed a snapshot load in ``engines`` at 192
+       cycles against the bound of 180, its read waiting behind the port's
+       LINE writes. Only ``wps_port`` changes, and its pins stay the same.

@@ -38,8 +38,13 @@ met since r65; setup misses by 2.9 ps on two endpoints. The own checks of
 scan shift, reset, context tables and targets pass; the clock-tree check
 (partition skew 84.3 ps against 80, skew across levels 168.6 ps against
 100), the snapshot-load check (192 cycles against 180) and flat timing
-miss. The RTL is frozen at `fb59cce`, with one change after the freeze, the
-VVC context table corrected at `d214f0d` (specification, "RTL freeze").
+miss. The RTL is frozen at `fb59cce`, with two changes after the freeze, the
+VVC context table corrected at `d214f0d` and the partition's request
+register taking reads ahead of writes at `d468641` (specification, "RTL
+freeze"). The second change is not yet in any layout. With it
+`check-snapshot` passes (171 cycles at worst), and both levels must be
+built again, the partition for its RTL and the top for the partition's new
+views and GDS.
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. The partition's figures are
@@ -79,7 +84,7 @@ script are those that r65 ran.
 | mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r62 |
 | progress-to-grant latency | at most 12,222 ps | 8,897 ps | r62 |
 | snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r62 |
-| snapshot load, the interval that the interface bounds | at most 180 cycles | 192 in `engines` (a port's own writes ahead of its read), 167 in every other run | r62 (`check-snapshot`) |
+| snapshot load, the interval that the interface bounds | at most 180 cycles | 171 in `engines` (a load that starts when the port becomes idle), 167 in every other run; 204 with the RTL before `d468641` | `check-snapshot` at `794eeef` (RTL only, not in a layout) |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -149,12 +154,18 @@ with the pending key:
 - Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
   the pins against the interface specification's 180-cycle bound, which
   leaves out the FIFO crossings. Timed inside the block by
-  `check-snapshot`, every load takes 167 cycles or less, except one in
-  `engines`, where engine 4 runs alone and the read request waits 23 cycles
-  behind the port's own upstream LINE writes: 192 cycles from the port
-  becoming idle. Giving the read precedence in the partition's request
-  register would need a guard against a read of a snapshot or line that the
-  port's own queued writes still have to make, so the RTL is left as it is.
+  `check-snapshot`, every load took 167 cycles or less, except in
+  `engines`, where engine 4 runs alone and the read request waited behind
+  the port's own upstream LINE writes (192 cycles from the port becoming
+  idle, and 204 in the phase added at `794eeef`, which makes the port idle
+  while those writes stream). Since `d468641` the partition's request register
+  takes reads first, which needs no guard of its own, because the store
+  controllers hold each read until its tag or commit covers the writes
+  whose data it returns. Every load now takes 171 cycles or less. A read can
+  still wait for the writes already in the request register and the
+  fabric, about nine cycles with the line store free and more under
+  contention, so the bound rests on measured margin. The change is in no
+  layout yet.
 - Mutant survivors: one at the partition and two at the top, above both
   bars; the verification plan argues that each is equivalent.
 - Context init tables (`ctx_tables`): every entry of the HEVC (range
