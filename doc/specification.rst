@@ -417,9 +417,10 @@ port has queued. A write that already stands in its output stage or skid
 entry still goes first, because a request on ``req_`` is never withdrawn, and
 the fabric takes a port's next request only once it has passed on the write
 that it holds for that port. With no other port contending, the fabric takes
-one line write of a port in three cycles, so these three writes can delay the
-read by about nine cycles. Contention for the line store, or a held write
-that waits for its commit hold, adds more. The bound therefore rests on the
+one of a port's writes in two cycles, or three for a line write with a hold,
+so these three writes can delay the read by up to about nine cycles.
+Contention for the line store, or a held write that waits for its commit
+hold, adds more. The bound therefore rests on the
 margin measured by the testbench runs and is not guaranteed for every
 traffic pattern.
 
