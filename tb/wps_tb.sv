@@ -1303,14 +1303,18 @@ module wps_tb;
     if (!epoch_done() || engine_upstream_beats[e] < sent + 3) begin
       return;
     end
-    apb_read(REG_STATUS, status);
 
-    // judged only when the last payload beat was still to come
-    if (engine_upstream_beats[e] < sent + 12) begin
-      drop_status_checks++;
-      checks++;
-      if (status[0]) begin
-        fail($sformatf("STATUS.IDLE set while port %0d drops a message", e));
+    // the port may still be writing its row's upstream data at the first
+    // read, so STATUS is read until the last payload beat, and a read is
+    // judged only when that beat was still to come
+    for (int read = 0; read < 20 && engine_upstream_beats[e] < sent + 12; read++) begin
+      apb_read(REG_STATUS, status);
+      if (engine_upstream_beats[e] < sent + 12) begin
+        drop_status_checks++;
+        checks++;
+        if (status[0]) begin
+          fail($sformatf("STATUS.IDLE set while port %0d drops a message", e));
+        end
       end
     end
   endtask
