@@ -225,7 +225,7 @@ also counts the write into the CTX buffer one cycle later, so its count for
 the same load is one higher.
 
 The table gives both figures of every run of ``check-snapshot`` at
-``794eeef``: the specified interval over every load that the run makes, what
+``0674f52``: the specified interval over every load that the run makes, what
 started the worst load, and ``snapshot_cycles`` where the run prints it. The
 column before the last gives the worst interval of the same testbench on the
 RTL before ``d468641``, whose request register took the port's upstream
@@ -280,9 +280,9 @@ instead of 83, because its resets fall at other points of the loads.
      -
    * - ``engines``
      - 30
-     - 171
-     - port idle
-     - 204 (fails)
+     - 167
+     - slot
+     - 192 (fails)
      -
    * - ``clocks``
      - 9
@@ -347,19 +347,19 @@ events:
      - 192
      - port idle
    * - row 20, writes first
-     - 37
-     - 45
-     - 204
+     - 16
+     - 24
+     - 183
      - port idle
    * - row 17, reads first
-     - -102
+     - -50
      - 8
      - 167
      - slot
    * - row 20, reads first
-     - 4
-     - 12
-     - 171
+     - -14
+     - -6
+     - 153
      - port idle
 
 With writes first, the parser offered a write in every cycle in which the
@@ -372,13 +372,21 @@ reads waited in the same way, which held back its LINE messages and so the
 point at which it became idle.
 
 With reads first, the column reads of row 16 no longer wait, the port becomes
-idle 106 cycles before the slot is tagged, and row 17 starts from its slot.
-The read of row 20 still waits for the writes that already stand in the
-request register and the fabric. In a traced build of the same run, whose
-random stream differs, it waited 7 cycles behind three such writes. That
-wait can reach about nine cycles, or more under line-store contention or a
-commit hold (Specification, "Snapshot load"), so these runs, which leave 9
-cycles of margin, do not cover the worst case.
+idle 55 cycles before the slot is tagged, and row 17 starts from its slot.
+The four loads of the second picture start from the port becoming idle and
+take 147 to 158 cycles, because the port launches them a few cycles before
+its last beat has left the engine side. A read still waits for the writes
+that already stand in the request register and the fabric. In a traced
+build of the same phase, whose random stream differs, one read waited 7
+cycles behind three such writes. That wait can reach about nine cycles, or
+more under line-store contention or a commit hold (Specification, "Snapshot
+load"), so these runs, which leave 13 cycles of margin, do not cover the
+worst case.
+
+The figures of this phase move with any change of timing earlier in the
+run. At ``794eeef``, before ``engines`` read ``STATUS`` repeatedly, the same
+phase timed row 20 at 171 cycles from the port becoming idle, and at 204
+with writes first.
 
 Runs
 ----
@@ -440,7 +448,8 @@ Runs
        once but the SNAP for a row without ``capture``), a flush that clears
        the sticky bits and restarts at the first enabled engine; then each
        engine in turn, with no row left to it, sends a LINE after its row's
-       last one at one payload beat per 60 cycles while ``STATUS`` is read;
+       last one at one payload beat per 60 cycles while ``STATUS`` is read
+       until its last beat;
        then engine 4 alone on two VVC pictures, each row loading the
        snapshot of the row before it on the same port, the second 24 CTUs
        wide with the engine taking beats slowly and sending at full rate
@@ -730,8 +739,11 @@ counted. The rows at ``6e9d5fb`` and ``451c16e`` come from ``signoff run
 signoff/NAME.toml -j 3 --only lock,design,bench,coverage,mutants --out
 build/signoff/LEVEL.function``, the later rows from ``signoff run
 signoff/NAME.toml --only mutants -j 2 --out build/signoff/DIR`` with the
-folder named in the row. The draw is the same in every run, because the RTL
-has not changed.
+folder named in the row, and the rows at ``0674f52`` from ``signoff run
+signoff/NAME.toml --only bench,coverage,mutants -j 3 --out build/signoff/DIR``.
+The draw is the same in every run. The RTL change at ``d468641`` moved the
+drawn lines of ``wps_port_request.sv`` down by three and left the drawn
+expressions as they were.
 
 .. list-table::
    :header-rows: 1
@@ -767,6 +779,12 @@ has not changed.
      - ``mut-top-final``
      - 28 of 30
      - 20 of 20
+   * - ``wps_top``
+     - top-level
+     - ``0674f52``
+     - ``top-fn``
+     - 28 of 30
+     - 20 of 20
    * - ``wps_port``
      - top-level (in ``dut``)
      - ``6e9d5fb``
@@ -789,6 +807,12 @@ has not changed.
      - top-level and partition
      - ``f9fd455``
      - ``mut-port-final``
+     - 29 of 30
+     - 20 of 20
+   * - ``wps_port``
+     - top-level and partition
+     - ``0674f52``
+     - ``port-fn``
      - 29 of 30
      - 20 of 20
 
@@ -843,7 +867,10 @@ cycles. The two top mutants change the pins of ``wps_top`` by one
        ``busy`` (port 4)
      - ``engines``
      - completion: ``STATUS.IDLE`` reads 1 while port 4 drops a message
-       with no row held
+       with no row held. A single read of ``STATUS`` missed it once reads
+       went first at ``d468641``, because port 4 was then still writing
+       its row's upstream data, so the run reads ``STATUS`` until the
+       message's last beat
 
 The runs are those that fail on a copy of the RTL changed by hand outside
 the repository. Sign-off names the first run that fails: ``slices``,
@@ -851,7 +878,7 @@ the repository. Sign-off names the first run that fails: ``slices``,
 ``f9fd455``. Signoff counts
 an extra bench only outside a release, so at a release the partition is
 held to its figures with the top-level bench alone, 27 of 30 and 18 of 20 at
-``97acc40`` and ``f9fd455``, which still pass both bars.
+``97acc40``, ``f9fd455`` and ``0674f52``, which still pass both bars.
 
 Each survivor below was followed from its line to the pins of its level,
 and none of them changes them in any reachable state of an RTL simulation.

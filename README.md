@@ -42,7 +42,7 @@ miss. The RTL is frozen at `fb59cce`, with two changes after the freeze, the
 VVC context table corrected at `d214f0d` and the partition's request
 register taking reads ahead of writes at `d468641` (specification, "RTL
 freeze"). The second change is not yet in any layout. With it
-`check-snapshot` passes (171 cycles at worst), and both levels must be
+`check-snapshot` passes (167 cycles at worst), and both levels must be
 built again, the partition for its RTL and the top for the partition's new
 views and GDS.
 
@@ -80,11 +80,11 @@ script are those that r65 ran.
 | scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r62 |
 | four-state reset simulation | no unknown control output | 163 outputs known | r62 |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r62 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | r62 |
-| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r62 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | r62; the same at `0674f52` |
+| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r62; the same at `0674f52` |
 | progress-to-grant latency | at most 12,222 ps | 8,897 ps | r62 |
 | snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r62 |
-| snapshot load, the interval that the interface bounds | at most 180 cycles | 171 in `engines` (a load that starts when the port becomes idle), 167 in every other run; 204 with the RTL before `d468641` | `check-snapshot` at `794eeef` (RTL only, not in a layout) |
+| snapshot load, the interval that the interface bounds | at most 180 cycles | 167 in every run, 158 at worst for a load that starts when the port becomes idle; 192 in `engines` with the RTL before `d468641` | `check-snapshot` at `0674f52` (RTL only, not in a layout) |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -157,11 +157,12 @@ with the pending key:
   `check-snapshot`, every load took 167 cycles or less, except in
   `engines`, where engine 4 runs alone and the read request waited behind
   the port's own upstream LINE writes (192 cycles from the port becoming
-  idle, and 204 in the phase added at `794eeef`, which makes the port idle
-  while those writes stream). Since `d468641` the partition's request register
-  takes reads first, which needs no guard of its own, because the store
-  controllers hold each read until its tag or commit covers the writes
-  whose data it returns. Every load now takes 171 cycles or less. A read can
+  idle). Since `d468641` the partition's request register takes reads
+  first, which needs no guard of its own, because the store controllers
+  hold each read until its tag or commit covers the writes whose data it
+  returns. Every load now takes 167 cycles or less, also in the phase of
+  `engines` added at `794eeef`, which makes the port idle while those
+  writes stream (183 there with writes first). A read can
   still wait for the writes already in the request register and the
   fabric, about nine cycles with the line store free and more under
   contention, so the bound rests on measured margin. The change is in no
