@@ -1259,6 +1259,14 @@ module wps_tb;
     write_ctrl(32'h0000_0010);
     picture(1, 0, 1, 37, 0, 16, 3, 0);
     run_picture(80000.0);
+
+    phase("the same engine taking beats slowly and sending at full rate, so that each load waits for the port");
+    stall_on_snapshots(0.0);
+    knob_tx_ready[4] = 15;
+    knob_rx_gap[4] = 0;
+    knob_empty[4] = 0;
+    picture(1, 0, 2, 41, 0, 24, 6, 0);
+    run_picture(80000.0);
   endtask
 
   // engine e sends a LINE after its row's last one at one beat per 60
@@ -1295,14 +1303,18 @@ module wps_tb;
     if (!epoch_done() || engine_upstream_beats[e] < sent + 3) begin
       return;
     end
-    apb_read(REG_STATUS, status);
 
-    // judged only when the last payload beat was still to come
-    if (engine_upstream_beats[e] < sent + 12) begin
-      drop_status_checks++;
-      checks++;
-      if (status[0]) begin
-        fail($sformatf("STATUS.IDLE set while port %0d drops a message", e));
+    // the port may still be writing its row's upstream data at the first
+    // read, so STATUS is read until the last payload beat, and a read is
+    // judged only when that beat was still to come
+    for (int read = 0; read < 20 && engine_upstream_beats[e] < sent + 12; read++) begin
+      apb_read(REG_STATUS, status);
+      if (engine_upstream_beats[e] < sent + 12) begin
+        drop_status_checks++;
+        checks++;
+        if (status[0]) begin
+          fail($sformatf("STATUS.IDLE set while port %0d drops a message", e));
+        end
       end
     end
   endtask
