@@ -135,7 +135,7 @@ PORT_VIEWS = $(FLOW_BUILD)/wps_port/views
 port_abstract = $(call flow_orfs,wps_port) CORNERS=$(1) ABSTRACT_SOURCE=$(PORT_ABSTRACT_STEM) \
 	WPS_VIEWS=$(PORT_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
 
-$(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLOW_SCRIPTS)/abstract.tcl
+$(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py
 	$(call port_abstract,slow)
 	$(call port_abstract,typical)
 	$(call port_abstract,fast)

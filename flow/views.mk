@@ -36,7 +36,7 @@ views_same_port = for file in wps_port.lef $(VIEWS_CORNERS:%=wps_port_%.lib); do
 	done
 $(VIEWS)/wps_top.done: $(VIEWS)/wps_port.done $(wildcard $(PORT_VIEWS)/*)
 
-$(VIEWS_LEVELS:%=$(VIEWS)/%.done): $(VIEWS)/%.done: $(VIEWS)/%.key $(FLOW_SCRIPTS)/abstract.tcl \
+$(VIEWS_LEVELS:%=$(VIEWS)/%.done): $(VIEWS)/%.done: $(VIEWS)/%.key $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py \
 		$(VIEWS_ROOT)/constraints/%.func.sdc $(VIEWS_ROOT)/constraints/%.shift.sdc
 	@for file in $(call views_inputs,$*); do \
 	  test -s $$file || { echo "FAIL  views  $*: no database file $$file"; exit 1; }; \
@@ -88,3 +88,32 @@ views-readback-selftest: $(VIEWS)/wps_port.done $(VIEWS)/wps_top.done
 	! cmp -s $(VIEWS)/wps_top/wps_top.spef $(VIEWS_SELFTEST)/renamed.spef
 	! READBACK_SPEF=$(VIEWS_SELFTEST)/renamed.spef $(call readback,slow,func,$(VIEWS_SELFTEST)/renamed.log) > $(VIEWS_SELFTEST)/renamed.out
 	grep -E '^FAIL  log  .*selftest_missing_net.*not found' $(VIEWS_SELFTEST)/renamed.out
+
+# the check-margin merge of the abstract script must fail on margins that
+# miss a check arc, fall below the model's, name a pin that the model lacks
+# or hold an unread line, and on a model in another time unit
+VIEWS_CHECKS_CASES = $(VIEWS_ROOT)/tests/cases/view_checks
+VIEWS_CHECKS_SELFTEST = $(VIEWS_ROOT)/build/views_checks_selftest
+view_checks = python3 $(VIEWS_ROOT)/flow/scripts/view_checks.py
+.PHONY: views-checks-selftest
+views-checks-selftest:
+	rm -rf $(VIEWS_CHECKS_SELFTEST) && mkdir -p $(VIEWS_CHECKS_SELFTEST)
+	cd $(VIEWS_CHECKS_SELFTEST) && $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_CASES)/margins.checks good.lib > good.out
+	grep -E '^view_checks: 6 check arcs derated, 2 between clocks kept' $(VIEWS_CHECKS_SELFTEST)/good.out
+	test "$$(diff $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -c '^>')" = 6
+	cd $(VIEWS_CHECKS_SELFTEST) && sed '/data\[1\] clk_a setup_rising fall/d' $(VIEWS_CHECKS_CASES)/margins.checks > missing.checks \
+	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib missing.checks missing.lib > missing.out \
+	  && grep -E '^FAIL  view_checks  data\[1\] clk_a setup_rising fall: no derated margin' missing.out
+	cd $(VIEWS_CHECKS_SELFTEST) && sed 's/ 45\.50000$$/ 20.00000/' $(VIEWS_CHECKS_CASES)/margins.checks > lower.checks \
+	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib lower.checks lower.lib > lower.out \
+	  && grep -E '^FAIL  view_checks  data\[0\] clk_a hold_rising rise: derated margin 20.000 below' lower.out
+	cd $(VIEWS_CHECKS_SELFTEST) && { cat $(VIEWS_CHECKS_CASES)/margins.checks; echo 'check data[5] clk_a hold_rising rise 1.0'; } > extra.checks \
+	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib extra.checks extra.lib > extra.out \
+	  && grep -E '^FAIL  view_checks  1 margins without a check arc in the model' extra.out
+	cd $(VIEWS_CHECKS_SELFTEST) && { cat $(VIEWS_CHECKS_CASES)/margins.checks; echo 'check data[1] clk_a'; } > unread.checks \
+	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib unread.checks unread.lib > unread.out \
+	  && grep -E '^FAIL  view_checks  .*unread line' unread.out
+	cd $(VIEWS_CHECKS_SELFTEST) && sed 's/"1ps"/"1ns"/' $(VIEWS_CHECKS_CASES)/model.lib > unit.lib \
+	  && ! $(view_checks) unit.lib $(VIEWS_CHECKS_CASES)/margins.checks unit_out.lib > unit.out \
+	  && grep -E "^FAIL  view_checks  .*time unit '1ns'" unit.out
+	@echo "pass  views  check-margin merge failed on each of 5 bad inputs and passed on the good one"

@@ -46,6 +46,7 @@ function_pid=$!
 reset_pid=$!
 
 step liberty_selftest make --no-print-directory check-liberty-selftest
+step views_checks_selftest make --no-print-directory views-checks-selftest
 step flow_port make --no-print-directory ci-flow
 step floorplan_selftest make --no-print-directory check-floorplan-selftest
 step early_port make --no-print-directory early-port
