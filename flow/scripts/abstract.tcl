@@ -63,8 +63,11 @@ foreach clock [all_clocks] {
   dict set clock_pins [get_name $clock] $sources
 }
 set clock_sources [concat {*}[dict values $clock_pins]]
-set path_count [expr {[llength [all_clocks]] + 1}]
+# an endpoint has a path from every clock's input delay at each transition,
+# and the check of its own clock must not fall outside the count
+set path_count [expr {2 * [llength [all_clocks]] + 2}]
 set checks 0
+set crossings {}
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
   if {$name in $clock_sources} continue
@@ -73,29 +76,29 @@ foreach port [get_ports -filter "direction == input"] {
     foreach clock [all_clocks] {
       set_input_delay 0 -$rf -clock $clock -add_delay $port
     }
-    set ends [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1000000 \
-      -endpoint_path_count $path_count]
-    foreach end $ends {
-      set target [$end target_clk]
-      if {$target eq "NULL"} continue
-      set target_name [get_name $target]
-      set launch [lindex [[$end path] tag] 3]
-      if {[$end is_path_delay]} {
-        foreach pin [dict get $clock_pins $target_name] {
-          puts $out "crossing $name $pin"
+    # each search frees the path ends of the one before
+    foreach side {max min} {
+      foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 \
+          -endpoint_path_count $path_count] {
+        set target [$end target_clk]
+        if {$target eq "NULL"} continue
+        set target_name [get_name $target]
+        set launch [lindex [[$end path] tag] 3]
+        if {[$end is_path_delay]} {
+          dict set crossings [list $name $target_name] 1
+          continue
         }
-        continue
-      }
-      if {![$end is_check] || $launch ne $target_name} continue
-      set role [$end check_role]
-      set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-      set arrival [$end data_arrival_time]
-      set latency [$end target_clk_delay]
-      set value [expr {$role eq "setup" ? $arrival - $latency : $latency - $arrival}]
-      set value [expr {($value + [$end margin]) * 1e12}]
-      set key [list $target_name ${role}_$edge $rf]
-      if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
-        dict set worst $key $value
+        if {![$end is_check] || $launch ne $target_name} continue
+        set role [$end check_role]
+        set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+        set arrival [$end data_arrival_time]
+        set latency [$end target_clk_delay]
+        set value [expr {$role eq "setup" ? $arrival - $latency : $latency - $arrival}]
+        set value [expr {($value + [$end margin]) * 1e12}]
+        set key [list $target_name ${role}_$edge $rf]
+        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+          dict set worst $key $value
+        }
       }
     }
     foreach clock [all_clocks] {
@@ -108,6 +111,12 @@ foreach port [get_ports -filter "direction == input"] {
       puts $out [format "check %s %s %s %s %.5f" $name $pin $type $rf $value]
       incr checks
     }
+  }
+}
+foreach key [dict keys $crossings] {
+  lassign $key name target
+  foreach pin [dict get $clock_pins $target] {
+    puts $out "crossing $name $pin"
   }
 }
 close $out
