@@ -88,6 +88,21 @@ partition has its two parts in two SPEF files, and the timer reports the
 loads on the far side as outside the net's parasitics. These are counted in
 a ``note`` line. Any other partly annotated net fails the check.
 
+Note that those far-side loads get no wire delay, and the driver of a
+partition output sees only the partition's part of its net. On r65's
+databases at FF, ``u_port5``'s ``req_hold`` driver (``output688``) sees
+1.95 fF and no wire to the fabric's register, where the top's parasitics
+give 23.2 fF and 34.2 ps, and the wire from the top's clock buffer to the
+partition's ``clk_core`` pin (17.8 ps) is missing as well. The flat
+figures are therefore pessimistic for hold and optimistic for setup on
+every path that crosses a partition boundary. On three partition outputs
+into the top's fabric and scoreboard (``req_hold``,
+``prog_row_upper_port[0]``, ``req_data[1]``) the flat hold slack is 46 to
+75 ps below that of the same path timed on the partition views at FF (63 to
+103 ps at SS), and the flat setup slack 45 to 90 ps above it at FF (66 to
+73 ps at SS). The flat clock tree figures (``check-clock-tree-top``) leave
+out the same clock wires.
+
 The flat sessions (``check-clock-tree-top``, ``check-flat``) read these
 netlists and the flow's SPEF of each level by default. With
 ``CHECK_FLAT_FROM=signoff`` they read instead the final netlist and the

@@ -30,7 +30,8 @@ Views of a level
    * - timing abstract
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` at SS, TT and FF, one OpenROAD session for
-       each corner, with the extracted parasitics and the built clock tree
+       each corner, with the extracted parasitics and the built clock tree,
+       and input checks that carry the level's derates
    * - netlist
      - ``LEVEL.v``
      - the routed netlist with scan inserted, without physical-only cells
@@ -49,9 +50,72 @@ loads one corner only, because with several corners loaded every view gets
 the slow corner's clock-to-output times. The script reads the functional
 SDC with ``set_driving_cell`` removed, because ``write_timing_model`` would
 otherwise count the driving cell into every arc and hide hold at the next
-level up. ``test_mode`` and ``scan_en`` are left free, so that one view
-holds the paths of both modes. The source latency is set to zero, and the
-level's own insertion delay stays in the arcs.
+level up. The port budgets are removed as well, since
+``write_timing_model`` sets them aside in any case. ``test_mode`` and
+``scan_en`` are left free, so that one view holds the paths of both modes.
+The source latency is set to zero, and the level's own insertion delay
+stays in the arcs.
+
+Derates
+-------
+
+The installed ``write_timing_model`` sets the SDC's derates aside for the
+whole model, so every arc that it writes is underated. The level above
+reads the view with its own 5% derate, which it applies to cell delay arcs
+and not to check arcs. The arcs are therefore treated as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - arc
+     - written
+     - derated by the level above
+   * - clock to output (``rising_edge``)
+     - underated, from the latest arrival of each transition
+     - once, early for hold and late for setup
+   * - clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - underated
+     - once
+   * - input setup and hold (``setup_rising``, ``hold_rising``)
+     - with the level's derates, in ``flow/scripts/abstract.tcl``
+     - not at all
+
+For each input the script sets a zero input delay on every clock and takes
+the worst setup and hold margin at each clock's registers with the SDC's
+derates in place, as data delay less capture clock latency plus the
+register's setup time for setup, and the reverse plus the hold time for
+hold. This is the sum that ``write_timing_model`` forms without derates.
+``flow/scripts/view_checks.py`` then puts these margins into the model's
+check arcs. On the partition's database of r65 this raises the hold
+margins by 9.8 to 16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS
+(median 20.1 ps), and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to
+37.5 ps at SS. It fails on a check arc without a margin, on a margin that the
+model lacks, on a margin below the model's own (a derate only adds to a
+check), on an unread line and on a model in another time unit. A check arc
+between clocks that the SDC bounds with ``set_max_delay`` (``rst_core_n``
+against ``clk_eng``, two arcs in the partition) is kept as written, because
+the bound, not a check, ends every clocked path there, so no derated margin
+can be measured for it. The merge's self-test
+(``make views-checks-selftest``, in CI) feeds it five bad inputs from
+``tests/cases/view_checks`` and must see each fail.
+
+Two limits of the timing abstracts remain, and both were measured on the
+partition's database of r65 at FF without derates:
+
+- A clock-to-output arc has one table per transition, taken from the latest
+  arrival, and the level above uses it for hold as well. The earliest
+  arrival of an output transition is 5.6 to 23.2 ps earlier (7.7 ps in the
+  median of 644 transitions, 6.8 ps at ``req_hold``), so hold at the level
+  above is optimistic by that much. The installed OpenSTA ignores
+  ``retaining_rise`` and ``retaining_fall`` tables and, of two
+  ``rising_edge`` groups between the same pins, times the first alone, so a
+  view cannot carry an early table of its own.
+- The session drives the clock pins with an ideal edge, and the tables do
+  not depend on the clock pin's slew. The top delivers ``clk_core`` to
+  ``u_port5`` with a 62.8 ps slew at FF, and with that slew set on the clock
+  pins the partition's clock tree, clock-to-output and hold check arcs
+  grow by 8.6 to 13.9 ps.
 
 Note that ``write_timing_model`` gives the supplies ``VDD`` and ``VSS`` as
 plain input pins without ``pg_pin`` groups. The timing abstracts carry no
