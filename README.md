@@ -129,7 +129,10 @@ with the pending key:
   synchroniser scan inputs, which sign-off's functional mode cuts by
   holding `scan_en` at 0 and the flat session does not (the ECO's shift
   hold buffers lengthen them); hold -18.4 ps at SS and -38.7 ps at FF from
-  the partitions' request registers into the top's fabric; in shift -71.7
+  the partitions' request registers into the top's fabric, where the flat
+  session drops the top's part of each net that leaves a partition (checks
+  chapter) and the same paths hold by +98.1 ps at SS and +36.5 ps at FF
+  when timed on the partition views; in shift -71.7
   ps at SS and -100.2 ps at FF on the partitions' own engine-to-core
   crossings, and -51.6 ps at SS on the engine inputs, whose partition
   registers the ECO's engine chains delay in shift for the engine outputs'
