@@ -112,10 +112,11 @@ partition's database of r65 at FF without derates:
   ``rising_edge`` groups between the same pins, times the first alone, so a
   view cannot carry an early table of its own.
 - The session drives the clock pins with an ideal edge, and the tables do
-  not depend on the clock pin's slew. The top delivers ``clk_core`` to
-  ``u_port5`` with a 62.8 ps slew at FF, and with that slew set on the clock
-  pins the partition's clock tree, clock-to-output and hold check arcs
-  grow by 8.6 to 13.9 ps.
+  not depend on the clock pin's slew. On r65's top the ``clk_core`` pins of
+  the partitions see 35 to 104 ps of slew at FF (43 to 109 ps at SS) and
+  the ``clk_eng`` pins about 6 ps (11 ps at SS). With ``u_port5``'s 62.8 ps
+  set on both clock pins, the partition's clock tree, clock-to-output and
+  hold check arcs grow by 8.6 to 13.9 ps at FF.
 
 Note that ``write_timing_model`` gives the supplies ``VDD`` and ``VSS`` as
 plain input pins without ``pg_pin`` groups. The timing abstracts carry no
