@@ -93,10 +93,10 @@ margins by 9.8 to 16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS
 37.5 ps at SS. It fails on a check arc without a margin, on a margin that the
 model lacks, on a margin below the model's own (a derate only adds to a
 check), on an unread line and on a model in another time unit. A check arc
-between clocks that the SDC bounds with ``set_max_delay`` (``rst_core_n``
-against ``clk_eng``, two arcs in the partition) is kept as written, because
-the bound, not a check, ends every clocked path there, so no derated margin
-can be measured for it. The merge's self-test
+that ``write_timing_model`` derives from a ``set_max_delay`` bound within
+one clock (``rst_eng_n`` against ``clk_eng``, two arcs in the partition) is
+kept as written, because the bound, not a check, ends every clocked path
+there, so no derated margin can be measured for it. The merge's self-test
 (``make views-checks-selftest``, in CI) feeds it five bad inputs from
 ``tests/cases/view_checks`` and must see each fail.
 

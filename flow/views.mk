@@ -99,7 +99,7 @@ view_checks = python3 $(VIEWS_ROOT)/flow/scripts/view_checks.py
 views-checks-selftest:
 	rm -rf $(VIEWS_CHECKS_SELFTEST) && mkdir -p $(VIEWS_CHECKS_SELFTEST)
 	cd $(VIEWS_CHECKS_SELFTEST) && $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_CASES)/margins.checks good.lib > good.out
-	grep -E '^view_checks: 6 check arcs derated, 2 between clocks kept' $(VIEWS_CHECKS_SELFTEST)/good.out
+	grep -E '^view_checks: 6 check arcs derated, 2 under a set_max_delay bound kept' $(VIEWS_CHECKS_SELFTEST)/good.out
 	test "$$(diff $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -c '^>')" = 6
 	cd $(VIEWS_CHECKS_SELFTEST) && sed '/data\[1\] clk_a setup_rising fall/d' $(VIEWS_CHECKS_CASES)/margins.checks > missing.checks \
 	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib missing.checks missing.lib > missing.out \

@@ -53,8 +53,8 @@ write_timing_model -library_name ${design}_$corner $model
 # arc, so each input's setup and hold margins are measured again here with
 # the derates in place: data delay and capture clock latency from a zero
 # input delay on each clock, the same sum that write_timing_model forms.
-# A path that an exception turns into a bound between clocks is no check,
-# and its pin and clock are listed as a crossing.
+# A path that set_max_delay turns into a bound within its own clock is no
+# check, and its pin and clock are listed as a bound.
 set margins $work/${design}_$corner.checks
 set out [open $margins w]
 set clock_pins {}
@@ -67,7 +67,7 @@ set clock_sources [concat {*}[dict values $clock_pins]]
 # and the check of its own clock must not fall outside the count
 set path_count [expr {2 * [llength [all_clocks]] + 2}]
 set checks 0
-set crossings {}
+set bounds {}
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
   if {$name in $clock_sources} continue
@@ -85,7 +85,9 @@ foreach port [get_ports -filter "direction == input"] {
         set target_name [get_name $target]
         set launch [lindex [[$end path] tag] 3]
         if {[$end is_path_delay]} {
-          dict set crossings [list $name $target_name] 1
+          if {$launch eq $target_name} {
+            dict set bounds [list $name $target_name] 1
+          }
           continue
         }
         if {![$end is_check] || $launch ne $target_name} continue
@@ -113,10 +115,10 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
 }
-foreach key [dict keys $crossings] {
+foreach key [dict keys $bounds] {
   lassign $key name target
   foreach pin [dict get $clock_pins $target] {
-    puts $out "crossing $name $pin"
+    puts $out "bound $name $pin"
   }
 }
 close $out

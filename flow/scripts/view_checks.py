@@ -27,7 +27,7 @@ class Failure(Exception):
 
 def read_margins(path):
     checks = {}
-    crossings = set()
+    bounds = set()
     with open(path) as margins:
         for number, line in enumerate(margins, 1):
             fields = line.split()
@@ -44,17 +44,17 @@ def read_margins(path):
                     checks[key] = float(value)
                 except ValueError:
                     raise Failure('%s:%d: margin %r is no number' % (path, number, value))
-            elif fields[0] == 'crossing' and len(fields) == 3:
-                crossings.add((fields[1], fields[2]))
+            elif fields[0] == 'bound' and len(fields) == 3:
+                bounds.add((fields[1], fields[2]))
             else:
                 raise Failure('%s:%d: unread line %r' % (path, number, line.rstrip()))
     if not checks:
         raise Failure('%s: no check margins' % path)
-    return checks, crossings
+    return checks, bounds
 
 
 def merge(model_path, margins_path, out_path):
-    checks, crossings = read_margins(margins_path)
+    checks, bounds = read_margins(margins_path)
     with open(model_path) as model:
         lines = model.readlines()
 
@@ -112,7 +112,7 @@ def merge(model_path, margins_path, out_path):
                     line = '%s%.5f%s' % (match.group(1), new, match.group(3))
                     if kind not in raised or new - old > raised[kind][1]:
                         raised[kind] = (' '.join(key), new - old)
-                elif (pin, related) in crossings:
+                elif (pin, related) in bounds:
                     kept.append(key)
                 else:
                     raise Failure('%s: no derated margin for this check arc of the model' % ' '.join(key))
@@ -133,7 +133,7 @@ def merge(model_path, margins_path, out_path):
 
     with open(out_path, 'w') as result:
         result.writelines(out)
-    print('view_checks: %d check arcs derated, %d between clocks kept as written'
+    print('view_checks: %d check arcs derated, %d under a set_max_delay bound kept as written'
           % (len(seen) - len(kept), len(kept)))
     for kind in sorted(raised):
         print('view_checks: largest %s increase %.2f ps (%s)' % (kind, raised[kind][1], raised[kind][0]))
