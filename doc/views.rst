@@ -81,24 +81,25 @@ and not to check arcs. The arcs are therefore treated as follows:
      - with the level's derates, in ``flow/scripts/abstract.tcl``
      - not at all
 
-For each input the script sets a zero input delay on every clock and takes
-the worst setup and hold margin at each clock's registers with the SDC's
-derates in place, as data delay less capture clock latency plus the
-register's setup time for setup, and the reverse plus the hold time for
-hold. This is the sum that ``write_timing_model`` forms without derates.
+For each input and each clock that the model checks it against, the script
+sets a zero input delay on that clock alone and takes the worst setup and
+hold margin at the clock's registers with the SDC's derates in place, as
+data delay less capture clock latency plus the register's setup time for
+setup, and the reverse plus the hold time for hold. This is the sum that
+``write_timing_model`` forms without derates.
 ``flow/scripts/view_checks.py`` then puts these margins into the model's
-check arcs. On the partition's database of r65 this raises the hold
-margins by 9.8 to 16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS
-(median 20.1 ps), and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to
-37.5 ps at SS. It fails on a check arc without a margin, on a margin that the
-model lacks, on a margin below the model's own (a derate only adds to a
-check), on an unread line and on a model in another time unit. A check arc
-that ``write_timing_model`` derives from a ``set_max_delay`` bound within
-one clock (``rst_eng_n`` against ``clk_eng``, two arcs in the partition) is
-kept as written, because the bound, not a check, ends every clocked path
-there, so no derated margin can be measured for it. The merge's self-test
-(``make views-checks-selftest``, in CI) feeds it five bad inputs from
-``tests/cases/view_checks`` and must see each fail.
+check arcs. The merge fails on a check arc without a margin, on a margin
+that the model lacks, on a margin below the model's own (a derate only adds
+to a check), on an unread line and on a model in another time unit. On the
+partition's database of r65 the derates raise the hold margins by 9.8 to
+16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS (median 20.1 ps),
+and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to 37.5 ps at SS. A
+check arc that ``write_timing_model`` derives from a ``set_max_delay`` bound
+within one clock (``rst_eng_n`` against ``clk_eng``, two arcs in the
+partition) is kept as written, because the bound, not a check, ends every
+clocked path there, so no derated margin can be measured for it. The merge's
+self-test (``make views-checks-selftest``, in CI) feeds it five bad inputs
+from ``tests/cases/view_checks`` and must see each fail.
 
 Two limits of the timing abstracts remain, and both were measured on the
 partition's database of r65 at FF without derates:

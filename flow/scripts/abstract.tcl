@@ -51,74 +51,74 @@ write_timing_model -library_name ${design}_$corner $model
 # clock-to-output and clock tree arcs keep it that way, so that the level
 # above derates them once. The level above applies no derate to a check
 # arc, so each input's setup and hold margins are measured again here with
-# the derates in place: data delay and capture clock latency from a zero
-# input delay on each clock, the same sum that write_timing_model forms.
-# A path that set_max_delay turns into a bound within its own clock is no
-# check, and its pin and clock are listed as a bound.
+# the derates in place, for each clock that the model checks the input
+# against: data delay and capture clock latency from a zero input delay on
+# that clock alone, the same sum that write_timing_model forms. With input
+# delays on every clock at once, the other clocks' paths crowded an
+# endpoint's own check out of the search at the top.
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach pin [$clock sources] {
+    dict set clock_of [get_full_name $pin] [get_name $clock]
+  }
+}
+set related {}
+set model_file [open $model]
+while {[gets $model_file line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock_pin]} continue
+  if {[regexp {^\s*timing_type\s*:\s*(setup|hold)_} $line]} {
+    dict set related $pin [dict get $clock_of $clock_pin] 1
+  }
+}
+close $model_file
+
+# a path that set_max_delay bounds within its own clock is no check, and
+# its pin and clock are listed as a bound
 set margins $work/${design}_$corner.checks
 set out [open $margins w]
-set clock_pins {}
-foreach clock [all_clocks] {
-  set sources [lmap pin [$clock sources] {get_full_name $pin}]
-  dict set clock_pins [get_name $clock] $sources
-}
-set clock_sources [concat {*}[dict values $clock_pins]]
-# an endpoint has a path from every clock's input delay at each transition,
-# and the check of its own clock must not fall outside the count
-set path_count [expr {2 * [llength [all_clocks]] + 2}]
 set checks 0
-set bounds {}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in $clock_sources} continue
-  set worst {}
-  foreach rf {rise fall} {
-    foreach clock [all_clocks] {
-      set_input_delay 0 -$rf -clock $clock -add_delay $port
-    }
-    # each search frees the path ends of the one before
-    foreach side {max min} {
-      foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 \
-          -endpoint_path_count $path_count] {
-        set target [$end target_clk]
-        if {$target eq "NULL"} continue
-        set target_name [get_name $target]
-        set launch [lindex [[$end path] tag] 3]
-        if {[$end is_path_delay]} {
-          if {$launch eq $target_name} {
-            dict set bounds [list $name $target_name] 1
+dict for {name clocks} $related {
+  set port [get_ports $name]
+  foreach clock [dict keys $clocks] {
+    set worst {}
+    set bound 0
+    foreach rf {rise fall} {
+      set_input_delay 0 -$rf -clock $clock $port
+      # each search frees the path ends of the one before
+      foreach side {max min} {
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 \
+            -endpoint_path_count 4] {
+          set target [$end target_clk]
+          if {$target eq "NULL" || [get_name $target] ne $clock} continue
+          if {[$end is_path_delay]} {
+            set bound 1
+            continue
           }
-          continue
-        }
-        if {![$end is_check] || $launch ne $target_name} continue
-        set role [$end check_role]
-        set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-        set arrival [$end data_arrival_time]
-        set latency [$end target_clk_delay]
-        set value [expr {$role eq "setup" ? $arrival - $latency : $latency - $arrival}]
-        set value [expr {($value + [$end margin]) * 1e12}]
-        set key [list $target_name ${role}_$edge $rf]
-        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
-          dict set worst $key $value
+          if {![$end is_check]} continue
+          set role [$end check_role]
+          set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+          set arrival [$end data_arrival_time]
+          set latency [$end target_clk_delay]
+          set value [expr {$role eq "setup" ? $arrival - $latency : $latency - $arrival}]
+          set value [expr {($value + [$end margin]) * 1e12}]
+          set key [list ${role}_$edge $rf]
+          if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+            dict set worst $key $value
+          }
         }
       }
-    }
-    foreach clock [all_clocks] {
       unset_input_delay -$rf -clock $clock $port
     }
-  }
-  dict for {key value} $worst {
-    lassign $key target type rf
-    foreach pin [dict get $clock_pins $target] {
-      puts $out [format "check %s %s %s %s %.5f" $name $pin $type $rf $value]
-      incr checks
+    foreach pin [[lindex [get_clocks $clock] 0] sources] {
+      dict for {key value} $worst {
+        puts $out [format "check %s %s %s %s %.5f" $name [get_full_name $pin] {*}$key $value]
+        incr checks
+      }
+      if {$bound} {
+        puts $out "bound $name [get_full_name $pin]"
+      }
     }
-  }
-}
-foreach key [dict keys $bounds] {
-  lassign $key name target
-  foreach pin [dict get $clock_pins $target] {
-    puts $out "bound $name $pin"
   }
 }
 close $out
