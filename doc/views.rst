@@ -95,11 +95,12 @@ partition's database of r65 the derates raise the hold margins by 9.8 to
 16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS (median 20.1 ps),
 and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to 37.5 ps at SS. A
 check arc that ``write_timing_model`` derives from a ``set_max_delay`` bound
-within one clock (``rst_eng_n`` against ``clk_eng``, two arcs in the
-partition) is kept as written, because the bound, not a check, ends every
-clocked path there, so no derated margin can be measured for it. The merge's
-self-test (``make views-checks-selftest``, in CI) feeds it five bad inputs
-from ``tests/cases/view_checks`` and must see each fail.
+within one clock is kept as written (``rst_eng_n`` against ``clk_eng``, two
+arcs in the partition, and the setup arcs of the top's ``rst_core_n``,
+``presetn`` and ``rst_eng_n`` ports, 20 arcs), because the bound, not a
+check, ends every clocked path there, so no derated margin can be measured
+for it. The merge's self-test (``make views-checks-selftest``, in CI) feeds
+it five bad inputs from ``tests/cases/view_checks`` and must see each fail.
 
 Two limits of the timing abstracts remain, and both were measured on the
 partition's database of r65 at FF without derates:
@@ -270,3 +271,67 @@ The functional mode agrees at every corner. In shift mode the read-back is
 up to 8 ps below sign-off, with the same worst hold endpoint at SS (the
 engine output ``eng0_tx_data[8]`` from ``u_port0``). The cause of that
 difference was not traced.
+
+Read-back of r65 with derated checks
+------------------------------------
+
+``make views VIEWS_THREADS=3`` was run on r65's databases (flow variant
+``eco`` at both levels) with the input checks derated as above. It wrote
+every view and passed the read-back in 19.5 minutes: 3 minutes for the
+partition's views, 14 minutes for the top's and 2.6 minutes for the six
+read-back sessions. The top's views derate 4,632 check arcs at each corner
+and keep 20. The read-back's worst slacks are listed below beside those of
+r65's sign-off run, which read the partition's views without derated
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - corner
+     - mode
+     - setup, read-back (ps)
+     - setup, sign-off (ps)
+     - hold, read-back (ps)
+     - hold, sign-off (ps)
+   * - SS
+     - func
+     - -71.6
+     - -71.6
+     - -250.6
+     - -232.1
+   * - TT
+     - func
+     - 128.3
+     - 128.3
+     - -191.2
+     - -177.8
+   * - FF
+     - func
+     - 240.7
+     - 240.7
+     - -159.0
+     - -148.0
+   * - SS
+     - shift
+     - 4,977.4
+     - 4,984.5
+     - 0.5
+     - 11.1
+   * - TT
+     - shift
+     - 5,300.3
+     - 5,314.5
+     - 17.6
+     - 15.9
+   * - FF
+     - shift
+     - 5,475.1
+     - 5,491.9
+     - -3.0
+     - 3.3
+
+The functional worst hold is the engine inputs' row of sign-off
+(``eng7_rx_data[8]`` into ``u_port7`` at SS), which the derated hold
+checks of the partition's inputs deepen by 11.0 to 18.5 ps. The worst
+setup is the engine clocks' scan outputs, which the change leaves alone.
