@@ -30,7 +30,8 @@ Views of a level
    * - timing abstract
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` at SS, TT and FF, one OpenROAD session for
-       each corner, with the extracted parasitics and the built clock tree
+       each corner, with the extracted parasitics and the built clock tree,
+       and input checks that carry the level's derates
    * - netlist
      - ``LEVEL.v``
      - the routed netlist with scan inserted, without physical-only cells
@@ -49,9 +50,75 @@ loads one corner only, because with several corners loaded every view gets
 the slow corner's clock-to-output times. The script reads the functional
 SDC with ``set_driving_cell`` removed, because ``write_timing_model`` would
 otherwise count the driving cell into every arc and hide hold at the next
-level up. ``test_mode`` and ``scan_en`` are left free, so that one view
-holds the paths of both modes. The source latency is set to zero, and the
-level's own insertion delay stays in the arcs.
+level up. The port budgets are removed as well, since
+``write_timing_model`` sets them aside in any case. ``test_mode`` and
+``scan_en`` are left free, so that one view holds the paths of both modes.
+The source latency is set to zero, and the level's own insertion delay
+stays in the arcs.
+
+Derates
+-------
+
+The installed ``write_timing_model`` sets the SDC's derates aside for the
+whole model, so every arc that it writes is underated. The level above
+reads the view with its own 5% derate, which it applies to cell delay arcs
+and not to check arcs. The arcs are therefore treated as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - arc
+     - written
+     - derated by the level above
+   * - clock to output (``rising_edge``)
+     - underated, from the latest arrival of each transition
+     - once, early for hold and late for setup
+   * - clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - underated
+     - once
+   * - input setup and hold (``setup_rising``, ``hold_rising``)
+     - with the level's derates, in ``flow/scripts/abstract.tcl``
+     - not at all
+
+For each input and each clock that the model checks it against, the script
+sets a zero input delay on that clock alone and takes the worst setup and
+hold margin at the clock's registers with the SDC's derates in place, as
+data delay less capture clock latency plus the register's setup time for
+setup, and the reverse plus the hold time for hold. This is the sum that
+``write_timing_model`` forms without derates.
+``flow/scripts/view_checks.py`` then puts these margins into the model's
+check arcs. The merge fails on a check arc without a margin, on a margin
+that the model lacks, on a margin below the model's own (a derate only adds
+to a check), on an unread line and on a model in another time unit. On the
+partition's database of r65 the derates raise the hold margins by 9.8 to
+16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS (median 20.1 ps),
+and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to 37.5 ps at SS. A
+check arc that ``write_timing_model`` derives from a ``set_max_delay`` bound
+within one clock is kept as written (``rst_eng_n`` against ``clk_eng``, two
+arcs in the partition, and the setup arcs of the top's ``rst_core_n``,
+``presetn`` and ``rst_eng_n`` ports, 20 arcs), because the bound, not a
+check, ends every clocked path there, so no derated margin can be measured
+for it. The merge's self-test (``make views-checks-selftest``, in CI) feeds
+it five bad inputs from ``tests/cases/view_checks`` and must see each fail.
+
+Two limits of the timing abstracts remain, and both were measured on the
+partition's database of r65 at FF without derates:
+
+- A clock-to-output arc has one table per transition, taken from the latest
+  arrival, and the level above uses it for hold as well. The earliest
+  arrival of an output transition is 5.6 to 23.2 ps earlier (7.7 ps in the
+  median of 644 transitions, 6.8 ps at ``req_hold``), so hold at the level
+  above is optimistic by that much. The installed OpenSTA ignores
+  ``retaining_rise`` and ``retaining_fall`` tables and, of two
+  ``rising_edge`` groups between the same pins, times the first alone, so a
+  view cannot carry an early table of its own.
+- The session drives the clock pins with an ideal edge, and the tables do
+  not depend on the clock pin's slew. On r65's top the ``clk_core`` pins of
+  the partitions see 35 to 104 ps of slew at FF (43 to 109 ps at SS) and
+  the ``clk_eng`` pins about 6 ps (11 ps at SS). With ``u_port5``'s 62.8 ps
+  set on both clock pins, the partition's clock tree, clock-to-output and
+  hold check arcs grow by 8.6 to 13.9 ps at FF.
 
 Note that ``write_timing_model`` gives the supplies ``VDD`` and ``VSS`` as
 plain input pins without ``pg_pin`` groups. The timing abstracts carry no
@@ -204,3 +271,67 @@ The functional mode agrees at every corner. In shift mode the read-back is
 up to 8 ps below sign-off, with the same worst hold endpoint at SS (the
 engine output ``eng0_tx_data[8]`` from ``u_port0``). The cause of that
 difference was not traced.
+
+Read-back of r65 with derated checks
+------------------------------------
+
+``make views VIEWS_THREADS=3`` was run on r65's databases (flow variant
+``eco`` at both levels) with the input checks derated as above. It wrote
+every view and passed the read-back in 19.5 minutes: 3 minutes for the
+partition's views, 14 minutes for the top's and 2.6 minutes for the six
+read-back sessions. The top's views derate 4,632 check arcs at each corner
+and keep 20. The read-back's worst slacks are listed below beside those of
+r65's sign-off run, which read the partition's views without derated
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - corner
+     - mode
+     - setup, read-back (ps)
+     - setup, sign-off (ps)
+     - hold, read-back (ps)
+     - hold, sign-off (ps)
+   * - SS
+     - func
+     - -71.6
+     - -71.6
+     - -250.6
+     - -232.1
+   * - TT
+     - func
+     - 128.3
+     - 128.3
+     - -191.2
+     - -177.8
+   * - FF
+     - func
+     - 240.7
+     - 240.7
+     - -159.0
+     - -148.0
+   * - SS
+     - shift
+     - 4,977.4
+     - 4,984.5
+     - 0.5
+     - 11.1
+   * - TT
+     - shift
+     - 5,300.3
+     - 5,314.5
+     - 17.6
+     - 15.9
+   * - FF
+     - shift
+     - 5,475.1
+     - 5,491.9
+     - -3.0
+     - 3.3
+
+The functional worst hold is the engine inputs' row of sign-off
+(``eng7_rx_data[8]`` into ``u_port7`` at SS), which the derated hold
+checks of the partition's inputs deepen by 11.0 to 18.5 ps. The worst
+setup is the engine clocks' scan outputs, which the change leaves alone.

@@ -47,6 +47,7 @@ reset_pid=$!
 
 step liberty_selftest make --no-print-directory check-liberty-selftest
 step spef_stitch_selftest make --no-print-directory check-spef-stitch-selftest
+step views_checks_selftest make --no-print-directory views-checks-selftest
 step flow_port make --no-print-directory ci-flow
 step floorplan_selftest make --no-print-directory check-floorplan-selftest
 step early_port make --no-print-directory early-port
