@@ -462,9 +462,14 @@ foreach net [$block getNets] {
 # The ASAP7 hold cells are freed for the hold repair alone. Freed for the
 # whole session, the partition's slew repair took HB1xp67 for wire buffers,
 # and their routed loads passed the slew limit at SS (r51).
+# Without a setup margin the hold repair took the func pass's setup from
+# 30.0 to 16.3 ps in r67 (in-session figures), so it now keeps the same
+# setup margin as the setup repair. The shift pass repairs hold on the shift
+# constraints, where func setup is not timed, so it keeps none.
 proc eco_hold_repair {} {
+  set margin [expr {$::mode eq "func" ? $::setup_margin : 0.0}]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  log_cmd repair_timing -hold -hold_margin $::hold_margin -verbose
+  log_cmd repair_timing -hold -hold_margin $::hold_margin -setup_margin $margin -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
@@ -476,7 +481,10 @@ if {$mode eq "func"} {
   # itself. With the flow's margin of a fifth the repair took 232 nets, and
   # detailed routing had 4,465 violations halfway through its first pass
   # (third trial of r52).
-  log_cmd repair_design -verbose
+  # Capacitance keeps a margin of 5%: r67's sign-off found place11155/Y at
+  # 92.39 fF against its 92.16 fF limit at FF (0.25% over) on a net that the
+  # ECO had not changed, once its rerouted neighbours' coupling came back.
+  log_cmd repair_design -cap_margin 5 -verbose
   eco_report design
   log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
   eco_report setup
