@@ -233,11 +233,12 @@ top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(
 
 $(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/wps_top/done/final))
 # a second round on the first round's routed and extracted result, where
-# the nets that the first round changed have their parasitics: its func
-# pass read +20.2 ps on the prog_ compares with those nets as ideal wires,
-# and sign-off -2.9 ps after routing (r65). Its setup repair stops with
-# SIGSEGV in the global router's callbacks (r66), so make signoff does not
-# use it.
+# the nets that the first round changed have their parasitics. The first
+# round times the nets that it creates as ideal wires until they are
+# routed, so a new hold buffer's wire is first seen after routing (r68:
+# hold15115, an HB4xp67 on 17.1 fF, 427 ps of slew at SS). A round with no
+# violation copies its source. Its setup repair once stopped with SIGSEGV
+# in the global router's callbacks (r66).
 $(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco))
 
 # threshold swaps on the ECO's routed result: the failing setup paths'
@@ -247,12 +248,14 @@ TOP_VT_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/vt
 TOP_VT_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_vt.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(FLOW_ROOT)/constraints/wps_top.func.sdc \
 	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
+TOP_VT_FROM ?= eco2
 top_vt = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=vt \
-	WPS_VT_SOURCE=$(TOP_ECO_RESULTS) WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/eco/eco_liberty
+	WPS_VT_SOURCE=$(FLOW_BUILD)/wps_top/results/asap7/wps_top/$(TOP_VT_FROM) \
+	WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/$(TOP_VT_FROM)/eco_liberty
 
-$(FLOW_BUILD)/wps_top/keys/vt: FORCE $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/eco
+$(FLOW_BUILD)/wps_top/keys/vt: FORCE $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/$(TOP_VT_FROM)
 	@mkdir -p $(@D)
-	@{ cat $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/eco; echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@{ cat $(TOP_VT_INPUTS) $(FLOW_BUILD)/wps_top/done/$(TOP_VT_FROM); echo '$(TOP_VT_FROM) $(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
