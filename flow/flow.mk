@@ -208,22 +208,22 @@ TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_f
 TOP_ECO2_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco2
 
 # $(1) variant, $(2) its results, $(3) the source's results, $(4) the
-# source's done file
+# source's done file, $(5) the script of its passes
 define top_eco_stage
-$(FLOW_BUILD)/wps_top/keys/$(1): FORCE $(TOP_ECO_INPUTS) $(4)
+$(FLOW_BUILD)/wps_top/keys/$(1): FORCE $(TOP_ECO_INPUTS) $(4) $(5)
 	@mkdir -p $$(@D)
-	@{ cat $(TOP_ECO_INPUTS) $(4); echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
+	@{ cat $(TOP_ECO_INPUTS) $(4) $(filter-out $(FLOW_SCRIPTS)/top_eco.tcl,$(5)); echo '$(TOP_ECO_THREADS) $(FLOW_DONT_USE)'; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
 $(FLOW_BUILD)/wps_top/done/$(1): $(FLOW_BUILD)/wps_top/keys/$(1)
 	rm -f $$(addprefix $(2)/,$(ECO_FINAL_FILES) 6_0_eco_leaves.odb 6_0_eco_leaves.spef 6_0_eco_func.odb 6_0_eco_func.nets)
 	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=leaves \
-		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_leaves run
+		RUN_SCRIPT=$(5) RUN_LOG_NAME_STEM=6_0_eco_leaves run
 	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=func \
-		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
+		RUN_SCRIPT=$(5) RUN_LOG_NAME_STEM=6_0_eco_func run
 	$$(call top_eco,$(1)) WPS_ECO_SOURCE=$(3) WPS_ECO_MODE=shift \
-		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
+		RUN_SCRIPT=$(5) RUN_LOG_NAME_STEM=6_0_eco_shift run
 	if [ -f $(2)/6_1_fill.odb ]; then \
 		$$(call top_eco,$(1)) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
 	@mkdir -p $$(@D)
@@ -231,15 +231,16 @@ $(FLOW_BUILD)/wps_top/done/$(1): $(FLOW_BUILD)/wps_top/keys/$(1)
 endef
 top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(1)
 
-$(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/wps_top/done/final))
+$(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/wps_top/done/final,$(FLOW_SCRIPTS)/top_eco.tcl))
 # a second round on the first round's routed and extracted result, where
 # the nets that the first round changed have their parasitics. The first
 # round times the nets that it creates as ideal wires until they are
 # routed, so a new hold buffer's wire is first seen after routing (r68:
 # hold15115, an HB4xp67 on 17.1 fF, 427 ps of slew at SS). A round with no
-# violation copies its source. Its setup repair once stopped with SIGSEGV
-# in the global router's callbacks (r66).
-$(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco))
+# violation copies its source. Its setup repair runs without the buffer
+# removal move, which stopped it with SIGSEGV in the global router (r66,
+# r68).
+$(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco,$(FLOW_SCRIPTS)/top_eco_round2.tcl))
 
 # threshold swaps on the ECO's routed result: the failing setup paths'
 # cells go to their SLVT twins, which keep the footprint and pin shapes, so
