@@ -237,9 +237,9 @@ $(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/
 # round times the nets that it creates as ideal wires until they are
 # routed, so a new hold buffer's wire is first seen after routing (r68:
 # hold15115, an HB4xp67 on 17.1 fF, 427 ps of slew at SS). A round with no
-# violation copies its source. Its setup repair runs without the buffer
-# removal move, which stopped it with SIGSEGV in the global router (r66,
-# r68).
+# violation copies its source. It repairs no setup, which stopped it with
+# SIGSEGV in the global router (r66, r68), and leaves that to the
+# threshold-swap stage.
 $(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco,$(FLOW_SCRIPTS)/top_eco_round2.tcl))
 
 # threshold swaps on the ECO's routed result: the failing setup paths'
