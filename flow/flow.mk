@@ -139,7 +139,7 @@ $(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLO
 	$(call port_abstract,slow)
 	$(call port_abstract,typical)
 	$(call port_abstract,fast)
-	sha256sum $(PORT_VIEWS)/wps_port.lef $(PORT_VIEWS)/wps_port_*.lib > $@
+	sha256sum $(PORT_VIEWS)/wps_port.lef $(foreach corner,fast slow typical,$(PORT_VIEWS)/wps_port_$(corner).lib) > $@
 
 # timing, clock latency and skew of a stage's database at each corner
 PORT_REPORT_STAGE ?= cts

@@ -92,23 +92,37 @@ views-readback-selftest: $(VIEWS)/wps_port.done $(VIEWS)/wps_top.done
 
 # the check-margin merge of the abstract script must fail on margins that
 # miss a check arc, fall below the model's, name a pin that the model lacks
-# or hold an unread line, and on a model in another time unit
+# or hold an unread line, and on a model in another time unit. It must also
+# fail on input slew limits at or below zero, an input that reaches no cell,
+# a data input without a limit, check tables that stop short of the limit,
+# and margins without their corner or of another corner.
 VIEWS_CHECKS_CASES = $(VIEWS_ROOT)/tests/cases/view_checks
 VIEWS_CHECKS_SELFTEST = $(VIEWS_ROOT)/build/views_checks_selftest
 view_checks = python3 $(VIEWS_ROOT)/flow/scripts/view_checks.py
+# $(1) case name, $(2) sed script on the margins, $(3) expected failure
+define view_checks_bad_margins
+	cd $(VIEWS_CHECKS_SELFTEST) && sed $(2) $(VIEWS_CHECKS_CASES)/margins.checks > $(1).checks \
+	  && ! cmp -s $(VIEWS_CHECKS_CASES)/margins.checks $(1).checks \
+	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib $(1).checks $(1).lib > $(1).out \
+	  && grep -E $(3) $(1).out
+
+endef
 .PHONY: views-checks-selftest
 views-checks-selftest:
 	rm -rf $(VIEWS_CHECKS_SELFTEST) && mkdir -p $(VIEWS_CHECKS_SELFTEST)
 	cd $(VIEWS_CHECKS_SELFTEST) && $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_CASES)/margins.checks good.lib > good.out
 	grep -E '^view_checks: 6 check arcs derated, 2 under a set_max_delay bound kept' $(VIEWS_CHECKS_SELFTEST)/good.out
-	test "$$(diff $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -c '^>')" = 6
-	cd $(VIEWS_CHECKS_SELFTEST) && sed '/data\[1\] clk_a setup_rising fall/d' $(VIEWS_CHECKS_CASES)/margins.checks > missing.checks \
-	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib missing.checks missing.lib > missing.out \
-	  && grep -E '^FAIL  view_checks  data\[1\] clk_a setup_rising fall: no derated margin' missing.out
-	cd $(VIEWS_CHECKS_SELFTEST) && sed 's/ 45\.50000$$/ 20.00000/' $(VIEWS_CHECKS_CASES)/margins.checks > lower.checks \
-	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib lower.checks lower.lib > lower.out \
-	  && grep -E '^FAIL  view_checks  data\[0\] clk_a hold_rising rise: derated margin 20.000 below' lower.out
-	cd $(VIEWS_CHECKS_SELFTEST) && { cat $(VIEWS_CHECKS_CASES)/margins.checks; echo 'check data[5] clk_a hold_rising rise 1.0'; } > extra.checks \
+	grep -E '^view_checks: max_transition on 2 data inputs, 250.0 to 300.0 ps' $(VIEWS_CHECKS_SELFTEST)/good.out
+	test "$$(grep -c '_constraint(check_slew_4)' $(VIEWS_CHECKS_SELFTEST)/good.lib)" = 6
+	test "$$(grep -c '_constraint(scalar)' $(VIEWS_CHECKS_SELFTEST)/good.lib)" = 2
+	grep -A2 'pin("data\[0\]")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q 'max_transition : 250.0;'
+	! grep -A4 'pin("VSS")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q max_transition
+	! grep -A4 'pin("clk_a")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q max_transition
+	$(call view_checks_bad_margins,missing,'/data\[1\] clk_a setup_rising fall/d',\
+	  '^FAIL  view_checks  data\[1\] clk_a setup_rising fall: no derated margin')
+	$(call view_checks_bad_margins,lower,'s/ 0 45\.50000$$/ 0 20.00000/',\
+	  '^FAIL  view_checks  data\[0\] clk_a hold_rising rise: derated margin 20.000 below')
+	cd $(VIEWS_CHECKS_SELFTEST) && { cat $(VIEWS_CHECKS_CASES)/margins.checks; echo 'check data[5] clk_a hold_rising rise 0 1.0'; } > extra.checks \
 	  && ! $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib extra.checks extra.lib > extra.out \
 	  && grep -E '^FAIL  view_checks  1 margins without a check arc in the model' extra.out
 	cd $(VIEWS_CHECKS_SELFTEST) && { cat $(VIEWS_CHECKS_CASES)/margins.checks; echo 'check data[1] clk_a'; } > unread.checks \
@@ -117,4 +131,16 @@ views-checks-selftest:
 	cd $(VIEWS_CHECKS_SELFTEST) && sed 's/"1ps"/"1ns"/' $(VIEWS_CHECKS_CASES)/model.lib > unit.lib \
 	  && ! $(view_checks) unit.lib $(VIEWS_CHECKS_CASES)/margins.checks unit_out.lib > unit.out \
 	  && grep -E "^FAIL  view_checks  .*time unit '1ns'" unit.out
-	@echo "pass  views  check-margin merge failed on each of 5 bad inputs and passed on the good one"
+	$(call view_checks_bad_margins,zero_limit,'s/^limit data\[0\] 250 /limit data[0] 0 /',\
+	  '^FAIL  view_checks  .*data\[0\] has a slew limit of 0 ps. at or below zero')
+	$(call view_checks_bad_margins,no_cell,'s/^limit data\[1\] .*/limit data[1] none/',\
+	  '^FAIL  view_checks  .*data\[1\] reaches no cell with a slew limit')
+	$(call view_checks_bad_margins,no_limit,'/^limit data\[0\] /d',\
+	  '^FAIL  view_checks  1 data inputs of the model without a slew limit. such as data\[0\]')
+	$(call view_checks_bad_margins,short_table,'s/^limit data\[1\] 300 /limit data[1] 320 /',\
+	  '^FAIL  view_checks  data\[1\] clk_a hold_rising rise: margins end at 300 ps of input slew. the limit is 320 ps')
+	$(call view_checks_bad_margins,no_corner,'/^corner /d',\
+	  '^FAIL  view_checks  .*: no corner$$')
+	$(call view_checks_bad_margins,other_corner,'s/^corner fast$$/corner slow/',\
+	  '^FAIL  view_checks  .*library block_fast. the margins are of the slow corner')
+	@echo "pass  views  check-margin merge failed on each of 11 bad inputs and passed on the good one"
