@@ -475,9 +475,12 @@ Those that touch integration are:
 * flat timing's other misses, on one stitched SPEF of the block: shift
   hold -144.7 ps at FF on the partitions' own engine-to-core crossings;
 * the top's descriptor nets reach the partitions' input pins with up to
-  1.5 ns of transition at SS, which the partition's view does not limit
-  and its scalar check arcs do not time. Flat timing finds func setup
-  -390.4 ps at SS on ``desc_data[44]`` into the partitions' queues;
+  1.5 ns of transition at SS, and flat timing finds func setup -390.4 ps at
+  SS on ``desc_data[44]`` into the partitions' queues (r67). The
+  partition's views now give every data input a slew limit and time its
+  checks at the pin's transition (Views chapter), but the top has not been
+  built on them: its routed database at a6098d6 has 357 partition pins on
+  104 nets over their limit at SS;
 * ``clk_core`` skew across levels at the top (188.8 ps against 100),
   insertion to the partitions' registers (634.7 ps against 600) and skew
   inside each placed partition (82.9 to 86.7 ps against 80), all with the

@@ -31,7 +31,8 @@ Views of a level
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` at SS, TT and FF, one OpenROAD session for
        each corner, with the extracted parasitics and the built clock tree,
-       and input checks that carry the level's derates
+       a slew limit on every data input, and input checks that carry the
+       level's derates and follow the input's transition
    * - netlist
      - ``LEVEL.v``
      - the routed netlist with scan inserted, without physical-only cells
@@ -56,6 +57,63 @@ level up. The port budgets are removed as well, since
 The source latency is set to zero, and the level's own insertion delay
 stays in the arcs.
 
+Input slew limits
+-----------------
+
+Every data input of a timing abstract carries a ``max_transition`` for its
+corner, so that the level above buffers a long net into the pin and its
+sign-off checks the slew there. Without a limit at the pin, the first cell
+inside the level takes whatever slew arrives, and nothing reports it.
+
+An input's limit is the tightest limit among the cells that its net
+reaches inside the level, less the slew that the level's own wire adds
+between the pin and those cells. The abstract script measures both in the
+corner's own session. It sets a ramp of 1,000 ps on every data input at
+once, which puts every first cell over its limit, and reads the slack of
+each first cell from ``report_check_types -max_slew -violators``. The
+input's limit is the ramp plus the worst slack among its first cells,
+rounded down to a whole picosecond. The delay calculator adds a port's
+wire Elmore delay times ln 9 to the port's slew whatever the ramp, so the
+result does not depend on the ramp (1.07 ps from ``desc_data[44]`` to its
+hold buffer at SS, with a zero and with a 300 ps ramp). Clock inputs get
+no limit, because the view has none for them and the level above builds
+its clock tree to its own targets. The supplies, which
+``write_timing_model`` gives as plain inputs, get none either.
+
+In the partition every data input reaches exactly one cell, an input
+buffer or a hold buffer near the pin, with the kit's limit of 320 ps, so
+the limits differ only by the wire. On the partition's ECO database at
+a6098d6 they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - corner
+     - inputs
+     - limits
+     - ``desc_data``
+     - tightest
+   * - SS
+     - 301
+     - 303 to 319 ps
+     - 316 to 319 ps (318 ps on bit 44)
+     - ``eng_rx_valid``, 303 ps
+   * - TT
+     - 301
+     - 303 to 319 ps
+     - 315 to 319 ps (318 ps on bit 44)
+     - ``eng_rx_valid``, 303 ps
+   * - FF
+     - 301
+     - 303 to 319 ps
+     - 315 to 319 ps (318 ps on bit 44)
+     - ``eng_rx_valid``, 303 ps
+
+The wire takes at most 4 ps from 298 of the inputs at SS. The other three
+reach an input buffer further from the pin: ``eng_rx_valid`` (303 ps, 16.6
+ps of wire slew), ``grant_count[8]`` (313 ps) and ``rst_eng_n`` (314 ps).
+
 Derates
 -------
 
@@ -78,7 +136,8 @@ and not to check arcs. The arcs are therefore treated as follows:
      - underated
      - once
    * - input setup and hold (``setup_rising``, ``hold_rising``)
-     - with the level's derates, in ``flow/scripts/abstract.tcl``
+     - with the level's derates, in ``flow/scripts/abstract.tcl``, as tables
+       over the input's transition
      - not at all
 
 For each input and each clock that the model checks it against, the script
@@ -88,19 +147,196 @@ data delay less capture clock latency plus the register's setup time for
 setup, and the reverse plus the hold time for hold. This is the sum that
 ``write_timing_model`` forms without derates.
 ``flow/scripts/view_checks.py`` then puts these margins into the model's
-check arcs. The merge fails on a check arc without a margin, on a margin
-that the model lacks, on a margin below the model's own (a derate only adds
-to a check), on an unread line and on a model in another time unit. On the
-partition's database of r65 the derates raise the hold margins by 9.8 to
-16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS (median 20.1 ps),
-and the setup margins by 8.6 to 23.3 ps at FF and 15.1 to 37.5 ps at SS. A
-check arc that ``write_timing_model`` derives from a ``set_max_delay`` bound
-within one clock is kept as written (``rst_eng_n`` against ``clk_eng``, two
-arcs in the partition, and the setup arcs of the top's ``rst_core_n``,
-``presetn`` and ``rst_eng_n`` ports, 20 arcs), because the bound, not a
-check, ends every clocked path there, so no derated margin can be measured
-for it. The merge's self-test (``make views-checks-selftest``, in CI) feeds
-it five bad inputs from ``tests/cases/view_checks`` and must see each fail.
+check arcs. On the partition's database of r65 the derates raise the hold
+margins by 9.8 to 16.2 ps at FF (median 11.2 ps) and 16.6 to 27.1 ps at SS
+(median 20.1 ps), and the setup margins by 8.6 to 23.3 ps at FF and 15.1
+to 37.5 ps at SS, all at an ideal input edge. A check arc that
+``write_timing_model`` derives from a ``set_max_delay`` bound within one
+clock is kept as written (``rst_eng_n`` against ``clk_eng``, two arcs in
+the partition, and the setup arcs of the top's ``rst_core_n``, ``presetn``
+and ``rst_eng_n`` ports, 20 arcs), because the bound, not a check, ends
+every clocked path there, so no derated margin can be measured for it.
+
+Check tables
+------------
+
+``write_timing_model`` writes each check arc as a single value, taken at
+the session's ideal edge on the input. A slower edge delays the data
+through the first cell, so the setup margin grows with the input's
+transition and the hold margin shrinks. From a zero transition to the
+input's limit they move as follows on the partition's ECO database at
+a6098d6, with the derates in place (1,208 arcs at each corner, half of
+them setup):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - setup
+     - hold
+     - ``desc_data[44]``, rise, setup and hold
+   * - SS
+     - +29.9 to +108.0 ps, median +106.3
+     - -27.3 to -97.7 ps, median -96.1
+     - -42.7 to +63.7 ps, 129.9 to 33.7 ps
+   * - TT
+     - +19.0 to +99.5 ps, median +85.8
+     - -18.4 to -90.0 ps, median -77.6
+     - -47.7 to +38.3 ps, 108.9 to 31.1 ps
+   * - FF
+     - +11.9 to +80.0 ps, median +62.3
+     - -11.5 to -72.4 ps, median -56.4
+     - -47.7 to +14.6 ps, 96.1 to 39.7 ps
+
+A scalar setup arc taken at the limit would charge about 100 ps at SS to
+every input that arrives with a fast edge, so each derated margin is
+measured at input transitions of 0, 80 and 160 ps and at the input's limit,
+and written as a table over ``constrained_pin_transition`` (template
+``check_slew_4``, each table with its own index). Hold keeps its ideal-edge
+value at a fast edge and follows a slow one. The kit's cell tables step at
+80 and 160 ps of input slew, and the margins are close to linear between
+those points. Against margins measured in separate sessions at 120 ps and
+at three quarters of each limit, the tables are within 0.4 ps at SS and FF.
+Below 80 ps the kit's finer steps (5 to 40 ps) bend the margins a little:
+at 20 and 40 ps a table reads up to 2.4 ps less setup at SS (2.0 ps at FF)
+and up to 1.3 ps less hold at SS and FF than measured. Above the limit the
+timer extends the last segment, and the pin's slew check reports the input
+in any case. The clock pin's transition does not enter the tables (see
+below).
+
+The merge fails on a check arc without a margin, on a margin that the
+model lacks, on a margin below the model's own at an ideal edge (a derate
+only adds to a check), on an unread line and on a model in another time
+unit. For the slew limits it fails on an input that reaches no cell with a
+limit, on a limit at or below zero, on a data input of the model without a
+limit, on a limit for a pin that is no data input, on a table that does not
+start at an ideal edge or does not end at the input's limit, and on margins
+without their corner or of another corner than the model's. The merge's
+self-test (``make views-checks-selftest``, in CI) feeds it eleven bad
+inputs from ``tests/cases/view_checks`` and must see each fail with its
+own message.
+
+Partition pins on the top
+-------------------------
+
+The top's flow and sign-off read the limits from the partition's Liberty
+view like those of any cell, so design repair at placement, at global
+routing and in the ECO stage sees a net that breaks one. The top's
+database routed at a6098d6 (flow variant ``base``, before its ECO stage)
+was built on views without limits. Read with the new views, its extraction
+and the functional SDC as sign-off reads it, in one OpenROAD session at SS,
+TT and FF, it has these partition pins over their limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 38
+
+   * - corner
+     - partition pins over the limit
+     - nets
+     - worst
+   * - SS
+     - 357
+     - 104
+     - ``u_port0/test_mode``, 1,191.3 ps against 319 ps
+   * - TT
+     - 279
+     - 87
+     - ``u_port0/test_mode``, 1,129.8 ps against 319 ps
+   * - FF
+     - 255
+     - 84
+     - ``u_port0/test_mode``, 1,098.0 ps against 319 ps
+
+At SS, 342 of the pins are descriptor bits (``desc_data``), and the others
+are ``test_mode`` into all eight partitions, ``rsp_valid`` (4),
+``cfg_enable`` (2) and ``desc_valid`` (1). ``u_port0`` to ``u_port3`` hold
+314 of them. The slews over the limit run from 318.8 to 1,191.3 ps (median
+481.2 ps). The ten worst at SS, by slack, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 30 12
+
+   * - pin
+     - slew (ps)
+     - limit (ps)
+     - driver
+     - net (fF)
+   * - ``u_port0/test_mode``
+     - 1,191.3
+     - 319
+     - ``place12131`` BUFx5 (``net12126``)
+     - 127.2
+   * - ``u_port1/test_mode``
+     - 1,171.5
+     - 319
+     - ``place12131`` BUFx5
+     - 127.2
+   * - ``u_port2/test_mode``
+     - 1,116.3
+     - 319
+     - ``place12131`` BUFx5
+     - 127.2
+   * - ``u_port7/test_mode``
+     - 1,059.1
+     - 319
+     - ``place12131`` BUFx5
+     - 127.2
+   * - ``u_port6/test_mode``
+     - 1,046.8
+     - 319
+     - ``place12131`` BUFx5
+     - 127.2
+   * - ``u_port0/desc_data[13]``
+     - 1,023.9
+     - 319
+     - ``place10882`` BUFx3 (``net10877``)
+     - 73.3
+   * - ``u_port5/test_mode``
+     - 999.3
+     - 319
+     - ``place12131`` BUFx5
+     - 127.2
+   * - ``u_port1/desc_data[13]``
+     - 990.3
+     - 319
+     - ``place10882`` BUFx3
+     - 73.3
+   * - ``u_port0/desc_data[36]``
+     - 981.6
+     - 316
+     - ``place11002`` BUFx4 (``net10997``)
+     - 90.0
+   * - ``u_port1/desc_data[36]``
+     - 962.4
+     - 316
+     - ``place11002`` BUFx4
+     - 90.0
+
+``test_mode`` is held by case analysis in the functional mode, but the slew
+check at a pin does not depend on the mode. The same session gives
+``u_port0/desc_data[44]`` 732.4 ps at SS against its 318 ps. With the
+check tables the worst setup path into that pin takes a setup time of
+206.9 ps, where the scalar arcs gave -42.7 ps, and its slack falls from
++377.1 to +153.0 ps. The table is extended past its last point there, so
+the figure is not exact. The worst
+setup of that database at SS moves from -47.5 to -68.5 ps, now at
+``u_port0/rst_core_n``, whose slew is within its limit but slow. The
+worst hold at FF moves from -166.2 to -164.4 ps. These are the session's
+figures, not sign-off's.
+
+The placement stage's design repair takes the limits up. On the same
+build's placed database (``3_place.odb``), read with the new views at SS
+and FF on the placement estimate, 280 partition pins are over their limit
+at SS and 223 at FF, with ``u_port0/test_mode`` worst at 998.2 ps.
+``repair_design -slew_margin 20``, as the placement stage runs it, inserted
+218 buffers in 102 nets (0.1% more cell area), after which no partition
+pin is over its limit at either corner on the same estimate, and the worst
+setup at SS stays at +68.6 ps. The buffers were not legalized or routed,
+and the ECO stage's design repair, which reads the same views, was not run
+on them.
 
 Two limits of the timing abstracts remain, and both were measured on the
 partition's database of r65 at FF without derates:
