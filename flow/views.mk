@@ -93,9 +93,10 @@ views-readback-selftest: $(VIEWS)/wps_port.done $(VIEWS)/wps_top.done
 # the check-margin merge of the abstract script must fail on margins that
 # miss a check arc, fall below the model's, name a pin that the model lacks
 # or hold an unread line, and on a model in another time unit. It must also
-# fail on input slew limits at or below zero, an input that reaches no cell,
-# a data input without a limit, check tables that stop short of the limit,
-# and margins without their corner or of another corner.
+# fail on input slew limits at or below zero, an input whose cells have no
+# limit, a data input without a limit, an unread input with a limit, check
+# tables that stop short of the limit, and margins without their corner or
+# of another corner.
 VIEWS_CHECKS_CASES = $(VIEWS_ROOT)/tests/cases/view_checks
 VIEWS_CHECKS_SELFTEST = $(VIEWS_ROOT)/build/views_checks_selftest
 view_checks = python3 $(VIEWS_ROOT)/flow/scripts/view_checks.py
@@ -113,10 +114,12 @@ views-checks-selftest:
 	cd $(VIEWS_CHECKS_SELFTEST) && $(view_checks) $(VIEWS_CHECKS_CASES)/model.lib $(VIEWS_CHECKS_CASES)/margins.checks good.lib > good.out
 	grep -E '^view_checks: 6 check arcs derated, 2 under a set_max_delay bound kept' $(VIEWS_CHECKS_SELFTEST)/good.out
 	grep -E '^view_checks: max_transition on 2 data inputs, 250.0 to 300.0 ps' $(VIEWS_CHECKS_SELFTEST)/good.out
+	grep -E '^view_checks: no max_transition on 1 inputs that no cell reads: spare$$' $(VIEWS_CHECKS_SELFTEST)/good.out
 	test "$$(grep -c '_constraint(check_slew_4)' $(VIEWS_CHECKS_SELFTEST)/good.lib)" = 6
 	test "$$(grep -c '_constraint(scalar)' $(VIEWS_CHECKS_SELFTEST)/good.lib)" = 2
 	grep -A2 'pin("data\[0\]")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q 'max_transition : 250.0;'
 	! grep -A4 'pin("VSS")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q max_transition
+	! grep -A4 'pin("spare")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q max_transition
 	! grep -A4 'pin("clk_a")' $(VIEWS_CHECKS_SELFTEST)/good.lib | grep -q max_transition
 	$(call view_checks_bad_margins,missing,'/data\[1\] clk_a setup_rising fall/d',\
 	  '^FAIL  view_checks  data\[1\] clk_a setup_rising fall: no derated margin')
@@ -133,8 +136,10 @@ views-checks-selftest:
 	  && grep -E "^FAIL  view_checks  .*time unit '1ns'" unit.out
 	$(call view_checks_bad_margins,zero_limit,'s/^limit data\[0\] 250 /limit data[0] 0 /',\
 	  '^FAIL  view_checks  .*data\[0\] has a slew limit of 0 ps. at or below zero')
-	$(call view_checks_bad_margins,no_cell,'s/^limit data\[1\] .*/limit data[1] none/',\
+	$(call view_checks_bad_margins,unlimited_cells,'s/^limit data\[1\] .*/limit data[1] none/',\
 	  '^FAIL  view_checks  .*data\[1\] reaches no cell with a slew limit')
+	$(call view_checks_bad_margins,unread_limit,'s/^unread spare$$/unread data[1]/',\
+	  '^FAIL  view_checks  .*data\[1\] is read by no cell but has a slew limit')
 	$(call view_checks_bad_margins,no_limit,'/^limit data\[0\] /d',\
 	  '^FAIL  view_checks  1 data inputs of the model without a slew limit. such as data\[0\]')
 	$(call view_checks_bad_margins,short_table,'s/^limit data\[1\] 300 /limit data[1] 320 /',\
@@ -143,4 +148,4 @@ views-checks-selftest:
 	  '^FAIL  view_checks  .*: no corner$$')
 	$(call view_checks_bad_margins,other_corner,'s/^corner fast$$/corner slow/',\
 	  '^FAIL  view_checks  .*library block_fast. the margins are of the slow corner')
-	@echo "pass  views  check-margin merge failed on each of 11 bad inputs and passed on the good one"
+	@echo "pass  views  check-margin merge failed on each of 12 bad inputs and passed on the good one"

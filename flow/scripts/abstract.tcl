@@ -69,7 +69,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # cell is reported with its slack, and the input's limit is the ramp plus
 # the worst of them. This holds because the wire adds its Elmore delay
 # times ln 9 to any ramp. Clock inputs get no limit, since the level above
-# builds its tree to its own.
+# builds its tree to its own, and neither do inputs that no cell reads (the
+# top's unused APB and parser bits).
 set data_inputs {}
 foreach port [all_inputs] {
   if {![dict exists $clock_of [get_full_name $port]]} {
@@ -93,16 +94,23 @@ foreach port $data_inputs {
   set name [get_full_name $port]
   set worst {}
   set first -
+  set loads 0
   set net [[[sta::get_port_pin $port] term] net]
   if {$net ne "NULL"} {
     foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $net]]] {
+      if {[get_property $load direction] ne "input"} continue
+      incr loads
       set pin [get_full_name $load]
-      if {[get_property $load direction] ne "input" || ![dict exists $slack_of $pin]} continue
+      if {![dict exists $slack_of $pin]} continue
       if {$worst eq "" || [dict get $slack_of $pin] < $worst} {
         set worst [dict get $slack_of $pin]
         set first $pin
       }
     }
+  }
+  if {$loads == 0} {
+    puts $out "unread $name"
+    continue
   }
   if {$worst eq ""} {
     puts $out "limit $name none"

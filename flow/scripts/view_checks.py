@@ -43,6 +43,7 @@ def read_margins(path):
     bounds = set()
     limits = {}
     supplies = set()
+    unread = set()
     with open(path) as margins:
         for line_number, line in enumerate(margins, 1):
             fields = line.split()
@@ -72,6 +73,8 @@ def read_margins(path):
                 limits[pin] = limit
             elif fields[0] == 'supply' and len(fields) == 2:
                 supplies.add(fields[1])
+            elif fields[0] == 'unread' and len(fields) == 2:
+                unread.add(fields[1])
             elif fields[0] == 'corner' and len(fields) == 2:
                 if corner is not None:
                     raise Failure('%s:%d: corner given twice' % (path, line_number))
@@ -90,11 +93,14 @@ def read_margins(path):
     both = supplies & set(limits)
     if both:
         raise Failure('%s: supply %s has a slew limit' % (path, sorted(both)[0]))
-    return corner, checks, bounds, limits, supplies
+    both = unread & (set(limits) | set(key[0] for key in checks))
+    if both:
+        raise Failure('%s: %s is read by no cell but has a slew limit or check margins' % (path, sorted(both)[0]))
+    return corner, checks, bounds, limits, supplies, unread
 
 
 def merge(model_path, margins_path, out_path):
-    corner, checks, bounds, limits, supplies = read_margins(margins_path)
+    corner, checks, bounds, limits, supplies, unread = read_margins(margins_path)
     with open(model_path) as model:
         lines = model.readlines()
 
@@ -216,12 +222,13 @@ def merge(model_path, margins_path, out_path):
         raise Failure('%d margins without a check arc in the model, such as %s'
                       % (len(missing), ' '.join(missing[0])))
     inputs = set(name for name, direction in directions.items() if direction == 'input') - clocks
-    unlimited = sorted(inputs - set(limits) - supplies)
+    unlimited = sorted(inputs - set(limits) - supplies - unread)
     if unlimited:
         raise Failure('%d data inputs of the model without a slew limit, such as %s' % (len(unlimited), unlimited[0]))
-    stray = sorted(set(limits) - inputs)
+    stray = sorted((set(limits) | unread) - inputs)
     if stray:
-        raise Failure('%d slew limits on no data input of the model, such as %s' % (len(stray), stray[0]))
+        raise Failure('%d slew limits or unread inputs on no data input of the model, such as %s'
+                      % (len(stray), stray[0]))
     if templates and template_at is None:
         raise Failure('%s: no cell group' % model_path)
 
@@ -241,6 +248,9 @@ def merge(model_path, margins_path, out_path):
     if limits:
         print('view_checks: max_transition on %d data inputs, %.1f to %.1f ps'
               % (len(limits), min(limits.values()), max(limits.values())))
+    if unread:
+        print('view_checks: no max_transition on %d inputs that no cell reads: %s'
+              % (len(unread), ' '.join(sorted(unread))))
     for name in sorted(tables):
         print('view_checks: %d check tables over %s input slews' % (tables[name], name.split('_')[-1]))
     for kind in sorted(raised):
