@@ -78,7 +78,9 @@ result does not depend on the ramp (1.07 ps from ``desc_data[44]`` to its
 hold buffer at SS, with a zero and with a 300 ps ramp). Clock inputs get
 no limit, because the view has none for them and the level above builds
 its clock tree to its own targets. The supplies, which
-``write_timing_model`` gives as plain inputs, get none either.
+``write_timing_model`` gives as plain inputs, get none either, and neither
+does an input that no cell reads, which the merge lists by name. An input
+whose cells carry no limit fails the merge.
 
 In the partition every data input reaches exactly one cell, an input
 buffer or a hold buffer near the pin, with the kit's limit of 320 ps, so
@@ -113,6 +115,12 @@ a6098d6 they are:
 The wire takes at most 4 ps from 298 of the inputs at SS. The other three
 reach an input buffer further from the pin: ``eng_rx_valid`` (303 ps, 16.6
 ps of wire slew), ``grant_count[8]`` (313 ps) and ``rst_eng_n`` (314 ps).
+
+The top's views use the same script. Only its SS session was run, on the
+top's routed database at a6098d6 with the partition views above: it wrote
+1,151 limits from 257 to 319 ps (``parser_data[10]`` the tightest) and no
+limit on the 26 inputs that no cell reads (``apb_pwdata[31:9]`` and
+``parser_data[2:0]``), in 14 minutes on 3 threads.
 
 Derates
 -------
@@ -203,19 +211,20 @@ at 20 and 40 ps a table reads up to 2.4 ps less setup at SS (2.0 ps at FF)
 and up to 1.3 ps less hold at SS and FF than measured. Above the limit the
 timer extends the last segment, and the pin's slew check reports the input
 in any case. The clock pin's transition does not enter the tables (see
-below).
+below). With four searches for each margin, the partition's three sessions
+take 11 minutes on 3 threads.
 
 The merge fails on a check arc without a margin, on a margin that the
 model lacks, on a margin below the model's own at an ideal edge (a derate
 only adds to a check), on an unread line and on a model in another time
-unit. For the slew limits it fails on an input that reaches no cell with a
+unit. For the slew limits it fails on an input whose cells carry no
 limit, on a limit at or below zero, on a data input of the model without a
-limit, on a limit for a pin that is no data input, on a table that does not
-start at an ideal edge or does not end at the input's limit, and on margins
-without their corner or of another corner than the model's. The merge's
-self-test (``make views-checks-selftest``, in CI) feeds it eleven bad
-inputs from ``tests/cases/view_checks`` and must see each fail with its
-own message.
+limit, on a limit for a pin that is no data input, on an unread input with
+a limit or check margins, on a table that does not start at an ideal edge
+or does not end at the input's limit, and on margins without their corner
+or of another corner than the model's. The merge's self-test (``make
+views-checks-selftest``, in CI) feeds it twelve bad inputs from
+``tests/cases/view_checks`` and must see each fail with its own message.
 
 Partition pins on the top
 -------------------------
