@@ -232,7 +232,7 @@ Partition pins on the top
 The top's flow and sign-off read the limits from the partition's Liberty
 view like those of any cell, so design repair at placement, at global
 routing and in the ECO stage sees a net that breaks one. The top's
-database routed at a6098d6 (flow variant ``base``, before its ECO stage)
+database routed at a6098d6, after its ECO stage (flow variant ``eco``),
 was built on views without limits. Read with the new views, its extraction
 and the functional SDC as sign-off reads it, in one OpenROAD session at SS,
 TT and FF, it has these partition pins over their limit:
@@ -246,23 +246,25 @@ TT and FF, it has these partition pins over their limit:
      - nets
      - worst
    * - SS
-     - 357
+     - 342
      - 104
-     - ``u_port0/test_mode``, 1,191.3 ps against 319 ps
+     - ``u_port0/desc_data[13]``, 1,028.3 ps against 319 ps
    * - TT
-     - 279
-     - 87
-     - ``u_port0/test_mode``, 1,129.8 ps against 319 ps
+     - 276
+     - 85
+     - ``u_port0/desc_data[13]``, 974.7 ps against 319 ps
    * - FF
-     - 255
+     - 260
      - 84
-     - ``u_port0/test_mode``, 1,098.0 ps against 319 ps
+     - ``u_port0/desc_data[13]``, 949.1 ps against 319 ps
 
-At SS, 342 of the pins are descriptor bits (``desc_data``), and the others
+At SS, 326 of the pins are descriptor bits (``desc_data``), and the others
 are ``test_mode`` into all eight partitions, ``rsp_valid`` (4),
-``cfg_enable`` (2) and ``desc_valid`` (1). ``u_port0`` to ``u_port3`` hold
-314 of them. The slews over the limit run from 318.8 to 1,191.3 ps (median
-481.2 ps). The ten worst at SS, by slack, are:
+``cfg_enable`` (3) and ``desc_valid`` (1). ``u_port0`` to ``u_port3`` hold
+308 of them. The slews over the limit run from 318.2 to 1,028.3 ps (median
+500.1 ps). The same build before its ECO stage (variant ``base``) gives
+357, 279 and 255 pins on 104, 87 and 84 nets. The ten worst at SS after
+the ECO stage, by slack, are:
 
 .. list-table::
    :header-rows: 1
@@ -273,68 +275,68 @@ are ``test_mode`` into all eight partitions, ``rsp_valid`` (4),
      - limit (ps)
      - driver
      - net (fF)
-   * - ``u_port0/test_mode``
-     - 1,191.3
-     - 319
-     - ``place12131`` BUFx5 (``net12126``)
-     - 127.2
-   * - ``u_port1/test_mode``
-     - 1,171.5
-     - 319
-     - ``place12131`` BUFx5
-     - 127.2
-   * - ``u_port2/test_mode``
-     - 1,116.3
-     - 319
-     - ``place12131`` BUFx5
-     - 127.2
-   * - ``u_port7/test_mode``
-     - 1,059.1
-     - 319
-     - ``place12131`` BUFx5
-     - 127.2
-   * - ``u_port6/test_mode``
-     - 1,046.8
-     - 319
-     - ``place12131`` BUFx5
-     - 127.2
    * - ``u_port0/desc_data[13]``
-     - 1,023.9
+     - 1,028.3
      - 319
      - ``place10882`` BUFx3 (``net10877``)
-     - 73.3
-   * - ``u_port5/test_mode``
-     - 999.3
+     - 73.8
+   * - ``u_port0/test_mode``
+     - 997.7
      - 319
-     - ``place12131`` BUFx5
-     - 127.2
+     - ``place12131`` BUFx6f (``net12126``)
+     - 122.9
    * - ``u_port1/desc_data[13]``
-     - 990.3
+     - 994.6
      - 319
      - ``place10882`` BUFx3
-     - 73.3
+     - 73.8
+   * - ``u_port1/test_mode``
+     - 982.1
+     - 319
+     - ``place12131`` BUFx6f
+     - 122.9
    * - ``u_port0/desc_data[36]``
-     - 981.6
+     - 959.8
      - 316
      - ``place11002`` BUFx4 (``net10997``)
-     - 90.0
+     - 86.9
    * - ``u_port1/desc_data[36]``
-     - 962.4
+     - 945.3
      - 316
      - ``place11002`` BUFx4
-     - 90.0
+     - 86.9
+   * - ``u_port0/desc_data[63]``
+     - 919.8
+     - 318
+     - ``place10947`` BUFx4 (``net10942``)
+     - 76.8
+   * - ``u_port2/desc_data[13]``
+     - 920.6
+     - 319
+     - ``place10882`` BUFx3
+     - 73.8
+   * - ``u_port2/test_mode``
+     - 911.1
+     - 319
+     - ``place12131`` BUFx6f
+     - 122.9
+   * - ``u_port2/desc_data[36]``
+     - 908.1
+     - 316
+     - ``place11002`` BUFx4
+     - 86.9
 
 ``test_mode`` is held by case analysis in the functional mode, but the slew
 check at a pin does not depend on the mode. The same session gives
-``u_port0/desc_data[44]`` 732.4 ps at SS against its 318 ps. With the
+``u_port0/desc_data[44]`` 724.0 ps at SS against its 318 ps. With the
 check tables the worst setup path into that pin takes a setup time of
-206.9 ps, where the scalar arcs gave -42.7 ps, and its slack falls from
-+377.1 to +153.0 ps. The table is extended past its last point there, so
-the figure is not exact. The worst
-setup of that database at SS moves from -47.5 to -68.5 ps, now at
-``u_port0/rst_core_n``, whose slew is within its limit but slow. The
-worst hold at FF moves from -166.2 to -164.4 ps. These are the session's
-figures, not sign-off's.
+204.4 ps, where the scalar arcs gave -42.7 ps, and its slack falls from
++380.9 to +159.1 ps. The table is extended past its last point there, so
+the figure is not exact. The session's worst setup at SS stays at -47.6
+ps, and its worst hold at FF moves from -166.2 to -164.4 ps. Before the
+ECO stage the tables had moved the worst setup at SS from -47.5 to -68.5
+ps, at ``u_port0/rst_core_n``, whose slew is within its limit but slow.
+These are the session's figures, not sign-off's.
 
 The placement stage's design repair takes the limits up. On the same
 build's placed database (``3_place.odb``), read with the new views at SS
@@ -343,9 +345,9 @@ at SS and 223 at FF, with ``u_port0/test_mode`` worst at 998.2 ps.
 ``repair_design -slew_margin 20``, as the placement stage runs it, inserted
 218 buffers in 102 nets (0.1% more cell area), after which no partition
 pin is over its limit at either corner on the same estimate, and the worst
-setup at SS stays at +68.6 ps. The buffers were not legalized or routed,
-and the ECO stage's design repair, which reads the same views, was not run
-on them.
+setup at SS with ideal clocks stays at +68.6 ps. The buffers were not
+legalized or routed, and the ECO stage's design repair, which reads the
+same views, was not run on them.
 
 Two limits of the timing abstracts remain, and both were measured on the
 partition's database of r65 at FF without derates:
