@@ -479,8 +479,8 @@ Those that touch integration are:
   SS on ``desc_data[44]`` into the partitions' queues (r67). The
   partition's views now give every data input a slew limit and time its
   checks at the pin's transition (Views chapter), but the top has not been
-  built on them: its routed database at a6098d6, after the ECO stage, has
-  342 partition pins on 104 nets over their limit at SS;
+  built on them: r68's routed top after its first ECO round has 342
+  partition pins on 104 nets over their limit at SS;
 * ``clk_core`` skew across levels at the top (188.8 ps against 100),
   insertion to the partitions' registers (634.7 ps against 600) and skew
   inside each placed partition (82.9 to 86.7 ps against 80), all with the

@@ -84,8 +84,8 @@ whose cells carry no limit fails the merge.
 
 In the partition every data input reaches exactly one cell, an input
 buffer or a hold buffer near the pin, with the kit's limit of 320 ps, so
-the limits differ only by the wire. On the partition's ECO database at
-a6098d6 they are:
+the limits differ only by the wire. On the partition's ECO database of r68
+(a6098d6) they are:
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +117,9 @@ reach an input buffer further from the pin: ``eng_rx_valid`` (303 ps, 16.6
 ps of wire slew), ``grant_count[8]`` (313 ps) and ``rst_eng_n`` (314 ps).
 
 The top's views use the same script. Only its SS session was run, on the
-top's routed database at a6098d6 with the partition views above: it wrote
-1,151 limits from 257 to 319 ps (``parser_data[10]`` the tightest) and no
-limit on the 26 inputs that no cell reads (``apb_pwdata[31:9]`` and
+routed top of r68 (variant ``base``) with the partition views above. It
+wrote 1,151 limits from 257 to 319 ps (``parser_data[10]`` the tightest)
+and no limit on the 26 inputs that no cell reads (``apb_pwdata[31:9]`` and
 ``parser_data[2:0]``), in 14 minutes on 3 threads.
 
 Derates
@@ -172,8 +172,8 @@ Check tables
 the session's ideal edge on the input. A slower edge delays the data
 through the first cell, so the setup margin grows with the input's
 transition and the hold margin shrinks. From a zero transition to the
-input's limit they move as follows on the partition's ECO database at
-a6098d6, with the derates in place (1,208 arcs at each corner, half of
+input's limit they move as follows on the partition's ECO database of
+r68, with the derates in place (1,208 arcs at each corner, half of
 them setup):
 
 .. list-table::
@@ -231,9 +231,9 @@ Partition pins on the top
 
 The top's flow and sign-off read the limits from the partition's Liberty
 view like those of any cell, so design repair at placement, at global
-routing and in the ECO stage sees a net that breaks one. The top's
-database routed at a6098d6, after its ECO stage (flow variant ``eco``),
-was built on views without limits. Read with the new views, its extraction
+routing and in the ECO stage sees a net that breaks one. The top of r68,
+routed at a6098d6 and taken after its first ECO round (flow variant
+``eco``), was built on views without limits. Read with the new views, its extraction
 and the functional SDC as sign-off reads it, in one OpenROAD session at SS,
 TT and FF, it has these partition pins over their limit:
 

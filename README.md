@@ -169,10 +169,10 @@ with the pending key:
   to 1.5 ns of transition at SS (`u_port0/desc_data[44]`, r63). The
   partition's views now give every data input a `max_transition` (303 to
   319 ps) and time its checks at the pin's transition, so the top's design
-  repair and sign-off see these nets once the top is built on them. The
-  top routed at a6098d6, after its ECO stage, has 342 partition pins on 104
-  nets over their limit at SS with those views (Views, "Partition pins on
-  the top").
+  repair and sign-off see these nets once the top is built on them. r68's
+  routed top after its first ECO round has 342 partition pins on 104 nets
+  over their limit at SS with those views (Views, "Partition pins on the
+  top").
 - Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
   the pins against the interface specification's 180-cycle bound, which
   leaves out the FIFO crossings. Timed inside the block by
