@@ -116,11 +116,13 @@ The wire takes at most 4 ps from 298 of the inputs at SS. The other three
 reach an input buffer further from the pin: ``eng_rx_valid`` (303 ps, 16.6
 ps of wire slew), ``grant_count[8]`` (313 ps) and ``rst_eng_n`` (314 ps).
 
-The top's views use the same script. Only its SS session was run, on the
-routed top of r68 (variant ``base``) with the partition views above. It
-wrote 1,151 limits from 257 to 319 ps (``parser_data[10]`` the tightest)
-and no limit on the 26 inputs that no cell reads (``apb_pwdata[31:9]`` and
-``parser_data[2:0]``), in 14 minutes on 3 threads.
+The top's views use the same script. Its three sessions were run on the
+routed top of r68 (variant ``base``) with the partition views above, but
+not through ``make views``, so the read-back did not run. Each wrote 1,151
+limits, from 257 to 319 ps at SS and TT and from 256 ps at FF
+(``parser_data[10]`` the tightest), and no limit on the 26 inputs that no
+cell reads (``apb_pwdata[31:9]`` and ``parser_data[2:0]``). A session took
+14 to 15 minutes on 3 threads.
 
 Derates
 -------
