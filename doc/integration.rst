@@ -380,14 +380,14 @@ the real memories replace them.
 Figures
 -------
 
-Release 1.0 is commit 7c0b8b3. Its ``make signoff`` (run r62) built both
-levels from a clean checkout. The partition of r62 is byte-identical to
-r59's through detailed routing, and the top holds it. Run r67 then judged
-the top after its ECO stage and its threshold swaps on the same routed
-databases. The figures below are at SS unless stated, the partition's from
-r62 and the top's from r67, with its own checks on one stitched SPEF. The
-block is not signed off: the partition gives SIGNOFF PASS, the top SIGNOFF
-OPEN once its capacitance miss is on the pending list.
+Release 1.0 is commit 7c0b8b3 (run r62). Run r68 then built both levels
+again on the RTL whose partition request register takes reads first, with
+the partition views whose input check arcs carry the partition's derates
+(layouts and sign-off at 48545c2). The figures below are r68's, at SS
+unless stated, with the own checks on one stitched SPEF. The block is not
+signed off: the partition gives SIGNOFF PASS, the top SIGNOFF FAIL on a
+setup and a slew miss, and SIGNOFF OPEN once both are on the pending
+list.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -399,25 +399,21 @@ OPEN once its capacitance miss is on the pending list.
      - run
    * - ``clk_eng`` insertion and skew, partition alone
      - 350 ps, 80 ps
-     - 337.1 ps, 69.4 ps
-     - r62
+     - 330.0 ps, 53.1 ps
+     - r68
    * - ``clk_core`` insertion and skew, partition alone
      - 350 ps, 80 ps
-     - 332.9 ps, 84.3 ps
-     - r62
-   * - ``clk_eng[p]`` from the top pin to the port registers, and skew
-     - 80 ps skew
-     - 301.7 to 396.1 ps, 69.4 ps
-     - r62
+     - 337.2 ps, 82.1 ps
+     - r68
    * - ``clk_core`` from the top pin to the partitions' registers
      - 600 ps
-     - up to 634.7 ps
-     - r67
+     - 617.5 to 698.0 ps
+     - r68
    * - ``clk_core`` skew inside a partition in place, and across both
        levels
      - 80 ps, 100 ps
-     - 82.9 to 86.7 ps, 188.8 ps
-     - r67
+     - 82.2 to 85.2 ps, 291.7 ps
+     - r68
 
 .. list-table:: Level figures
    :header-rows: 1
@@ -425,28 +421,28 @@ OPEN once its capacitance miss is on the pending list.
 
    * - item
      - limit
-     - wps_port (r62)
-     - wps_top (r67)
+     - wps_port (r68)
+     - wps_top (r68)
    * - hold buffers, share of standard-cell area
      - under 8% (port), under 10% (top)
-     - 954 cells, 96.3 of 3,458.2 um2, 2.78%
-     - 2,897 cells, 268.8 of 4,495.1 um2, 5.98%
+     - 1,097 cells, 109.9 of 3,505.6 um2, 3.14%
+     - 2,878 cells, 274.8 of 4,410.1 um2, 6.23%
    * - SLVT cells
      - at most 25%
-     - 5.43%
-     - 11.28%
+     - 6.97%
+     - 11.78%
    * - static IR drop
      - 1% (port), 2% (top)
      - 0.55%
      - 0.80%
    * - power at TT, workload run (estimate)
      -
-     - 17.3 mW
-     - 241.7 mW (partitions counted with 17.3 mW each)
+     - 17.5 mW
+     - 243.2 mW (partitions counted with 17.5 mW each)
    * - sign-off
      - SIGNOFF PASS
      - PASS
-     - OPEN, see the README
+     - FAIL, OPEN with the pending list; see the README
 
 Open items
 ----------
@@ -455,33 +451,34 @@ The block is not signed off. Every miss stands in the pending list of the
 sign-off configuration with its figure, and the README lists them by class.
 Those that touch integration are:
 
-* in the partition, ``clk_core`` skew of 84.3 ps at SS against the 80 ps of
-  the specification (the project's own check; sign-off passes), and the
-  FIFO macro's read clock pin at 77.0 ps at TT, which no limit covers;
-* one pin over its capacitance limit at the top at FF (``place11155``,
-  driving ``desc_data[44]`` into five partitions, 92.39 fF against 92.16
-  fF);
+* in the partition, ``clk_core`` skew of 82.1 ps at SS against the 80 ps of
+  the specification and a Gray-bus spread of 207.9 ps against 200 ps (the
+  project's own checks; sign-off passes);
+* setup at the top, -23.3 ps on two scoreboard compares fed by the
+  partitions' ``prog_count`` outputs, and six compare inputs at 323.3 ps
+  of slew against 320 ps;
 * the engine clocks' ports at the top, which sign-off times from the clock
   port, because its mean clock arrival leaves the partitions' registers
-  out (a tool limitation): the engine inputs' hold (-232.1 ps at SS) and
-  the engine clocks' scan outputs' setup in func (-71.7 ps). Flat timing
+  out (a tool limitation): the engine inputs' hold (-262.5 ps at SS) and
+  the engine clocks' scan outputs' setup in func (-47.7 ps). Flat timing
   of both levels counts these budgets from the partitions' registers and
-  finds them met in func (engine inputs' hold +73.0 ps at SS, +19.9 ps at
-  FF; scan outputs' setup +381.0 ps). In shift the engine inputs read
-  -17.6 ps at SS there, because the ECO stage lengthens each engine mux's
+  finds them met in func (engine inputs' hold +61.7 ps at SS, +19.9 ps at
+  FF; scan outputs' setup +338.2 ps). In shift the engine inputs read
+  -0.1 ps at FF there, because the ECO stage lengthens each engine mux's
   ``scan_clk`` chain (by 3 to 7 tree buffers) so that the engine outputs
   meet their shift budgets, which delays the partitions' ``clk_eng``
   registers in shift only;
 * flat timing's other misses, on one stitched SPEF of the block: shift
-  hold -144.7 ps at FF on the partitions' own engine-to-core crossings;
+  hold -199.0 ps at FF on the partitions' own engine-to-core crossings (r68);
 * the top's descriptor nets reach the partitions' input pins with up to
-  1.5 ns of transition at SS, and flat timing finds func setup -390.4 ps at
-  SS on ``desc_data[44]`` into the partitions' queues (r67). The
+  1 ns of transition at SS (a session figure on r68), and flat timing
+  found func setup -390.4 ps at SS on ``desc_data[44]`` into the
+  partitions' queues in r67. The
   partition's views now give every data input a slew limit and time its
   checks at the pin's transition (Views chapter), but the top has not been
   built on them: r68's routed top after its first ECO round has 342
   partition pins on 104 nets over their limit at SS;
-* ``clk_core`` skew across levels at the top (188.8 ps against 100),
-  insertion to the partitions' registers (634.7 ps against 600) and skew
-  inside each placed partition (82.9 to 86.7 ps against 80), all with the
+* ``clk_core`` skew across levels at the top (291.7 ps against 100),
+  insertion to the partitions' registers (698.0 ps against 600) and skew
+  inside each placed partition (82.2 to 85.2 ps against 80), all with the
   top's clock wire into the partitions, and the partition's own skew.

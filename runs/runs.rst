@@ -641,3 +641,29 @@ estimates.
      - 4,495
      - 64.5%
      - ccf3ca0 (ECO), 484793f (sign-off)
+   * - r68
+     - 2026-12-26
+     - wps_port
+     - make signoff on the RTL whose request register takes reads first (d468641), rebuilt to GDS with its ECO stage; views with derated input checks; SIGNOFF PASS
+     - +3.4 (sign-off)
+     -
+     - +9.0 FF
+     - 0
+     - 0
+     - 22,776
+     - 3,506
+     - 59.1%
+     - 48545c2
+   * - r68
+     - 2026-12-26
+     - wps_top
+     - make signoff, rebuilt on r68's partition views; ECO with a 5% capacitance margin and hold repair held to the setup margin, then a second round without setup repair (two SIGSEGV trials), then 66 threshold swaps; setup and slew miss
+     - -23.3 (sign-off)
+     -
+     - -262.5 (engine inputs); shift met
+     - 0
+     - 0
+     - 30,878
+     - 4,410
+     - 64.5%
+     - a6098d6 (ECO), 4422225 (second round), 48545c2 (sign-off)

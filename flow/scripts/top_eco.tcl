@@ -583,15 +583,24 @@ if {$mode eq "func"} {
     set found {}
     foreach inst [$::block getInsts] {
       if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0]
-      foreach corner {SS TT FF} {
-        set scene [sta::find_scene $corner]
-        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 1], \
-          [$vertex slew_scenes_string fall $scene max 0 1])}]
-        if {$slew > $limit} {
-          lappend found $inst
-          break
+      # the net's loads count too: in r68 a BUFx5 met the limit at its own
+      # pin while its nine loads read 323.3 ps at SS
+      set output [get_pins [$inst getName]/Y]
+      set pins [concat [list $output] [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
+      set slow 0
+      foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        foreach corner {SS TT FF} {
+          set scene [sta::find_scene $corner]
+          set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 1], \
+            [$vertex slew_scenes_string fall $scene max 0 1])}]
+          if {$slew > $limit} {
+            set slow 1
+          }
         }
+      }
+      if {$slow} {
+        lappend found $inst
       }
     }
     return $found
