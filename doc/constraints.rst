@@ -373,9 +373,16 @@ The func pass times the nets that it changes on their old wires or as
 ideal wires, and the shift pass then routes them again. On the ``prog_``
 compares into ``u_scoreboard.grant_count`` routing took 15 to 42 ps of the
 repaired slack (runs r63 to r67), because the repair upsizes cells near the
-partitions' pins and their nets come back longer. The stage ``top-vt``
-therefore reads the ECO's routed and extracted result in sign-off's two
-modes and swaps the cells of the top's failing setup paths at SS to their
+partitions' pins and their nets come back longer, and 70 ps in r68, where
+new hold buffers on ``parser_data`` took 336 ps once their wires were in.
+A second round (``eco2``) therefore runs the same passes on the first
+round's routed and extracted result, where those nets have their wires.
+It repairs slew, capacitance and hold, and copies its source where it
+finds no violation. Its setup repair stopped with SIGSEGV in the global
+router (r66, and twice in r68, in the buffer removal move and in the
+threshold swap move's callback), so it repairs no setup. The stage
+``top-vt`` then reads the second round's routed and extracted result in
+sign-off's two modes and swaps the cells of the top's failing setup paths at SS to their
 SLVT twins. A twin has the same footprint and pin shapes, so no net is
 routed again and the extraction stands. A swap is kept only where hold at
 the top's registers stays at or above 0 ps at SS, TT and FF, and the shift

@@ -1,31 +1,31 @@
 name,figure,value
 wps_port,bench_grant_latency_ps,8897
 wps_port,bench_snapshot_cycles,184
-wps_port,cell_area_um2,3458.17
+wps_port,cell_area_um2,3505.62
 wps_port,core_area_um2,6956.41
 wps_port,die_area_um2,7138.83
-wps_port,excepted_endpoints,116
+wps_port,excepted_endpoints,120
 wps_port,exceptions,10
-wps_port,hold_slack_ns,0.007526
+wps_port,hold_slack_ns,0.008964
 wps_port,max_delays_ns,1.111
 wps_port,period_ns,1.111
-wps_port,power_mw,17.2537
-wps_port,setup_slack_ns,0.065622
-wps_port,synth_cells,20621
-wps_port,timed_endpoints,19341
-wps_port,wire_length_um,167835
+wps_port,power_mw,17.4786
+wps_port,setup_slack_ns,0.003426
+wps_port,synth_cells,20710
+wps_port,timed_endpoints,19343
+wps_port,wire_length_um,165038
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
-wps_top,cell_area_um2,4495.09
+wps_top,cell_area_um2,4410.13
 wps_top,core_area_um2,114687
 wps_top,die_area_um2,117762
 wps_top,excepted_endpoints,178
 wps_top,exceptions,10
-wps_top,hold_slack_ns,-0.232122
+wps_top,hold_slack_ns,-0.262541
 wps_top,max_delays_ns,1.111
 wps_top,period_ns,1.111
-wps_top,power_mw,241.67
-wps_top,setup_slack_ns,-0.071654
+wps_top,power_mw,243.166
+wps_top,setup_slack_ns,-0.047675
 wps_top,synth_cells,22894
 wps_top,timed_endpoints,27622
-wps_top,wire_length_um,748286
+wps_top,wire_length_um,718282
