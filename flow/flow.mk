@@ -315,8 +315,8 @@ check-floorplan-selftest: port-place
 top-vt-selftest: $(FLOW_BUILD)/wps_top/done/vt
 	rm -rf $(FLOW_SELFTEST)/vt && mkdir -p $(FLOW_SELFTEST)/vt
 	echo 'set_clock_uncertainty -hold 200 [all_clocks]' > $(FLOW_SELFTEST)/vt/hold.tcl
-	! $(call flow_orfs,wps_top) NUM_CORES=2 FLOW_VARIANT=vt_selftest WPS_VT_SOURCE=$(TOP_ECO_RESULTS) \
-		WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/eco/eco_liberty WPS_VT_MODE=shift \
+	! $(call flow_orfs,wps_top) NUM_CORES=2 FLOW_VARIANT=vt_selftest WPS_VT_SOURCE=$(FLOW_BUILD)/wps_top/results/asap7/wps_top/$(TOP_VT_FROM) \
+		WPS_VT_LIBERTY=$(FLOW_BUILD)/wps_top/objects/asap7/wps_top/$(TOP_VT_FROM)/eco_liberty WPS_VT_MODE=shift \
 		WPS_VT_FUNC_DB=$(TOP_VT_RESULTS)/6_0_vt_func.odb WPS_VT_INJECT=$(FLOW_SELFTEST)/vt/hold.tcl \
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/top_vt.tcl RUN_LOG_NAME_STEM=6_0_vt_shift run > $(FLOW_SELFTEST)/vt/shift.log 2>&1
 	grep -E 'FLW-0048\] shift hold at SS is -' $(FLOW_SELFTEST)/vt/shift.log

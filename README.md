@@ -32,7 +32,9 @@ Both levels were built again (at `48545c2`). r68 gives **SIGNOFF PASS for
 `wps_port`** (27 checks) and **SIGNOFF FAIL for `wps_top`** on two new
 misses, setup on two scoreboard compares (-23.3 ps at SS) and slew on six
 compare inputs (323.3 ps against 320 ps). With both on the pending list,
-the top's sign-off on the same build reads **SIGNOFF_REPLACE**. The block is
+the top's sign-off on the same build reads **SIGNOFF OPEN** (25 checks
+pass; slack, electrical and goals are open, each miss on the list, two
+of them `tool:` rows). The block is
 therefore **not signed off**, and `signoff run --release` was not run.
 
 The previous layouts (r67, partition of r59) met setup at the top (+9.3 ps)
