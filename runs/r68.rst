@@ -99,7 +99,11 @@ The capacitance miss is gone. The worst setup path leaves ``u_port0``
 43.4 fF, and then a NAND2x2 takes 162.2 ps. The slew miss is on the nine
 compare inputs of ``net10713``. Its driver ``place10718`` (BUFx5) keeps
 within the 304 ps that the ECO's slew step allows at a driver's own pin,
-and the wire adds the rest. Both misses went into ``signoff/pending``.
+and the wire adds the rest. Both misses went into ``signoff/pending``
+(1aa53dc), and the top's sign-off ran again on the same build with that
+list::
+
+    SIGNOFF OPEN wps_top (not signed off): 25 passed; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 .. list-table:: The top at SS unless stated, in sign-off
    :header-rows: 1
@@ -189,7 +193,12 @@ layout yet. Read on r68's result in a session, the new slew step finds
 most of the others drive descriptor nets into the partitions, which the
 views' new limits hand to the placement's repair. The placement's design repair took the 342 partition pins over
 their new limits in a session on r68's placed top only (218 buffers). The
-threshold-swap stage's hold guard again refused no swap. ``make views``
+threshold-swap stage's hold guard again refused no swap. Its
+shift-session guard was seen to stop the stage on r68's second round with
+200 ps of hold uncertainty (``[ERROR FLW-0048] shift hold at SS is
+-184.4678861483631 ps after 66 swaps``), run by hand with the self-test's
+settings, since ``make top-vt-selftest`` would first build the ECO again
+for its changed slew step. ``make views``
 was not run on r68.
 
 The pictures (``img/r68_wps_port.png``, ``img/r68_wps_top.png``) show the
