@@ -125,9 +125,12 @@ PORT_ABSTRACT_STEM = 6_final
 $(FLOW_BUILD)/wps_port/done/abstract: private export FLOW_VARIANT = eco
 endif
 
-$(FLOW_BUILD)/wps_port/keys/abstract: FORCE $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM)
+# the scripts are in the key, since a date alone does not rerun a stage in a
+# build folder that a later session gets back
+PORT_ABSTRACT_INPUTS = $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py
+$(FLOW_BUILD)/wps_port/keys/abstract: FORCE $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM) $(PORT_ABSTRACT_INPUTS)
 	@mkdir -p $(@D)
-	@{ cat $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM); echo $(PORT_ABSTRACT_FROM); } | sha256sum > $@.new
+	@{ cat $(PORT_ABSTRACT_INPUTS) $(FLOW_BUILD)/wps_port/done/$(PORT_ABSTRACT_FROM); echo $(PORT_ABSTRACT_FROM); } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -135,7 +138,7 @@ PORT_VIEWS = $(FLOW_BUILD)/wps_port/views
 port_abstract = $(call flow_orfs,wps_port) CORNERS=$(1) ABSTRACT_SOURCE=$(PORT_ABSTRACT_STEM) \
 	WPS_VIEWS=$(PORT_VIEWS) RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
 
-$(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py
+$(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract
 	$(call port_abstract,slow)
 	$(call port_abstract,typical)
 	$(call port_abstract,fast)

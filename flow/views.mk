@@ -15,10 +15,12 @@ views_source = $(call views_results,$(1),$(call views_variant,$(1)))
 views_inputs = $(addprefix $(call views_source,$(1))/6_final,.odb .spef .gds .v)
 views_outputs = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .spef $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=.%.sdc))
 
-# a level's views are written again when its variant or a database changes
+# a level's views are written again when its variant, a database, a script or
+# a constraint changes in content
 $(VIEWS_LEVELS:%=$(VIEWS)/%.key): $(VIEWS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(call views_variant,$*); stat -c '%n %s %Y' $(call views_inputs,$*) 2>&1 || true; } > $@.new
+	@{ echo $(call views_variant,$*); sha256sum $(call views_inputs,$*) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py \
+	  $(VIEWS_ROOT)/constraints/$*.func.sdc $(VIEWS_ROOT)/constraints/$*.shift.sdc 2>&1 || true; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
