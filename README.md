@@ -65,6 +65,10 @@ corrected at `d214f0d` and the request register's order at `d468641`
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. Both levels' figures are
 r68's (layouts and sign-off at `48545c2`) unless another run is named.
+The commits after `48545c2` add the pending rows and records of r68, the
+views' slew limits and check tables, the ECO's slew step at the loads, the
+self-test's source, and stage keys that hash the abstract's scripts and
+the hand-off views' inputs by content; none of them is in r68's layouts.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
