@@ -168,8 +168,11 @@ TOP_RESULTS = $(call FLOW_RESULTS,wps_top)
 TOP_RTL = $(or $(WPS_TOP_RTL),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 TOP_SDC = $(FLOW_ROOT)/constraints/wps_top.func.sdc
 
-# the top's netlist needs no partition views; its database does. its SDC
-# enters the database with the floorplan (do-1_synth), so it keys that stage.
+# the top's netlist needs no partition views; its database does, and every
+# later stage times it on their Liberty, so the views key each stage from
+# the floorplan on (a floorplan that the new views leave unchanged would
+# otherwise keep the old placement). its SDC enters the database with the
+# floorplan (do-1_synth), so it keys that stage.
 $(eval $(call flow_stage,wps_top,synth,,do-yosys-canonicalize do-yosys,\
 	$(call flow_settings,wps_top,synth) $(TOP_RTL) $(TOP_SDC) $(FLOW_SCRIPTS)/top_canonicalize.tcl,\
 	$(TOP_RESULTS)/1_2_yosys.v))
@@ -178,18 +181,18 @@ $(eval $(call flow_stage,wps_top,floorplan,synth,do-1_synth do-floorplan,\
 	$(call flow_settings,wps_top,floorplan) $(TOP_SDC) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,\
 	$(TOP_RESULTS)/2_floorplan.odb))
 $(eval $(call flow_stage,wps_top,place,floorplan,do-place,\
-	$(call flow_settings,wps_top,place) $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
+	$(call flow_settings,wps_top,place) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl,\
 	$(TOP_RESULTS)/3_place.odb))
 
 $(eval $(call flow_stage,wps_top,cts,place,do-cts,\
-	$(call flow_settings,wps_top,cts) $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl $(FLOW_SCRIPTS)/top_tree_balance.tcl $(FLOW_SCRIPTS)/top_test_clocks.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc,\
+	$(call flow_settings,wps_top,cts) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_pre_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl $(FLOW_SCRIPTS)/top_tree_balance.tcl $(FLOW_SCRIPTS)/top_test_clocks.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc,\
 	$(TOP_RESULTS)/4_cts.odb))
 # detailed routing starts from the global route that was judged
 $(eval $(call flow_stage,wps_top,grt,cts,do-5_1_grt,\
-	$(TOP_CONFIG) $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_global_route_spef.tcl $(FLOW_SCRIPTS)/top_tree_balance.tcl $(FLOW_SCRIPTS)/top_test_clocks.tcl,\
+	$(TOP_CONFIG) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_global_route_spef.tcl $(FLOW_SCRIPTS)/top_tree_balance.tcl $(FLOW_SCRIPTS)/top_test_clocks.tcl,\
 	$(TOP_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,wps_top,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
-	$(TOP_CONFIG),\
+	$(TOP_CONFIG) $(FLOW_BUILD)/wps_port/done/abstract,\
 	$(TOP_RESULTS)/5_route.odb))
 # the partitions' layout comes from the routed partition's GDS, the ECO's
 # where the top is built on the ECO's views
@@ -197,7 +200,7 @@ PORT_GDS = $(if $(filter eco,$(PORT_ABSTRACT_FROM)),$(PORT_ECO_RESULTS),$(PORT_R
 $(PORT_RESULTS)/6_final.gds: $(FLOW_BUILD)/wps_port/done/final
 $(PORT_ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/wps_port/done/eco
 $(eval $(call flow_stage,wps_top,final,route,ADDITIONAL_GDS=$(PORT_GDS) do-finish do-gds,\
-	$(TOP_CONFIG) $(FLOW_SCRIPTS)/top_final_rc.tcl $(FLOW_SCRIPTS)/top_final_report.tcl $(PORT_GDS),\
+	$(TOP_CONFIG) $(FLOW_BUILD)/wps_port/done/abstract $(FLOW_SCRIPTS)/top_final_rc.tcl $(FLOW_SCRIPTS)/top_final_report.tcl $(PORT_GDS),\
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds))
 
 # ECO on the routed top, as the partition's: its own flow variant, the final
