@@ -32,10 +32,15 @@ $(FLOW_BUILD)/$(1)/keys/$(2): FORCE $(5) $(if $(3),$(FLOW_BUILD)/$(1)/done/$(3))
 $(FLOW_BUILD)/$(1)/done/$(2): $(FLOW_BUILD)/$(1)/keys/$(2)
 	$(call flow_orfs,$(1)) $(4)
 	@mkdir -p $$(@D)
-	sha256sum $(6) > $$@
+	$(call flow_sum,$(6)) > $$@
 endef
 
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+# a done file lists its outputs' hashes with paths from the checkout's root,
+# so that a build folder keeps its stages in another checkout (a worktree
+# under another path); with whole paths, every later key changed there
+flow_sum = cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1))
 
 # the settings that a stage reads are its level's config up to the next
 # stage's section, so that later settings leave earlier stages alone. ORFS
@@ -109,7 +114,7 @@ $(FLOW_BUILD)/wps_port/done/eco: $(FLOW_BUILD)/wps_port/keys/eco
 		RUN_SCRIPT=$(FLOW_SCRIPTS)/port_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	if [ -f $(PORT_ECO_RESULTS)/6_1_fill.odb ]; then $(port_eco) do-6_report do-gds; fi
 	@mkdir -p $(@D)
-	sha256sum $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef > $@
+	$(call flow_sum,$(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef) > $@
 
 .PHONY: port-eco
 port-eco: $(FLOW_BUILD)/wps_port/done/eco
@@ -142,7 +147,7 @@ $(FLOW_BUILD)/wps_port/done/abstract: $(FLOW_BUILD)/wps_port/keys/abstract
 	$(call port_abstract,slow)
 	$(call port_abstract,typical)
 	$(call port_abstract,fast)
-	sha256sum $(PORT_VIEWS)/wps_port.lef $(foreach corner,fast slow typical,$(PORT_VIEWS)/wps_port_$(corner).lib) > $@
+	$(call flow_sum,$(PORT_VIEWS)/wps_port.lef $(foreach corner,fast slow typical,$(PORT_VIEWS)/wps_port_$(corner).lib)) > $@
 
 # timing, clock latency and skew of a stage's database at each corner
 PORT_REPORT_STAGE ?= cts
@@ -233,7 +238,7 @@ $(FLOW_BUILD)/wps_top/done/$(1): $(FLOW_BUILD)/wps_top/keys/$(1)
 	if [ -f $(2)/6_1_fill.odb ]; then \
 		$$(call top_eco,$(1)) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds; fi
 	@mkdir -p $$(@D)
-	sha256sum $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.spef > $$@
+	$(call flow_sum,$(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.spef) > $$@
 endef
 top_eco = $(call flow_orfs,wps_top) NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(1)
 
@@ -272,7 +277,7 @@ $(FLOW_BUILD)/wps_top/done/vt: $(FLOW_BUILD)/wps_top/keys/vt
 	$(top_vt) WPS_VT_MODE=shift RUN_SCRIPT=$(FLOW_SCRIPTS)/top_vt.tcl RUN_LOG_NAME_STEM=6_0_vt_shift run
 	$(top_vt) ADDITIONAL_GDS=$(PORT_GDS) do-6_report do-gds
 	@mkdir -p $(@D)
-	sha256sum $(TOP_VT_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_final.gds $(TOP_VT_RESULTS)/6_final.spef > $@
+	$(call flow_sum,$(TOP_VT_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_final.gds $(TOP_VT_RESULTS)/6_final.spef) > $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-vt
 top-synth: $(FLOW_BUILD)/wps_top/done/synth

@@ -19,8 +19,8 @@ views_outputs = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .spef $(VIEWS_CORNER
 # a constraint changes in content
 $(VIEWS_LEVELS:%=$(VIEWS)/%.key): $(VIEWS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(call views_variant,$*); sha256sum $(call views_inputs,$*) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py \
-	  $(VIEWS_ROOT)/constraints/$*.func.sdc $(VIEWS_ROOT)/constraints/$*.shift.sdc 2>&1 || true; } > $@.new
+	@{ echo $(call views_variant,$*); cd $(VIEWS_ROOT) && sha256sum $(patsubst $(VIEWS_ROOT)/%,%,$(call views_inputs,$*) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/view_checks.py \
+	  $(VIEWS_ROOT)/constraints/$*.func.sdc $(VIEWS_ROOT)/constraints/$*.shift.sdc) 2>&1 || true; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
