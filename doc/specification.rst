@@ -225,7 +225,13 @@ the M5 wires beneath them that the estimate leaves out.
 Both trees of a partition are built to one latency target. After the tree
 builder has run, every branch whose latest leaf falls short of the latest
 ``clk_core`` leaf by a whole buffer delay gets a chain of the tree's own
-buffer ahead of it, gated branches and the engine clock's root included.
+buffer ahead of it, gated branches and the engine clock's root included,
+and a branch still short by most of a smaller buffer's delay gets up to
+two of those ahead of its tree buffer. A chain ahead of a single load
+stands at that load, so that the tree's own buffer still drives the long
+wire and the chain a short one; placed at the driver instead, the smaller
+buffers drove up to 33 um of wire and came out up to 30 ps longer routed
+than at the tree stage (r72).
 In shift mode, where ``scan_clk`` reaches both pins of a partition at the
 same time, the partition's registers then see one arrival, and the top has
 only its pins to balance.

@@ -85,7 +85,15 @@ proc wps_walk {net arrivals} {
   return [list $latest $children [expr {$sinks + $count}] $mean]
 }
 
-# a chain of buffers ahead of the loads of a net, every load by default
+# a chain of buffers ahead of the loads of a net, every load by default.
+# A chain ahead of a single load stands at that load, so that the net's own
+# driver still drives the net's wire and the chain a short one; ahead of
+# several loads it stands at the driver. Placed at the driver, a fine cell
+# (BUFx6f) drove up to 33 um of wire to the one tree buffer that it feeds
+# and added 20 to 29 ps after routing, with a slower edge at that buffer,
+# against the 16.3 ps measured at the tree stage; a whole-step cell there
+# drove 9 ps of wire (r72's partition: one CTX-buffer entry's registers at
+# 305 to 358 ps, the clk_core skew 98.6 ps).
 proc wps_delay_loads {net cells {loads ""} {master ""}} {
   if {$master eq ""} {
     set master $::wps_balance_master
@@ -98,7 +106,9 @@ proc wps_delay_loads {net cells {loads ""} {master ""}} {
     }
   }
   set driver [wps_driver $net]
-  if {$driver ne ""} {
+  if {[llength $loads] == 1} {
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+  } elseif {$driver ne ""} {
     lassign [[$driver getInst] getLocation] x y
   } else {
     set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
