@@ -719,3 +719,29 @@ estimates.
      - 4,439
      - 64.5%
      - 9c51a0d
+   * - r74
+     - 2026-12-27
+     - wps_top
+     - make signoff on r72's partition with the global route's 95 ps setup margin and resistance-aware layer assignment, stopped before the ECO stage; the routed base signed off by hand (SIGNOFF FAIL, 26 passed); compares -3.2 ps, clock-pin slew and output hold in shift met
+     - -3.2 (sign-off, compares, base)
+     -
+     - -263.0 (engine inputs); shift -95.9 (no ECO)
+     - 0
+     - 0
+     - 30,176
+     - 4,372
+     - 64.5%
+     - b10c0ca
+   * - r74 trial
+     - 2026-12-27
+     - wps_port
+     - r72's placement with the tree balance's single-load chains at their load (7402e73), routed without its ECO stage; clk_core skew 82.9 ps, insertion 343.9 ps (own check)
+     - +26.7 (flow report)
+     -
+     - -0.7 (no ECO)
+     - 0
+     - 0
+     - 24,224
+     - 3,551
+     - 59.1%
+     - 7402e73

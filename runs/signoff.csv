@@ -16,16 +16,16 @@ wps_port,timed_endpoints,19342
 wps_port,wire_length_um,169645
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
-wps_top,cell_area_um2,4438.57
+wps_top,cell_area_um2,4372.18
 wps_top,core_area_um2,114687
 wps_top,die_area_um2,117762
 wps_top,excepted_endpoints,178
 wps_top,exceptions,10
-wps_top,hold_slack_ns,-0.262691
+wps_top,hold_slack_ns,-0.263014
 wps_top,max_delays_ns,1.111
 wps_top,period_ns,1.111
-wps_top,power_mw,244.185
-wps_top,setup_slack_ns,-0.040349
+wps_top,power_mw,243.976
+wps_top,setup_slack_ns,-0.017129
 wps_top,synth_cells,22894
 wps_top,timed_endpoints,27622
-wps_top,wire_length_um,734542
+wps_top,wire_length_um,712622

@@ -24,59 +24,55 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-Release 1.0 is commit `7c0b8b3` (run r62). The latest run, r73 (at
-`9c51a0d`), rebuilt the top from its tree stage on r72's partition, with
-the top's global-route balance counting the partitions' registers 40 ps
-later, the gap that r72 measured between global route and the routed
-layout. The partition was signed off again inside the run: **SIGNOFF PASS
-for `wps_port`** (27 checks; setup +17.9 ps at SS, hold +4.4 ps at FF; its
-layout is r72's, at `47c0e86`, with every Gray bus within 115.3 to 134.3 ps
-of spread). The top was routed and extracted, and `make signoff` was
-stopped before the top's ECO stage, which would not have finished inside
-the session; the routed top before its ECO was signed off by hand on the
-same commit and reads **SIGNOFF FAIL** (25 checks pass; setup -40.3 ps on
-21 of the scoreboard's compares; shift hold, output hold, slew and
-clock-pin slew, which the ECO stage repairs; the two `tool:` rows). The
+Release 1.0 is commit `7c0b8b3` (run r62). The latest run, r74 (at
+`b10c0ca`), rebuilt the top on r72's partition with the global route's
+setup margin at the gap measured in r73 (95 ps) and the router's
+resistance-aware layer assignment; its floorplan, placement and tree
+stage are r73's, bit for bit. The partition was signed off inside the
+run: **SIGNOFF PASS for `wps_port`** (28 checks; setup +17.9 ps at SS,
+hold +4.4 ps at FF; r72's layout, at `47c0e86`). The top was routed and
+extracted, and `make signoff` was stopped before the top's ECO stage,
+which would not have finished inside the session; the routed top before
+its ECO was signed off by hand on the same commit and reads **SIGNOFF
+FAIL** (26 checks pass; setup -3.2 ps on two of the scoreboard's
+compares; slew on 33 data pins at SS and 3 to 4 at TT and FF; shift hold
+on `rst_core_n`, which the ECO stage repairs; the two `tool:` rows). The
 last top that went through its ECO is r68's (SIGNOFF OPEN with its
 pending rows, 25 checks). The block is therefore **not signed off**, and
 `signoff run --release` was not run.
 
-r73 brings `clk_core` insertion to the partitions' registers within the
-600 ps on all eight partitions (579.3 to 590.6 ps at SS; r72: 624.5 to
-636.0 ps) and skew across both levels to 142.9 ps (r72: 191.6 ps; limit
-100), on the routed top before its ECO. The compares improved from
--86.1 ps to -40.3 ps; they read +52.2 ps at global route, 92.5 ps above
-the routed figure (40.7 ps of clock and 51.8 ps of data wire that the
-stage's timing still leaves out), so the global route's setup margin is
-now that gap, 95 ps (`d073670`; +93.3 ps on the compares at global route
-in a trial on r73's tree-stage database, not routed). A second trial there
-with the router's resistance-aware layer assignment put the top's clock
-nets and the compares' long nets on M6 and M7, brought the top's
-registers to 484.9 to 550.4 ps before the balance (517.8 to 610.9 ps
-without it) and took 401 hold buffers instead of 1,434; it is in the
-top's settings too (`4cdf080`), judged at global route only. The hold-buffer
-share at the top rose from 4.98% to 6.29% (limit under 10%). The
-partition's own `clk_core` tree stays over its limits (98.6 ps of skew
-against 80, 360.3 ps of insertion against 350).
+r74 brings the compares from -40.3 ps on 21 endpoints (r73) to -3.2 ps on
+2, with the gap between global route and the routed layout down from 92.5
+to 74.5 ps; clock-pin slew at TT and output hold in shift now pass before
+the ECO stage, and the hold buffers fell to 4.70% of the cell area (r73:
+6.29%). `clk_core` insertion to the partitions' registers stays within
+600 ps (578.9 to 591.7 ps at SS); skew across both levels reads 157.3 ps
+(r73: 142.9 ps; limit 100), since the top's own registers spread 58 ps
+once routed. The partition's own `clk_core` tree stays over its limits in
+r72's layout (98.6 ps of skew against 80, 360.3 ps of insertion against
+350). Its tree balance now stands a chain ahead of a single load at that
+load (`7402e73`): in a trial on r72's placement, routed without its ECO
+stage, that took the insertion to 343.9 ps and the skew to 82.9 ps (r72's
+routed partition before its ECO, same check: 358.4 and 97.1 ps); the
+partition has not yet been rebuilt and signed off with it.
 
 The own checks of scan shift, reset, context tables and the snapshot load
 (167 cycles at worst in every run, against 180) passed on r68 and were not
-run on r72 or r73. The RTL is frozen at `fb59cce`, with two changes after
+run on r72, r73 or r74. The RTL is frozen at `fb59cce`, with two changes after
 the freeze, the VVC context table corrected at `d214f0d` and the request
 register's order at `d468641` (specification, "RTL freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
 commit is the one whose files the run used. The partition's figures are
-r72's (at `47c0e86`, signed off again in r73 with the same result); the
-top's before its ECO stage are r73's (at `9c51a0d`); the top's after its
-ECO stage, flat timing and the function figures are r68's (at `48545c2`)
-unless another run is named. Main merges `9c51a0d` and adds after it the
-run record of r73, the pending rows and this page brought to r73, and the
-global route's 95 ps setup margin (`d073670`) and resistance-aware layer
-assignment (`4cdf080`), both judged at global route only; main's partition
-settings set the Gray-bus list once (`84ae3bf`, the same six buses), so a
-build of main runs the partition again from placement, and its placement,
-tree-stage and global-route databases hash the same as r72's.
+r72's (at `47c0e86`, signed off again in r73 and r74 with the same
+result); the top's before its ECO stage are r74's (at `b10c0ca`); the
+top's after its ECO stage, flat timing and the function figures are
+r68's (at `48545c2`) unless another run is named. Main adds after
+`b10c0ca` the run record of r74, the pending rows and this page brought to
+r74, the partition's balance chains at their single load (`7402e73`,
+judged in a routed trial only) and done files keyed by paths from the
+checkout's root (`b076ff8`); a build of main runs the partition again
+from its tree stage.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
@@ -87,16 +83,16 @@ tree-stage and global-route databases hash the same as r72's.
 | utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 59.1% / 64.5% after routing | r68 |
 | setup WNS at SS, routed, `wps_port` | 0 | +17.9 ps (r68: +3.4 ps) | r72 |
 | hold WNS, routed, `wps_port` | 0 | +4.4 ps (FF) | r72 |
-| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -40.3 ps on 21 compares in r73 (r72: -86.1 ps on 57) | r68, r73 |
+| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -3.2 ps on 2 compares in r74 (r73: -40.3 ps on 21, r72: -86.1 ps on 57), output setup -17.1 ps (`tool:`) | r68, r74 |
 | hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -262.5 ps func SS, -166.0 ps FF (engine inputs alone, `tool:`; flat +61.7 ps SS); shift +6.0 ps SS, +13.4 ps TT, +9.9 ps FF | r68 |
-| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS | r68 |
+| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS; before its ECO 33 pins at SS up to 341.0 ps and 4 at TT up to 327.6 ps (r74) | r68, r74 |
 | flat timing of both levels, one stitched SPEF | no negative slack | func setup -168.1 ps SS (engine clocks' scan inputs, the `tool:` rows' cause), -23.8 ps on the compares; func hold +16.6 ps SS, -0.8 ps FF; shift hold -170.8 ps SS, -199.0 ps FF (partitions' Gray crossings) | r68 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 956, 2.73% (r72) / 2,878, 6.23% (r68; before its ECO 3,152, 6.29% in r73, 2,313, 4.98% in r72) | r72, r68, r73 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 6.93% (r72) / 11.78% (r68) | r72, r68 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 956, 2.73% (r72) / 2,878, 6.23% (r68; before its ECO 2,140, 4.70% in r74, 3,152, 6.29% in r73) | r72, r68, r74 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 6.93% (r72) / 11.78% (r68; before its ECO 13.73% in r74) | r72, r68, r74 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 339.5 ps, 62.1 ps at SS | r72 |
-| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 360.3 ps, 98.6 ps at SS (61.0 ps at the late derate alone; r68: 337.2 and 82.1 ps) | r72 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 579.3 to 590.6 ps, 142.9 ps at SS, the top before its ECO (r72: 624.5 to 636.0 and 191.6 ps; r68 after its ECO: 617.5 to 698.0 and 291.7 ps) | r73 |
-| `clk_core` skew inside a partition in place | 80 ps | 98.3 ps at SS | r73 (r72: 98.3 to 98.4 ps) |
+| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 360.3 ps, 98.6 ps at SS (61.0 ps at the late derate alone; r68: 337.2 and 82.1 ps); trial of `7402e73` before its ECO: 343.9 ps, 82.9 ps | r72, r74 trial |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 578.9 to 591.7 ps, 157.3 ps at SS, the top before its ECO (r73: 579.3 to 590.6 and 142.9 ps; r68 after its ECO: 617.5 to 698.0 and 291.7 ps) | r74 |
+| `clk_core` skew inside a partition in place | 80 ps | 98.3 to 98.4 ps at SS | r74 (r73: 98.3 ps) |
 | clock-pin slew at TT | 60 ps | 44.6 ps partition; 54.5 ps at the top | r68 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 134.3 ps (`u_eng.u_grant_sync`; r68: 207.9 ps), 203.0 ps | r72 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r68 |
@@ -141,14 +137,25 @@ key:
   optimistic (40.7 ps of clock, 51.8 ps of data wire on two long nets that
   run partly on M2 and M3), so the margin is now 95 ps (+93.3 ps at global
   route in a trial, not routed). The global route's resistance-aware
-  layer assignment now puts these nets on M6 and M7 (`4cdf080`; trial at
-  global route, +95.0 ps there); the routed figure is still to come.
+  layer assignment now puts these nets on M6 and M7 (`4cdf080`). r74,
+  routed with both before its ECO: -3.2 ps on 2 compares (`u_port7/prog_count[1]`
+  to `grant_count[2]`); `grant_count[69]` reads +98.0 ps at global route
+  and +23.5 ps routed, a gap of 74.5 ps (31.1 ps of clock, 43.4 ps of
+  data). The ECO stage's setup pass has not been run on it.
 - Slew at the top (`wps_top:electrical:slew/*/SS`, new in r68): six
   compare inputs on one net at 323.3 ps against 320 ps at SS. The ECO's
   slew step judged a buffer by its own pin, and the wire to its nine loads
   added the rest. The step now judges the loads as well (in no layout yet).
 - Partition `clk_core` skew (`clock_skew_port`, own check): 98.6 ps at SS
   against 80 in r72, with 360.3 ps of insertion against 350 (r68: 82.1 ps).
+  The fine pass's BUFx6f cells stood at the upstream driver and drove up
+  to 33 um of wire to the one buffer each feeds (20 to 29 ps routed, 16.3
+  estimated); `7402e73` stands a chain ahead of a single load at that
+  load, and a routed trial on r72's placement (no ECO) read 82.9 ps and
+  343.9 ps (r72 before its ECO, same check: 97.1 and 358.4 ps). A second
+  balance at the partition's global route was tried again (r74, branch
+  `port-grt-balance`) and not taken: the global route's arrivals moved 10
+  to 30 ps a leaf under incremental placement and rerouting.
   Attempts: r53 (100.3 ps), r59 (84.3 ps), r58 (a second balance on
   global-route parasitics, 74.1 ps on a calibrated estimate, 50 ps of setup
   lost, not routed), r72 (a fine pass of BUFx6f at the end of the tree
@@ -165,7 +172,7 @@ key:
   than r67's -232.1 ps since the views derate their check arcs) and the
   engine clocks' scan outputs' setup (`wps_top:slack:output_setup/func/SS`,
   8 outputs, -47.7 ps at SS). Both were tried again with signoff 1.6d in
-  r65, r67, r68, r72 and r73 (routed before the ECO: -262.7 ps and -39.9 ps) and still stand. The project's flat timing counts these
+  r65, r67, r68, r72, r73 and r74 (routed before the ECO: -263.0 ps and -17.1 ps) and still stand. The project's flat timing counts these
   budgets from the partitions' registers and stands in: in func the engine
   inputs hold by +61.7 ps at SS, and the scan outputs meet setup by +338.2
   ps at SS.
@@ -187,7 +194,11 @@ key:
   top's design repair buffers these nets and sign-off judges the pins; in
   a session on r68's placed top the repair inserted 218 buffers on 102
   nets and left no pin over. That is in no layout yet.
-- Top clock tree (`clock_tree_top`, own check, stitched SPEF): in r73,
+- Top clock tree (`clock_tree_top`, own check, stitched SPEF): in r74,
+  the top routed with resistance-aware layers before its ECO, skew across
+  both levels 157.3 ps at SS from the top's earliest register (428.4 ps)
+  to the partitions' latest (591.7 ps); the top's registers spread 36 ps
+  at global route and 58 ps routed. In r73,
   read on the routed top before its ECO, skew across both levels 142.9 ps
   at SS against 100, from the top's earliest register (441.8 ps) to the
   partitions' latest (590.6 ps, the partition's own miss), and insertion
