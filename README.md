@@ -198,7 +198,10 @@ key:
   the top routed with resistance-aware layers before its ECO, skew across
   both levels 157.3 ps at SS from the top's earliest register (428.4 ps)
   to the partitions' latest (591.7 ps); the top's registers spread 36 ps
-  at global route and 58 ps routed. In r73,
+  at global route and 58 ps routed. The earliest sits behind a clock
+  gate whose ICGx1 drives 12.5 to 15.4 fF of wire to its branch's first
+  buffer, 17.5 ps faster routed than the global route reads it, so the
+  balance there padded that branch for time that routing took back. In r73,
   read on the routed top before its ECO, skew across both levels 142.9 ps
   at SS against 100, from the top's earliest register (441.8 ps) to the
   partitions' latest (590.6 ps, the partition's own miss), and insertion
