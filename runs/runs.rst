@@ -745,3 +745,42 @@ estimates.
      - 3,551
      - 59.1%
      - 7402e73
+   * - r75
+     - 2026-12-27
+     - wps_port
+     - make signoff at bf2f5e5: the partition with its balance chains at their load (7402e73) through its ECO stage and views; SIGNOFF PASS (28); clk_core skew 83.4 ps (limit 80), insertion 345.0 ps (own check)
+     - +26.5 (sign-off)
+     -
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 22,816
+     - 3,512
+     - 59.1%
+     - bf2f5e5
+   * - r75
+     - 2026-12-27
+     - wps_top
+     - make signoff at bf2f5e5, the top on r75's partition views, stopped in its ECO stage; the routed base signed off by hand; skew across both levels 139.8 ps, insertion 561.0 to 574.8 ps (own check)
+     - -1.7 (sign-off, compares, base)
+     -
+     - -260.9 (engine inputs); shift -88.0 (no ECO)
+     - 0
+     - 0
+     - 30,383
+     - 4,393
+     - 64.4%
+     - bf2f5e5
+   * - r75 trial
+     - 2026-12-27
+     - wps_top
+     - r74's placement with the top's 57 ICGx1 swapped for ICGx3 before the tree; tree stage and global route only; gate delays halved, the top's registers 503.8 to 547.5 ps at global route (r74: 514.1 to 550.4); not taken
+     - -27.7 (global route, scan outputs)
+     -
+     - +10.0
+     - 0
+     -
+     -
+     -
+     -
+     - bf2f5e5+

@@ -1,31 +1,31 @@
 name,figure,value
 wps_port,bench_grant_latency_ps,8897
 wps_port,bench_snapshot_cycles,184
-wps_port,cell_area_um2,3507.77
+wps_port,cell_area_um2,3511.78
 wps_port,core_area_um2,6956.41
 wps_port,die_area_um2,7138.83
 wps_port,excepted_endpoints,118
 wps_port,exceptions,10
-wps_port,hold_slack_ns,0.004385
+wps_port,hold_slack_ns,0.00343
 wps_port,max_delays_ns,1.111
 wps_port,period_ns,1.111
-wps_port,power_mw,17.6301
-wps_port,setup_slack_ns,0.017918
+wps_port,power_mw,17.6122
+wps_port,setup_slack_ns,0.026496
 wps_port,synth_cells,20710
 wps_port,timed_endpoints,19342
-wps_port,wire_length_um,169645
+wps_port,wire_length_um,169192
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
-wps_top,cell_area_um2,4372.18
+wps_top,cell_area_um2,4392.69
 wps_top,core_area_um2,114687
 wps_top,die_area_um2,117762
 wps_top,excepted_endpoints,178
 wps_top,exceptions,10
-wps_top,hold_slack_ns,-0.263014
+wps_top,hold_slack_ns,-0.260858
 wps_top,max_delays_ns,1.111
 wps_top,period_ns,1.111
-wps_top,power_mw,243.976
-wps_top,setup_slack_ns,-0.017129
+wps_top,power_mw,243.932
+wps_top,setup_slack_ns,-0.033852
 wps_top,synth_cells,22894
 wps_top,timed_endpoints,27622
-wps_top,wire_length_um,712622
+wps_top,wire_length_um,711852

@@ -24,55 +24,50 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-Release 1.0 is commit `7c0b8b3` (run r62). The latest run, r74 (at
-`b10c0ca`), rebuilt the top on r72's partition with the global route's
-setup margin at the gap measured in r73 (95 ps) and the router's
-resistance-aware layer assignment; its floorplan, placement and tree
-stage are r73's, bit for bit. The partition was signed off inside the
-run: **SIGNOFF PASS for `wps_port`** (28 checks; setup +17.9 ps at SS,
-hold +4.4 ps at FF; r72's layout, at `47c0e86`). The top was routed and
-extracted, and `make signoff` was stopped before the top's ECO stage,
-which would not have finished inside the session; the routed top before
-its ECO was signed off by hand on the same commit and reads **SIGNOFF
-FAIL** (26 checks pass; setup -3.2 ps on two of the scoreboard's
-compares; slew on 33 data pins at SS and 3 to 4 at TT and FF; shift hold
-on `rst_core_n`, which the ECO stage repairs; the two `tool:` rows). The
-last top that went through its ECO is r68's (SIGNOFF OPEN with its
-pending rows, 25 checks). The block is therefore **not signed off**, and
-`signoff run --release` was not run.
+Release 1.0 is commit `7c0b8b3` (run r62). The latest run, r75 (at
+`bf2f5e5`), is `make signoff` with the partition rebuilt on its balance
+chains at their single load (`7402e73`). The partition went through its
+ECO stage and views and was signed off inside the run: **SIGNOFF PASS
+for `wps_port`** (28 checks; setup +26.5 ps at SS, hold +3.4 ps at FF).
+The top was built anew on those views, routed and extracted; `make
+signoff` was stopped in the top's ECO stage, which with its second
+round, threshold swaps and sign-off would not have finished inside the
+session, and the routed top before its ECO was signed off by hand on the
+same commit and reads **SIGNOFF FAIL** (25 checks pass; setup -1.7 ps
+on one of the scoreboard's compares; slew on 25 data pins at SS and 6 to
+8 at TT and FF; clock-pin slew at TT 80.0 ps on 19 pins of one leaf;
+shift hold on `rst_core_n` and output hold in shift at FF, which the ECO
+stage repairs; the two `tool:` rows). The last top that went through its
+ECO is r68's (SIGNOFF OPEN with its pending rows, 25 checks). The block
+is therefore **not signed off**, and `signoff run --release` was not run.
 
-r74 brings the compares from -40.3 ps on 21 endpoints (r73) to -3.2 ps on
-2, with the gap between global route and the routed layout down from 92.5
-to 74.5 ps; clock-pin slew at TT and output hold in shift now pass before
-the ECO stage, and the hold buffers fell to 4.70% of the cell area (r73:
-6.29%). `clk_core` insertion to the partitions' registers stays within
-600 ps (578.9 to 591.7 ps at SS); skew across both levels reads 157.3 ps
-(r73: 142.9 ps; limit 100), since the top's own registers spread 58 ps
-once routed. The partition's own `clk_core` tree stays over its limits in
-r72's layout (98.6 ps of skew against 80, 360.3 ps of insertion against
-350). Its tree balance now stands a chain ahead of a single load at that
-load (`7402e73`): in a trial on r72's placement, routed without its ECO
-stage, that took the insertion to 343.9 ps and the skew to 82.9 ps (r72's
-routed partition before its ECO, same check: 358.4 and 97.1 ps); the
-partition has not yet been rebuilt and signed off with it.
+r75 brings the partition's `clk_core` insertion within its 350 ps
+(345.0 ps; r72: 360.3 ps) and its skew to 83.4 ps against 80 (r72:
+98.6 ps), with the hold buffers at 2.75% and the Gray-bus spread at
+134.3 ps. On the new partition, the top's `clk_core` reaches the
+partitions' registers in 561.0 to 574.8 ps (limit 600), skew across both
+levels reads 139.8 ps (r74: 157.3 ps; limit 100) and skew inside each
+placed partition 83.3 ps (r74: 98.3 ps). The top's earliest register is
+again a request-data register behind its clock gate's ICGx1; a trial
+that upsized the top's clock gates (tree stage and global route only)
+halved their delays but left faster branches up to one 30.8 ps balance
+step short, and was not taken. The compares read +96.2 ps at global
+route and -1.7 ps routed before the ECO stage (r74: -3.2 ps on 2).
 
 The own checks of scan shift, reset, context tables and the snapshot load
 (167 cycles at worst in every run, against 180) passed on r68 and were not
-run on r72, r73 or r74. The RTL is frozen at `fb59cce`, with two changes after
+run on r72 to r75; scan shift of the partition's four chains passed on
+r75's partition. The RTL is frozen at `fb59cce`, with two changes after
 the freeze, the VVC context table corrected at `d214f0d` and the request
 register's order at `d468641` (specification, "RTL freeze").
 
 Figures come from the runs in `runs/` (each has a record there); the
-commit is the one whose files the run used. The partition's figures are
-r72's (at `47c0e86`, signed off again in r73 and r74 with the same
-result); the top's before its ECO stage are r74's (at `b10c0ca`); the
-top's after its ECO stage, flat timing and the function figures are
-r68's (at `48545c2`) unless another run is named. Main adds after
-`b10c0ca` the run record of r74, the pending rows and this page brought to
-r74, the partition's balance chains at their single load (`7402e73`,
-judged in a routed trial only) and done files keyed by paths from the
-checkout's root (`b076ff8`); a build of main runs the partition again
-from its tree stage.
+commit is the one whose files the run used. The partition's figures and
+the top's before its ECO stage are r75's (at `bf2f5e5`); the top's after
+its ECO stage, flat timing and the function figures are r68's (at
+`48545c2`) unless another run is named. Main adds after `bf2f5e5` the
+run record of r75 and the pending rows and this page brought to r75; no
+flow file changed, so a build of main repeats r75's stages.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
@@ -81,23 +76,23 @@ from its tree stage.
 | cells, both levels | about 175,000 | 171,991 (8 x 18,891 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,776 and 30,878 | r68 |
 | die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r68 |
 | utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 59.1% / 64.5% after routing | r68 |
-| setup WNS at SS, routed, `wps_port` | 0 | +17.9 ps (r68: +3.4 ps) | r72 |
-| hold WNS, routed, `wps_port` | 0 | +4.4 ps (FF) | r72 |
-| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -3.2 ps on 2 compares in r74 (r73: -40.3 ps on 21, r72: -86.1 ps on 57), output setup -17.1 ps (`tool:`) | r68, r74 |
+| setup WNS at SS, routed, `wps_port` | 0 | +26.5 ps (r72: +17.9 ps, r68: +3.4 ps) | r75 |
+| hold WNS, routed, `wps_port` | 0 | +3.4 ps (FF) | r75 |
+| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -1.7 ps on 1 compare in r75 (r74: -3.2 ps on 2, r73: -40.3 ps on 21, r72: -86.1 ps on 57), output setup -33.9 ps (`tool:`) | r68, r75 |
 | hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -262.5 ps func SS, -166.0 ps FF (engine inputs alone, `tool:`; flat +61.7 ps SS); shift +6.0 ps SS, +13.4 ps TT, +9.9 ps FF | r68 |
-| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS; before its ECO 33 pins at SS up to 341.0 ps and 4 at TT up to 327.6 ps (r74) | r68, r74 |
+| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS; before its ECO 25 pins at SS up to 343.6 ps, 8 at TT and 6 at FF up to 330.0 ps (r75) | r68, r75 |
 | flat timing of both levels, one stitched SPEF | no negative slack | func setup -168.1 ps SS (engine clocks' scan inputs, the `tool:` rows' cause), -23.8 ps on the compares; func hold +16.6 ps SS, -0.8 ps FF; shift hold -170.8 ps SS, -199.0 ps FF (partitions' Gray crossings) | r68 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 956, 2.73% (r72) / 2,878, 6.23% (r68; before its ECO 2,140, 4.70% in r74, 3,152, 6.29% in r73) | r72, r68, r74 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 6.93% (r72) / 11.78% (r68; before its ECO 13.73% in r74) | r72, r68, r74 |
-| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 339.5 ps, 62.1 ps at SS | r72 |
-| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 360.3 ps, 98.6 ps at SS (61.0 ps at the late derate alone; r68: 337.2 and 82.1 ps); trial of `7402e73` before its ECO: 343.9 ps, 82.9 ps | r72, r74 trial |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 578.9 to 591.7 ps, 157.3 ps at SS, the top before its ECO (r73: 579.3 to 590.6 and 142.9 ps; r68 after its ECO: 617.5 to 698.0 and 291.7 ps) | r74 |
-| `clk_core` skew inside a partition in place | 80 ps | 98.3 to 98.4 ps at SS | r74 (r73: 98.3 ps) |
-| clock-pin slew at TT | 60 ps | 44.6 ps partition; 54.5 ps at the top | r68 |
-| Gray-bus spread and delay | 200 ps, 1,111 ps | 134.3 ps (`u_eng.u_grant_sync`; r68: 207.9 ps), 203.0 ps | r72 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 962, 2.75% (r75) / 2,878, 6.23% (r68; before its ECO 2,365, 5.07% in r75, 2,140, 4.70% in r74) | r75, r68 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 6.96% (r75) / 11.78% (r68; before its ECO 13.55% in r75) | r75, r68 |
+| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 341.8 ps, 62.7 ps at SS | r75 |
+| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 345.0 ps, 83.4 ps at SS (46.0 ps at the late derate alone; r72: 360.3 and 98.6 ps, r68: 337.2 and 82.1 ps) | r75 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 561.0 to 574.8 ps, 139.8 ps at SS, the top before its ECO (r74: 578.9 to 591.7 and 157.3 ps; r68 after its ECO: 617.5 to 698.0 and 291.7 ps) | r75 |
+| `clk_core` skew inside a partition in place | 80 ps | 83.3 to 83.4 ps at SS | r75 (r74: 98.3 ps) |
+| clock-pin slew at TT | 60 ps | partition met in sign-off (r75); 54.5 ps at the top after its ECO (r68), 80.0 ps on 19 pins of one leaf before its ECO (r75), for the ECO's leaves pass | r68, r75 |
+| Gray-bus spread and delay | 200 ps, 1,111 ps | 134.3 ps (`u_fifo_up.u_read_sync`; r68: 207.9 ps), 203.9 ps | r75 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r68 |
 | power at TT, workload run (estimate) | none | 17.5 mW a partition; 243.2 mW in all | r68 |
-| scan shift, every chain | all pass | partition 4 chains, 4,570 flops; top 36 chains, 41,052 flops | r68 |
+| scan shift, every chain | all pass | partition 4 chains, 4,570 flops (r75); top 36 chains, 41,052 flops (r68) | r75, r68 |
 | four-state reset simulation | no unknown control output | 163 outputs known | r68 |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r68 |
 | coverage | 90% lines and branches | 100% and 100% at both levels | r68 |
@@ -141,13 +136,23 @@ key:
   routed with both before its ECO: -3.2 ps on 2 compares (`u_port7/prog_count[1]`
   to `grant_count[2]`); `grant_count[69]` reads +98.0 ps at global route
   and +23.5 ps routed, a gap of 74.5 ps (31.1 ps of clock, 43.4 ps of
-  data). The ECO stage's setup pass has not been run on it.
+  data). The ECO stage's setup pass has not been run on it. r75, the top
+  built anew on r75's partition, routed before its ECO: -1.7 ps on one
+  compare (`u_port7/prog_count[1]` to `grant_count[6]`), +96.2 ps at
+  global route.
 - Slew at the top (`wps_top:electrical:slew/*/SS`, new in r68): six
   compare inputs on one net at 323.3 ps against 320 ps at SS. The ECO's
   slew step judged a buffer by its own pin, and the wire to its nine loads
   added the rest. The step now judges the loads as well (in no layout yet).
-- Partition `clk_core` skew (`clock_skew_port`, own check): 98.6 ps at SS
-  against 80 in r72, with 360.3 ps of insertion against 350 (r68: 82.1 ps).
+  r75 before its ECO: 25 pins at SS up to 343.6 ps, 8 at TT and 6 at FF
+  up to 330.0 ps, for the ECO stage's slew pass.
+- Partition `clk_core` skew (`clock_skew_port`, own check): 83.4 ps at SS
+  against 80 in r75, the partition rebuilt with `7402e73` through its ECO
+  stage, with 345.0 ps of insertion within the 350, between a free
+  register of the queue (`u_queue.waiting[1]`, 261.6 ps) and a CTX-buffer
+  entry's (`u_buffer.g_entry[8]`, 345.0 ps), which share only the
+  partition pin. r72: 98.6 ps, with 360.3 ps of insertion against 350
+  (r68: 82.1 ps).
   The fine pass's BUFx6f cells stood at the upstream driver and drove up
   to 33 um of wire to the one buffer each feeds (20 to 29 ps routed, 16.3
   estimated); `7402e73` stands a chain ahead of a single load at that
@@ -194,7 +199,18 @@ key:
   top's design repair buffers these nets and sign-off judges the pins; in
   a session on r68's placed top the repair inserted 218 buffers on 102
   nets and left no pin over. That is in no layout yet.
-- Top clock tree (`clock_tree_top`, own check, stitched SPEF): in r74,
+- Top clock tree (`clock_tree_top`, own check, stitched SPEF): in r75, the
+  top built anew on r75's partition, routed before its ECO, skew across
+  both levels 139.8 ps at SS (84.1 ps at the late derate alone) from the
+  top's `u_fabric.gen_request[7].data[43]` (429.1 ps, again behind its
+  clock gate's ICGx1) to `u_port0/u_buffer.g_entry[8].value[4]`
+  (574.8 ps); insertion to the partitions' registers 561.0 to 574.8 ps;
+  skew inside each placed partition 83.3 to 83.4 ps. A trial with the
+  top's 57 clock gates upsized to ICGx3 (r74's placement, tree stage and
+  global route only) halved the gates' delays and passed the equivalence
+  check, but its faster branches landed up to one 30.8 ps balance step
+  short, so the top's registers spread wider at global route; it was not
+  taken, and the top's balance needs a finer step first. In r74,
   the top routed with resistance-aware layers before its ECO, skew across
   both levels 157.3 ps at SS from the top's earliest register (428.4 ps)
   to the partitions' latest (591.7 ps); the top's registers spread 36 ps
