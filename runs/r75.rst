@@ -245,6 +245,38 @@ top's registers spread wider at global route and sit 14 ps sooner on the
 median. It was not taken; what it lacks is a finer step in the top's
 balance, as the partition's balance has.
 
+Trial: a fine pass in the top's balance
+---------------------------------------
+
+Branch ``top-fine-balance`` (8aa6f58, not merged) adds to the top's
+balance, after its two whole-step passes, a pass of BUFx6f chains whose
+step is measured ahead of the largest register leaf's driver, rounding
+to the nearest step and leaving the partition trunk alone. On r75's
+placement (a build folder of its own; tree stage and global route by the
+flow's own targets at 6 and 8 threads, not routed)::
+
+    cts: fine step 16.9 ps (BUFx6f_ASAP7_75t_L)
+    cts: fine pass target 509.2 ps, 94 buffers added
+    cts: after the fine pass top registers 493.2 to 519.8 ps, SRAM clock pins 503.5 to 514.6 ps, partition registers (pin and view) 506.9 to 509.2 ps
+    grt: after top registers 522.4 to 565.8 ps, SRAM clock pins 527.8 to 555.6 ps, partition registers (pin and view) 528.8 to 530.6 ps
+    grt: fine step 17.1 ps (BUFx6f_ASAP7_75t_L)
+    grt: fine pass target 557.4 ps, 197 buffers added
+    grt: after the fine pass top registers 533.3 to 575.4 ps, SRAM clock pins 552.4 to 564.7 ps, partition registers (pin and view) 528.8 to 530.6 ps
+
+A first version let the pass put two cells at the trunk's root (the
+partitions' registers 563.9 to 565.7 ps, above the trunk's cap of
+562.8 ps), hence the trunk's exclusion. At global route the top's
+registers read 550.6 / 559.3 / 565.3 ps at the 10th, 50th and 90th
+percentile (r75: 528.1 / 539.2 / 548.9 ps), the earliest 533.3 ps (r75:
+511.5 ps); the compares +95.5 ps; 842 hold buffers in the first repair
+(r75: 614). The top's registers now lie closer together but 29 ps after
+the partitions' registers on the median, since the target is the top's
+own latest sink before the balance (557.4 ps), 27 ps after the
+partitions'. The pass alone moves the miss across levels from the top's
+early registers to its late ones; it needs a target at the partitions'
+registers, with the top's late branches taken earlier, and was not
+taken.
+
 What was not done
 -----------------
 

@@ -784,3 +784,16 @@ estimates.
      -
      -
      - bf2f5e5+
+   * - r75 trial 2
+     - 2026-12-27
+     - wps_top
+     - r75's placement with a fine pass of BUFx6f chains after the top's whole-step balance (branch top-fine-balance); tree stage and global route only; the top's registers 533.3 to 575.4 ps, 29 ps after the partitions' on the median; not taken
+     - -43.5 (global route, scan outputs)
+     -
+     - +9.4
+     - 0
+     -
+     -
+     -
+     -
+     - 8aa6f58

@@ -51,8 +51,12 @@ placed partition 83.3 ps (r74: 98.3 ps). The top's earliest register is
 again a request-data register behind its clock gate's ICGx1; a trial
 that upsized the top's clock gates (tree stage and global route only)
 halved their delays but left faster branches up to one 30.8 ps balance
-step short, and was not taken. The compares read +96.2 ps at global
-route and -1.7 ps routed before the ECO stage (r74: -3.2 ps on 2).
+step short, and was not taken; a fine pass of BUFx6f chains after the
+balance's whole steps (branch `top-fine-balance`, global route only)
+drew the top's registers closer together but 29 ps after the
+partitions', since the balance's target is the top's own latest sink,
+and was not taken either. The compares read +96.2 ps at global route and
+-1.7 ps routed before the ECO stage (r74: -3.2 ps on 2).
 
 The own checks of scan shift, reset, context tables and the snapshot load
 (167 cycles at worst in every run, against 180) passed on r68 and were not
