@@ -282,15 +282,15 @@ key:
   and target scripts run on the final layouts.
 - The partition: SIGNOFF PASS on its ECO variant (r59, again in the
   release run r62 from a clean checkout, byte-identical through detailed
-  routing, in r68 on the RTL with reads first, and in r72), with its scan
+  routing, in r68 on the RTL with reads first, in r72 and in r75), with its scan
   shift, hold-buffer share and engine-clock skew met (its `clk_core`
-  insertion was met up to r68 and reads 360.3 ps against 350 in r72; its
-  Gray-bus spread was met on r59's layout, missed on r68's and met on
-  r72's).
+  insertion was met up to r68, read 360.3 ps against 350 in r72 and is
+  met again in r75, 345.0 ps; its Gray-bus spread was met on r59's
+  layout, missed on r68's and met on r72's and r75's).
 - The partition's Gray-bus spread (issue item 12): each bus's source
   registers and first synchroniser stages are placed together, each side
   goes onto one clock leaf, and every bit gets the same hold cell; worst
-  134.3 ps against 200 in r72 (r68: 207.9 ps).
+  134.3 ps against 200 in r72 and in r75 (r68: 207.9 ps).
 - The hold-buffer and SLVT shares of both levels, scan shift of every
   chain at both levels, the four-state reset simulation and the context
   tables (r62, r68).
