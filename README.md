@@ -37,7 +37,7 @@ same commit and reads **SIGNOFF FAIL** (25 checks pass; setup -1.7 ps
 on one of the scoreboard's compares; slew on 25 data pins at SS and 6 to
 8 at TT and FF; clock-pin slew at TT 80.0 ps on 19 pins of one leaf;
 shift hold on `rst_core_n` and output hold in shift at FF, which the ECO
-stage repairs; the two `tool:` rows). The last top that went through its
+stage met in its earlier runs (r63 to r68); the two `tool:` rows). The last top that went through its
 ECO is r68's (SIGNOFF OPEN with its pending rows, 25 checks). The block
 is therefore **not signed off**, and `signoff run --release` was not run.
 
