@@ -107,6 +107,11 @@ the transfer, except that a reset of the sending side withdraws it (an
 engine side that sees a core reset drops ``eng<p>_tx_valid`` at once). Ready
 may rise and fall freely.
 
+The beats of one message can be separated by any number of cycles. The
+header of a snapshot CTX message can leave before the slot is tagged, and the
+header of a LINE message before the upper row has committed the CTU that
+covers its column. The payload follows when the read returns.
+
 Parser descriptors
 ------------------
 
@@ -251,7 +256,7 @@ bits 63:0.
    * - ROW
      - 33
      - ``ctu128``
-     - as in the slice descriptor
+     - 1 for a VVC row of 128x128 CTUs, else 0
    * - ROW
      - 40:34
      - ``first_col``
@@ -372,11 +377,13 @@ each CTU in order, one LINE message for each 64-pixel column that the CTU
 covers, the last one with ``ctu_final`` set, and, for a row with ``capture``,
 exactly one SNAP message, sent after the LINE messages of the capture CTU and
 before any message of the engine's next row. It may follow the row's last
-LINE message. A row's upstream part is complete when all its LINE messages
+LINE message. The SNAP and the capture CTU's progress pulse may come in
+either order. A row's upstream part is complete when all its LINE messages
 and, if it captures, its SNAP have arrived, and a port holding a row whose
 upstream part is not complete is not idle. An engine finishes a CTU (pulses
-``progress``) no earlier than it starts sending the CTU's LINE messages; the
-two may come in either order. A message that does not fit this order (a
+``progress``) no earlier than the cycle in which it raises ``eng<p>_rx_valid``
+with the header of the CTU's first LINE message; the pulse and the rest of
+those messages may come in either order. A message that does not fit this order (a
 SNAP for a row without ``capture``, a second SNAP, a LINE message for a
 column outside the row or after the row's last CTU-final LINE message, a
 length other than those in the table, or an unknown type) is dropped with its
@@ -549,9 +556,10 @@ What each reset clears, alone:
   synchronized status bit, then holds ``tx_valid``, ``rx_ready`` and
   ``grant`` low and sets ``WAIT_RESET`` until its own engine reset has been
   applied, because the engine may be in the middle of a message. An engine
-  side that has been reset and has not yet opened is not affected by a core
-  reset, since it holds no partial message, so an engine reset that overlaps
-  the core reset or flush is enough.
+  reset is enough when it ends at least 4 ``clk_core`` cycles after the core
+  reset begins at the pins, or after the write that sets ``FLUSH`` has
+  completed. One that ends earlier may leave ``WAIT_RESET`` set, and is then
+  applied again.
 - ``rst_eng_n[p]`` clears the engine side of port p and aborts the rows that
   port p holds. The engine side drops its ``LIVE`` flag at once but keeps its
   progress count; the core side sees ``LIVE`` fall, stops reading the
@@ -566,6 +574,11 @@ What each reset clears, alone:
   ``prog_count`` continues from where it stopped, and the engine side takes
   the first stable grant count as its base, so no credit is issued twice or
   lost. A port that held no row when its engine was reset is not aborted.
+  A port holds a row until the block has taken in the last word of the row's
+  upstream messages and queued the store write or commit that it carries.
+  This can be well after the last beat at the pins. Software that resets an
+  engine without aborting its port does so while ``STATUS.IDLE`` reads 1 and
+  no descriptor is being sent.
   A descriptor that the port takes in the cycle of the abort counts as held
   by the aborted port, and its requests still in the port's output register
   may be accepted and discarded after ``ABORTED`` is set. An aborted port takes no
@@ -630,7 +643,7 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - test; chains 0 and 1 on ``clk_core``, 2 and 3 on ``clk_eng``
    * - ``desc_valid``, ``desc_ready``, ``desc_data[83:0]``
      - in, out, in
-     - row descriptors, valid/ready, in the layout of ``wps_pkg::desc_t``
+     - row descriptors, valid/ready, ``wps_pkg::desc_t`` in the layout below
    * - ``req_valid``, ``req_ready``
      - out, in
      - store request, valid/ready
@@ -689,6 +702,45 @@ before, mod 1024), ``upper`` (the row depends on row ``seq``-1),
 ``upper_port``, ``upper_base`` and ``upper_width`` (that row's port, base and
 width). Progress, commit and grant counts are 10-bit and wrap. A difference
 of two counts is read as not yet reached when it is 512 or more.
+
+.. list-table:: ``desc_data`` layout
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 83:68
+     - ``seq``
+   * - 67
+     - ``vvc``
+   * - 66
+     - ``ctu128``
+   * - 65:59
+     - ``first_col``
+   * - 58:51
+     - ``width``
+   * - 50:43
+     - ``row_y``
+   * - 42:37
+     - ``slice_qp``
+   * - 36:35
+     - ``init_type``
+   * - 34
+     - ``ctx_snapshot``
+   * - 33
+     - ``capture``
+   * - 32
+     - ``no_upper``
+   * - 31:22
+     - ``base``
+   * - 21
+     - ``upper``
+   * - 20:18
+     - ``upper_port``
+   * - 17:8
+     - ``upper_base``
+   * - 7:0
+     - ``upper_width``
 
 The port's stepping grant register moves one step per ``clk_core`` cycle
 toward ``grant_count``, and only forward (when ``grant_count`` minus the

@@ -349,7 +349,10 @@ core reset alone, the engine side sees ``closed``, stops at once and stays in
 HOLD, and ``stat_wait_reset`` stays high until the engine reset has been
 applied. The same handshake then reopens the link. An engine side that has
 not yet opened holds no partial message, so a core reset sends it back to
-WAIT instead, and an engine reset that overlaps the core reset is enough.
+WAIT instead. An engine reset that ends just before or just after the core
+reset begins can let the engine side open before ``closed`` arrives. It then
+goes to HOLD, and the engine reset is applied again. The interface
+specification (Resets) gives how late the engine reset must end.
 
 A stale ``ack`` from the previous handshake cannot be mistaken for a new
 one, because the engine reset is at least 8 ``clk_eng`` cycles long and the

@@ -59,8 +59,8 @@ A port is eligible when its bit of the enable mask is set and its
 ``port_aborted`` input is low. The mask follows ``enable`` before the first
 row after ``rst_n`` and while a barrier row waits, and is held from the deal
 of the barrier row until the next barrier row. The top drives
-``port_aborted`` with each port's ``stat_aborted`` or not ``stat_live``,
-which takes effect at once (after one register). The round-robin pointer
+``port_aborted`` with each port's ``stat_aborted``, which takes effect at
+once (after one register). The round-robin pointer
 starts at port 0 after ``rst_n`` and moves to the first eligible port after
 the one last dealt. With no eligible port, ``parser_ready`` falls, and a
 barrier row waits until ``enable`` names an eligible port.
