@@ -128,7 +128,8 @@
       "+test=reset_core",
       "+test=reset_engine",
       "+test=reset_apb",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=enable_mask"
     ]
   },
   "spec": "doc/interface.rst",

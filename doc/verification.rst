@@ -21,7 +21,7 @@ times it (see "Figures").
      - contents
    * - ``tb/wps_tb.sv``
      - module ``wps_tb``: clocks, resets, the parser driver, the APB master,
-       the reset monitors, the twelve runs and the figures
+       the reset monitors, the runs and the figures
    * - ``tb/wps_engine.sv``
      - module ``wps_engine``, placed eight times: receives and checks ROW,
        CTX and LINE, counts credits, decodes CTUs, sends LINE and SNAP and
@@ -71,7 +71,11 @@ is distinct. ``rx_valid`` has random gaps, and some runs add gaps inside the
 payload of LINE messages so that a row's writes reach the block long after
 its progress. In ``pictures`` and ``engines`` every engine takes no beat for
 200 ns after the first payload beat of a snapshot CTX, so that the port's
-buffer ahead of its downstream FIFO fills. Engine resets clear the model, as
+buffer ahead of its downstream FIFO fills. A run can also hold back the
+engine's next row for a number of engine cycles after it could start, and
+delay every ``progress`` pulse of an engine by a number of engine cycles
+after the block takes the CTU's first LINE header, so that the pulses come
+after the row's last upstream message. Engine resets clear the model, as
 they clear a real engine.
 
 On request an engine also sends one message that the block must drop: a LINE
@@ -91,10 +95,11 @@ Checks
    * - check
      - what is compared
    * - dealing
-     - every ROW arrives at the engine that the round robin names, in the
-       order dealt, with ``seq``, codec, CTU size, geometry, ``row_y``, QP,
-       init type, ``ctx_snapshot``, ``capture`` and ``no_upper`` from the
-       dispatch table, and all other header bits zero
+     - every ROW arrives at the engine that the round robin names, over the
+       ``ENABLE`` mask taken when the epoch's last barrier row was dealt, in
+       the order dealt, with ``seq``, codec, CTU size, geometry, ``row_y``,
+       QP, init type, ``ctx_snapshot``, ``capture`` and ``no_upper`` from
+       the dispatch table, and all other header bits zero
    * - message order and framing
      - per row ROW, CTX, then one LINE per column in column order, nothing
        before the engine's next row; header ``beats`` and unlisted bits;
@@ -217,7 +222,7 @@ engine-side output register.
 The own check ``check-snapshot`` (Own checks, "Snapshot load") times the
 specified interval itself. It builds this testbench under a wrapper that
 observes the pins of each ``wps_port`` instance and the slot state of the
-snapshot store, runs the twelve runs as sign-off does, and times every
+snapshot store, runs every run as sign-off does, and times every
 snapshot load of every run, at any engine clock, against 180 cycles. The
 load ends at the edge at which the port's input register takes the last
 word from ``rsp_``. The stage table of the specification ("Snapshot load")
@@ -492,6 +497,18 @@ Runs
        with ``scan_en`` low and ``scan_clk`` at 100 MHz for every clock:
        all resets, reset register values, a VVC and an HEVC picture
      - resets together, random start state, the test clock selection
+   * - ``enable_mask``
+     - ``CTRL`` written to 0000_000Fh about 300 cycles into a VVC tile of
+       ten rows 20 CTUs wide, while engines 4 to 7 hold rows, then a picture
+       whose barrier row takes the new mask; a flush; six HEVC rows 5 CTUs
+       wide over 0Fh, a seventh whose engine starts 2,000 cycles late and
+       pulses each CTU's ``progress`` 300 cycles after the CTU's first LINE
+       header, a barrier row that waits (``BARRIER_WAIT`` read as 1), the
+       seventh row's engine cleared from ``ENABLE`` while it waits, and six
+       rows behind it; ``rx_ready`` low on each engine that the new mask
+       leaves out, from 64 cycles after the barrier row reaches its engine
+     - ``ENABLE`` taken at barrier rows, rows already dealt finish on their
+       engines
 
 Partition testbench
 -------------------
@@ -1023,6 +1040,10 @@ The bench follows these readings where the specification leaves a choice.
 - Round robin continues from the last engine dealt when the enable mask
   changes at a barrier row, and waits for queue space rather than skipping
   a full port.
+- The ``ENABLE`` mask is taken when a barrier row is dealt, so a write that
+  lands while a barrier row waits for earlier rows takes effect at that
+  row. The model then deals that row and every row after it again. The
+  bench writes ``ENABLE`` only where no barrier row is about to be dealt.
 - After a core reset the engines are reset before any row is sent. An engine
   reset counts for ``WAIT_RESET`` when it is applied while ``FLUSH`` is set,
   or when it starts with a core reset and ends no earlier than the core

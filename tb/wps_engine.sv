@@ -31,6 +31,7 @@ module wps_engine (
 
   beat_t upstream [$];
   int pending_progress [$];
+  int progress_due [$];
   int wait_uid [$];
   int wait_ctu [$];
   real wait_time [$];
@@ -61,6 +62,7 @@ module wps_engine (
   bit busy;
   int busy_left;
   int grant_row;
+  int late_left;
 
   // upstream side
   int gap_left;
@@ -75,6 +77,7 @@ module wps_engine (
   initial begin
     upstream.delete();
     pending_progress.delete();
+    progress_due.delete();
     wait_uid.delete();
     wait_ctu.delete();
     wait_time.delete();
@@ -115,11 +118,13 @@ module wps_engine (
     busy = 0;
     busy_left = 0;
     grant_row = 0;
+    late_left = 0;
     gap_left = 0;
     hold_count = 0;
     progress_uid = -1;
     upstream.delete();
     pending_progress.delete();
+    progress_due.delete();
     wait_uid.delete();
     wait_ctu.delete();
     wait_time.delete();
@@ -627,6 +632,7 @@ module wps_engine (
     end
     if (beat.progress_after) begin
       pending_progress.push_back(beat.uid);
+      progress_due.push_back(edge_count + knob_progress_delay[p]);
     end
   endfunction
 
@@ -690,22 +696,32 @@ module wps_engine (
       end
       if (!busy && dec_row < engine_rows[p].size()) begin
         if (can_start(engine_rows[p][dec_row], dec_ctu)) begin
-          busy = 1;
-          busy_left = $urandom_range(knob_decode_min[p], knob_decode_max[p]);
+          // a late start holds back the next row's first CTU once
+          if (dec_ctu == 0 && knob_start_late[p] > 0) begin
+            late_left = knob_start_late[p];
+            knob_start_late[p] = 0;
+          end
+          if (late_left > 0) begin
+            late_left--;
+          end else begin
+            busy = 1;
+            busy_left = $urandom_range(knob_decode_min[p], knob_decode_max[p]);
+          end
         end
       end
 
       // progress
       next_progress = 0;
       progress_uid = -1;
-      if (pending_progress.size() > 0) begin
+      if (pending_progress.size() > 0 && progress_due[0] <= edge_count) begin
+        void'(progress_due.pop_front());
         progress_uid = pending_progress.pop_front();
         next_progress = 1;
         rows[progress_uid].progress++;
         engine_progress_total[p]++;
         engine_last_progress[p] = now;
         update_finished(progress_uid, now);
-      end else if (engine_rows[p].size() == 0 && chance(knob_disabled_progress[p])) begin
+      end else if (pending_progress.size() == 0 && engine_rows[p].size() == 0 && chance(knob_disabled_progress[p])) begin
         next_progress = 1;
       end
 

@@ -50,6 +50,7 @@ package wps_model;
     bit capture;
     bit no_upper;
     int base;
+    int prior_engine;
     bit row_received;
     real row_time;
     real taken_time;
@@ -130,6 +131,8 @@ package wps_model;
   int knob_disabled_progress [ENGINES];
   int knob_bad_kind [ENGINES];
   real knob_ctx_stall [ENGINES];
+  int knob_start_late [ENGINES];
+  int knob_progress_delay [ENGINES];
 
   // what the engines are doing, for tests that act at a point
   int engine_snap_beats [ENGINES];
@@ -211,6 +214,8 @@ package wps_model;
       knob_disabled_progress[p] = 0;
       knob_bad_kind[p] = 0;
       knob_ctx_stall[p] = 0.0;
+      knob_start_late[p] = 0;
+      knob_progress_delay[p] = 0;
       knob_snap_gap[p] = 0;
       engine_snap_beats[p] = 0;
       engine_snap_uid[p] = -1;
@@ -360,16 +365,7 @@ package wps_model;
     if (barrier) begin
       active_enable = ctrl_enable;
     end
-
-    // round robin over enabled ports that are not aborted
-    engine = -1;
-    for (int step = 1; step <= ENGINES; step++) begin
-      int candidate;
-      candidate = (last_engine + step) % ENGINES;
-      if (engine < 0 && active_enable[candidate] && !aborted_mask[candidate]) begin
-        engine = candidate;
-      end
-    end
+    engine = next_engine();
     if (engine < 0) begin
       fail($sformatf("parser word %08h accepted with no eligible engine", word));
       return;
@@ -383,7 +379,6 @@ package wps_model;
     rows[uid] = '{default: 0};
     rows[uid].seq = dealt & 16'hffff;
     rows[uid].epoch = epoch;
-    rows[uid].engine = engine;
     rows[uid].vvc = slice_vvc;
     rows[uid].ctu128 = slice_ctu128;
     rows[uid].init_type = slice_init;
@@ -401,21 +396,98 @@ package wps_model;
       rows[uid].capture = width >= 2;
     end
     rows[uid].no_upper = barrier || !word[27];
-    rows[uid].base = engine_base[engine];
     rows[uid].taken_time = now;
-    rows[uid].idle_port = !barrier && port_idle(engine, uid, now);
     line_seen[uid] = '0;
     line_full[uid] = '0;
     line_done[uid] = '0;
+    deal_row(uid, engine, now);
 
-    engine_base[engine] += width;
-    engine_rows[engine].push_back(uid);
     geometry_valid = 1;
     geometry_first = first;
     geometry_width = width;
     geometry_ctu128 = slice_ctu128;
-    last_engine = engine;
     dealt++;
+  endfunction
+
+  // round robin over enabled ports that are not aborted
+  function automatic int next_engine();
+    for (int step = 1; step <= ENGINES; step++) begin
+      int candidate;
+      candidate = (last_engine + step) % ENGINES;
+      if (active_enable[candidate] && !aborted_mask[candidate]) begin
+        return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void deal_row(int uid, int engine, real now);
+    rows[uid].engine = engine;
+    rows[uid].prior_engine = last_engine;
+    rows[uid].base = engine_base[engine];
+    rows[uid].idle_port = !rows[uid].barrier && port_idle(engine, uid, now);
+    engine_base[engine] += rows[uid].width;
+    engine_rows[engine].push_back(uid);
+    last_engine = engine;
+  endfunction
+
+  // the mask is taken when a barrier row is dealt, so a write to ENABLE
+  // while a barrier row waits for earlier rows belongs to that row, and it
+  // and every row after it are dealt again
+  function automatic void enable_changed(real now);
+    int waiting;
+    int depth [ENGINES];
+    waiting = -1;
+    for (int uid = epoch_first; uid < row_count && waiting < 0; uid++) begin
+      if (!rows[uid].finished) begin
+        for (int later = uid + 1; later < row_count && waiting < 0; later++) begin
+          if (rows[later].barrier) begin
+            waiting = later;
+          end
+        end
+        break;
+      end
+    end
+    if (waiting < 0) begin
+      return;
+    end
+    // only rows that no engine has seen and that stand at the ends of their
+    // engines' lists, which an engine reset may have cleared
+    for (int e = 0; e < ENGINES; e++) begin
+      depth[e] = 0;
+    end
+    for (int uid = row_count - 1; uid >= waiting; uid--) begin
+      int engine;
+      int index;
+      engine = rows[uid].engine;
+      index = engine_rows[engine].size() - 1 - depth[engine];
+      if (rows[uid].row_received || index < 0 || engine_rows[engine][index] != uid) begin
+        return;
+      end
+      depth[engine]++;
+    end
+    for (int uid = row_count - 1; uid >= waiting; uid--) begin
+      int engine;
+      engine = rows[uid].engine;
+      void'(engine_rows[engine].pop_back());
+      engine_base[engine] -= rows[uid].width;
+    end
+    last_engine = rows[waiting].prior_engine;
+    for (int uid = waiting; uid < row_count; uid++) begin
+      int engine;
+      if (rows[uid].barrier) begin
+        active_enable = ctrl_enable;
+      end
+      engine = next_engine();
+      if (engine < 0) begin
+        fail($sformatf("ENABLE %02h leaves no eligible engine for row seq %0d", ctrl_enable, rows[uid].seq));
+        return;
+      end
+      if (verbose) begin
+        $display("%0.3f ns: row seq %0d dealt again, to engine %0d, after a write to ENABLE", now, rows[uid].seq, engine);
+      end
+      deal_row(uid, engine, now);
+    end
   endfunction
 
   function automatic bit row_done(int uid);

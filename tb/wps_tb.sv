@@ -589,9 +589,14 @@ module wps_tb;
   endtask
 
   task automatic write_ctrl(logic [31:0] value);
+    bit changed;
     apb_write(REG_CTRL, value);
+    changed = ctrl_enable != value[7:0];
     ctrl_value = value & CTRL_MASK;
     ctrl_enable = value[7:0];
+    if (changed && !value[FLUSH_BIT]) begin
+      enable_changed($realtime);
+    end
   endtask
 
   // resets
@@ -929,6 +934,7 @@ module wps_tb;
       "reset_engine": test_reset_engine();
       "reset_apb": test_reset_apb();
       "reset_all": test_reset_all();
+      "enable_mask": test_enable_mask();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1356,6 +1362,111 @@ module wps_tb;
     knob_tx_ready[7] = 100;
     picture(1, 1, 0, 40, 20, 2, 4, 0);
     run_picture(200000.0);
+  endtask
+
+  // engine e's rx_ready checked low from 64 cycles after row uid reached its engine
+  task automatic disable_after_row(int uid, int e);
+    for (int poll = 0; poll < 40000 && !(uid < row_count && rows[uid].row_received); poll++) begin
+      core_cycles(4);
+    end
+    if (uid < row_count && rows[uid].row_received) begin
+      core_cycles(64);
+      disabled_check[e] = 1;
+    end
+  endtask
+
+  // ENABLE is taken at barrier rows: a write in mid-tile, and a write while a barrier row waits
+  task automatic test_enable_mask();
+    int first_uid;
+    int late;
+    int next_barrier;
+    bit pending;
+    bit waiting;
+    logic [31:0] status;
+    knobs(100, 5, 4, 20, 10, 50);
+    power_on();
+
+    phase("ENABLE 0Fh written in mid-tile: engines 4 to 7 finish their rows");
+    first_uid = row_count;
+    parser_queue.push_back(slice_word(1, 0, 0, 30));
+    for (int y = 0; y < 10; y++) begin
+      parser_queue.push_back(row_word(y > 0, 0, 16, 20, y));
+    end
+    for (int poll = 0; poll < 20000 && row_count == first_uid; poll++) begin
+      core_cycles(1);
+    end
+    core_cycles(300);
+    write_ctrl(32'h0000_000f);
+    pending = 0;
+    for (int uid = first_uid + 4; uid < first_uid + 8 && uid < row_count; uid++) begin
+      pending = pending || !rows[uid].finished;
+    end
+    checks++;
+    if (!pending) begin
+      fail("ENABLE was written with no row of engines 4 to 7 outstanding, so the case did not arise");
+    end
+    next_barrier = first_uid + 10;
+    picture(0, 0, 1, 28, 40, 6, 6, 0);
+    for (int e = 4; e < 8; e++) begin
+      automatic int f = e;
+      fork
+        disable_after_row(next_barrier, f);
+      join_none
+    end
+    run_picture(80000.0);
+    disable fork;
+    for (int e = 0; e < 8; e++) begin
+      disabled_check[e] = 0;
+    end
+
+    // words that a stuck tile left in the queue are dropped, so that the
+    // second case starts from a clean block
+    phase("a flush, then ENABLE written while a barrier row waits for a late row on its engine");
+    parser_queue.delete();
+    flush(8'hff);
+    wait_live(8'hff);
+    parser_queue.push_back(slice_word(0, 0, 0, 30));
+    for (int y = 0; y < 6; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 20, 5, y));
+    end
+    run_picture(80000.0);
+    late = -1;
+    for (int step = 1; step <= 8 && late < 0; step++) begin
+      if (ctrl_enable[(last_engine + step) % 8]) begin
+        late = (last_engine + step) % 8;
+      end
+    end
+    knob_start_late[late] = 2000;
+    knob_progress_delay[late] = 300;
+    knob_progress_late[late] = 0;
+    first_uid = row_count;
+    parser_queue.push_back(row_word(1, 1, 20, 5, 6));
+    parser_queue.push_back(row_word(0, 0, 70, 3, 0));
+    waiting = 0;
+    for (int poll = 0; poll < 40 && !waiting; poll++) begin
+      apb_read(REG_STATUS, status);
+      waiting = status[1];
+    end
+    checks++;
+    if (!waiting || row_count < first_uid + 2 || rows[first_uid].engine != late || rows[first_uid].finished) begin
+      fail($sformatf("the barrier row never waited for the late row on engine %0d, so the case did not arise", late));
+    end
+    write_ctrl(32'h0000_000f & ~(32'h1 << late));
+    apb_read(REG_STATUS, status);
+    checks++;
+    if (!status[1] || rows[first_uid].finished) begin
+      fail($sformatf("STATUS reads %08h after the write, which no longer falls while the barrier row waits", status));
+    end
+    for (int y = 1; y < 7; y++) begin
+      parser_queue.push_back(row_word(1, 1, 70, 3, y));
+    end
+    fork
+      disable_after_row(first_uid + 1, late);
+    join_none
+    run_picture(80000.0);
+    disable fork;
+    disabled_check[late] = 0;
+    knob_progress_delay[late] = 0;
   endtask
 
   // a core reset alone in mid-message
