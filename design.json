@@ -129,7 +129,8 @@
       "+test=reset_engine",
       "+test=reset_apb",
       "+test=reset_all",
-      "+test=enable_mask"
+      "+test=enable_mask",
+      "+test=barrier_progress"
     ]
   },
   "spec": "doc/interface.rst",

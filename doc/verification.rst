@@ -142,7 +142,9 @@ Checks
    * - completion
      - every row of the epoch finishes, ``STATUS.IDLE`` rises, ``ROWS``
        equals the rows dealt and ``DESC_ERROR`` matches the words sent;
-       ``STATUS.IDLE`` clear while a port drops a message with no row held
+       ``STATUS.IDLE`` clear while a port drops a message with no row held,
+       and while a row that has sent every upstream message still owes
+       ``progress`` pulses
    * - ROW into an idle port
      - the ROW header on ``tx_data`` no later than the fifth ``clk_eng``
        edge after the sixth ``clk_core`` edge that follows the row's parser
@@ -509,6 +511,13 @@ Runs
        leaves out, from 64 cycles after the barrier row reaches its engine
      - ``ENABLE`` taken at barrier rows, rows already dealt finish on their
        engines
+   * - ``barrier_progress``
+     - four HEVC rows 4 CTUs wide whose last engine pulses ``progress`` 400
+       cycles after each CTU's first LINE header, and a barrier row sent
+       once that engine has sent every LINE message and its SNAP; then four
+       such rows whose last engine is 3,000 cycles late and no barrier
+       row, with ``STATUS`` read until the last pulse
+     - a barrier row and ``STATUS.IDLE`` wait for every ``progress`` pulse
 
 Partition testbench
 -------------------

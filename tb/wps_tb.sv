@@ -935,6 +935,7 @@ module wps_tb;
       "reset_apb": test_reset_apb();
       "reset_all": test_reset_all();
       "enable_mask": test_enable_mask();
+      "barrier_progress": test_barrier_progress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1467,6 +1468,84 @@ module wps_tb;
     disable fork;
     disabled_check[late] = 0;
     knob_progress_delay[late] = 0;
+  endtask
+
+  // a barrier row and STATUS.IDLE wait for progress pulses that come after the row's upstream messages
+  task automatic test_barrier_progress();
+    int first_uid;
+    int slow;
+    int reads;
+    logic [31:0] status;
+    knobs(100, 5, 4, 12, 10, 50);
+    power_on();
+
+    phase("a barrier row sent once the last row's upstream messages are in, 400 cycles ahead of its progress");
+    slow = (last_engine + 4) % 8;
+    knob_progress_delay[slow] = 400;
+    knob_progress_late[slow] = 0;
+    first_uid = row_count;
+    parser_queue.push_back(slice_word(0, 0, 0, 30));
+    for (int y = 0; y < 4; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 20, 4, y));
+    end
+    wait_upstream(first_uid + 3);
+    checks++;
+    if (rows[first_uid + 3].progress >= rows[first_uid + 3].width) begin
+      fail($sformatf("row seq %0d pulsed its last progress before its last upstream message, so the case did not arise", rows[first_uid + 3].seq));
+    end
+    parser_queue.push_back(row_word(0, 0, 60, 2, 0));
+    parser_queue.push_back(row_word(1, 1, 60, 2, 1));
+    run_picture(80000.0);
+    knob_progress_delay[slow] = 0;
+
+    phase("no barrier row sent: STATUS.IDLE clear while the last row's progress is 3,000 cycles late");
+    slow = (last_engine + 4) % 8;
+    knob_progress_delay[slow] = 3000;
+    knob_progress_late[slow] = 0;
+    first_uid = row_count;
+    parser_queue.push_back(slice_word(0, 0, 0, 31));
+    for (int y = 0; y < 4; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 20, 4, y));
+    end
+    wait_upstream(first_uid + 3);
+    reads = 0;
+    for (int read = 0; read < 60 && rows[first_uid + 3].progress < rows[first_uid + 3].width; read++) begin
+      apb_read(REG_STATUS, status);
+
+      // judged only when the last pulse was still to come once the read had completed
+      if (rows[first_uid + 3].progress < rows[first_uid + 3].width) begin
+        reads++;
+        checks++;
+        if (status[0]) begin
+          fail($sformatf("STATUS reads %08h, IDLE set while row seq %0d has finished %0d of its %0d CTUs",
+                         status, rows[first_uid + 3].seq, rows[first_uid + 3].progress, rows[first_uid + 3].width));
+          break;
+        end
+      end
+    end
+    checks++;
+    if (reads < 4) begin
+      fail($sformatf("STATUS read only %0d times while the progress pulses were due", reads));
+    end
+    run_picture(80000.0);
+    knob_progress_delay[slow] = 0;
+  endtask
+
+  // wait until row uid has sent every LINE message and its SNAP, and every row before it has finished
+  task automatic wait_upstream(int uid);
+    bit ready;
+    ready = 0;
+    for (int poll = 0; poll < 40000 && !ready; poll++) begin
+      core_cycles(1);
+      ready = uid < row_count && rows[uid].lines_sent >= rows[uid].columns && (!rows[uid].capture || rows[uid].snap_sent);
+      for (int earlier = epoch_first; ready && earlier < uid; earlier++) begin
+        ready = rows[earlier].finished;
+      end
+    end
+    checks++;
+    if (!ready) begin
+      fail($sformatf("the row dealt %0d rows after the start of the epoch never sent its upstream messages", uid - epoch_first));
+    end
   endtask
 
   // a core reset alone in mid-message
