@@ -130,7 +130,8 @@
       "+test=reset_apb",
       "+test=reset_all",
       "+test=enable_mask",
-      "+test=barrier_progress"
+      "+test=barrier_progress",
+      "+test=seq_wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,8 +56,10 @@ the design, and a run with slow engines uses multiples of 1.112 ns (150 MHz is
 from edge times kept in whole picoseconds. ``scan_en`` and ``scan_in`` are
 held at 0, and ``test_mode`` is 0 except in the last part of ``reset_all``,
 where ``scan_clk`` runs at 100 MHz and the bench stops its own clocks and
-drives each of them from ``scan_clk``. The bench drives every input at the
-falling edge of its clock and samples outputs at the rising edge.
+drives each of them from ``scan_clk``. In ``seq_wrap`` every engine clock
+runs at ``clk_core``'s own period and edges, because that run deals 65,544
+rows and shared edges halve its time steps. The bench drives every input at
+the falling edge of its clock and samples outputs at the rising edge.
 
 Each engine model keeps the rows that the reference model deals to it. It
 accepts downstream beats with random ``tx_ready``, decodes CTU x of a row only
@@ -518,6 +520,14 @@ Runs
        such rows whose last engine is 3,000 cycles late and no barrier
        row, with ``STATUS`` read until the last pulse
      - a barrier row and ``STATUS.IDLE`` wait for every ``progress`` pulse
+   * - ``seq_wrap``
+     - 16 HEVC rows 2 CTUs wide, which capture into every slot, 65,528 rows
+       one CTU wide without upper data, which capture nothing, so that
+       ``seq`` wraps with no slot rewritten, then a slice of 12 rows 2 CTUs
+       wide whose first row takes ``seq`` 8 again and starts 2,000 cycles
+       late; engines take every beat and decode at once
+     - a snapshot load waits for the capture of the row dealt just before
+       it, not a tag that matches after the wrap
 
 Partition testbench
 -------------------

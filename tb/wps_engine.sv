@@ -363,7 +363,7 @@ module wps_engine (
         int previous;
         previous = uid - 1;
         if (!rows[previous].snap_sent) begin
-          fail($sformatf("%s: row seq %0d loaded a snapshot previous row seq %0d sent its SNAP", who(), rows[uid].seq, rows[previous].seq));
+          fail($sformatf("%s: row seq %0d loaded a snapshot before row seq %0d sent its SNAP", who(), rows[uid].seq, rows[previous].seq));
         end else begin
           snapshots_compared++;
           for (int i = 0; i < word_count && i < 160; i++) begin

@@ -1,6 +1,6 @@
 package wps_model;
 
-  localparam int MAX_ROWS = 8192;
+  localparam int MAX_ROWS = 1 << 17;
   localparam int ENGINES = 8;
   localparam int COLUMNS = 128;
   localparam int LINE_WORDS = 24;
@@ -757,9 +757,10 @@ package wps_model;
       return 0;
     end
     earlier = -1;
-    for (int i = 0; i < engine_rows[p].size(); i++) begin
+    for (int i = engine_rows[p].size() - 1; i >= 0; i--) begin
       if (engine_rows[p][i] == uid) begin
         earlier = i - 1;
+        break;
       end
     end
     if (earlier < 0) begin

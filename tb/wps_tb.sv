@@ -219,6 +219,7 @@ module wps_tb;
     parser_gap = 0;
     parser_pause = 0;
     words_accepted = 0;
+    done_floor = 0;
     apb_paddr = '0;
     apb_psel = 0;
     apb_penable = 0;
@@ -258,6 +259,15 @@ module wps_tb;
     for (int e = 0; e < 8; e++) begin
       engine_phase[e] = 0.37;
       engine_period[e] = 1.112;
+    end
+
+    // seq_wrap's 65,544 rows run on clk_core's own edges, which halves the
+    // time steps and so the run's processor time
+    if (test_name == "seq_wrap") begin
+      for (int e = 0; e < 8; e++) begin
+        engine_phase[e] = 0.3;
+        engine_period[e] = core_period;
+      end
     end
     fork
       run_core_clock();
@@ -790,8 +800,17 @@ module wps_tb;
     end
   endtask
 
+  // rows finish for good, so the scan starts at the oldest unfinished row
+  int done_floor;
+
   function automatic bit epoch_done();
-    for (int uid = epoch_first; uid < row_count; uid++) begin
+    if (done_floor < epoch_first) begin
+      done_floor = epoch_first;
+    end
+    while (done_floor < row_count && rows[done_floor].finished) begin
+      done_floor++;
+    end
+    for (int uid = done_floor; uid < row_count; uid++) begin
       if (!rows[uid].finished) begin
         return 0;
       end
@@ -936,6 +955,7 @@ module wps_tb;
       "reset_all": test_reset_all();
       "enable_mask": test_enable_mask();
       "barrier_progress": test_barrier_progress();
+      "seq_wrap": test_seq_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1545,6 +1565,43 @@ module wps_tb;
     checks++;
     if (!ready) begin
       fail($sformatf("the row dealt %0d rows after the start of the epoch never sent its upstream messages", uid - epoch_first));
+    end
+  endtask
+
+  // seq wraps past slots that no row rewrote, and a load must still wait for the new capture
+  task automatic test_seq_wrap();
+    int first_uid;
+    watchdog_ns = 1500000.0;
+    knobs(100, 0, 0, 0, 100, 0);
+    row_timing = 0;
+    power_on();
+
+    phase("16 HEVC rows two CTUs wide, which capture into every slot");
+    parser_queue.push_back(slice_word(0, 0, 1, 30));
+    for (int y = 0; y < 16; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 10, 2, y));
+    end
+    wait_rows(40000.0);
+
+    phase("65,528 HEVC rows one CTU wide, which never capture");
+    for (int y = 0; y < 65528; y++) begin
+      parser_queue.push_back(row_word(0, 0, 50, 1, y % 256));
+    end
+    wait_rows(1200000.0);
+
+    phase("a new slice, whose first row takes seq 8 again and captures late");
+    knob_start_late[(last_engine + 1) % 8] = 2000;
+    first_uid = row_count;
+    parser_queue.push_back(slice_word(0, 0, 1, 31));
+    for (int y = 0; y < 12; y++) begin
+      parser_queue.push_back(row_word(y > 0, y > 0, 10, 2, y));
+    end
+    run_picture(80000.0);
+    checks++;
+    if (row_count < first_uid + 2 || rows[first_uid].seq != 8) begin
+      fail("the new slice's first row did not take seq 8");
+    end else if (rows[first_uid + 1].row_time > rows[first_uid].snap_time) begin
+      fail("row seq 9 reached its engine only after the new SNAP of row seq 8, so the case did not arise");
     end
   endtask
 
