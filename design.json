@@ -131,7 +131,8 @@
       "+test=reset_all",
       "+test=enable_mask",
       "+test=barrier_progress",
-      "+test=seq_wrap"
+      "+test=seq_wrap",
+      "+test=line_busy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -147,6 +147,20 @@ Checks
        ``STATUS.IDLE`` clear while a port drops a message with no row held,
        and while a row that has sent every upstream message still owes
        ``progress`` pulses
+   * - snapshot load from an idle port
+     - in ``line_busy``, the interval of the interface's Throughput section
+       for a load that starts when its port becomes idle: from the
+       engine's acceptance of the last beat before the row's ROW to 6
+       ``clk_eng`` periods before the last CTX beat, at most 180
+       ``clk_core`` cycles. The port has accepted the last word by then,
+       since the Engine port units chapter ("Crossing latencies") gives at
+       most 5 ``clk_eng`` edges from that write to ``eng_tx_valid``. A load
+       is judged only when its engine took every beat at a clock within
+       0.1% of ``clk_core``, the row left the parser at least 16 cycles
+       before with fewer than four rows ahead of it on the port, and the
+       SNAP that tags the slot reached the pins at least 1,000 cycles
+       before the port became idle, so that the tag, which the pins do not
+       show, came first. The run fails if fewer than four loads are judged
    * - ROW into an idle port
      - the ROW header on ``tx_data`` no later than the fifth ``clk_eng``
        edge after the sixth ``clk_core`` edge that follows the row's parser
@@ -195,7 +209,9 @@ engine clock is within 0.15% of ``clk_core``.
 cycles, rounded up, measured at the pins. It starts at the ``clk_eng`` edge
 at which the block accepts the last SNAP beat of row ``seq`` - 1 and ends at
 the ``clk_eng`` edge at which the consumer engine accepts the last CTX beat
-of row ``seq``.
+of row ``seq``. In ``line_busy`` a load whose ROW reaches its engine after
+that SNAP beat is timed as well, from the later of that beat and the
+engine's acceptance of the last beat of its port's earlier messages.
 
 The bench keeps the queued SNAP words few by pacing SNAP payload beats to
 one 64-bit word per four ``clk_core`` cycles in the runs that print the
@@ -206,17 +222,22 @@ within 0.15% of ``clk_core`` and its ``tx_ready`` stayed high from the ROW to
 the last CTX beat. At slower consumer clocks the end of the specified
 interval is further from the pins, because the port buffers the message while
 the engine drains it. The figure is printed by ``workload`` over its VVC and
-HEVC loads, and by ``clocks`` over loads to its 900 MHz engines, whose
-producers run as slow as 112 MHz.
+HEVC loads, by ``clocks`` over loads to its 900 MHz engines, whose
+producers run as slow as 112 MHz, and by ``line_busy``. In ``line_busy`` the
+SNAP is not held, so most loads start when the port becomes idle, and the
+loads that start from the slot include the time that the producer's SNAP
+words wait behind its own LINE writes.
 
 The interval that the 180-cycle bound of the interface specification
 ("Throughput") covers is a different one. It starts at the later of two
 events inside the block, the slot becoming valid with tag ``seq`` - 1 and the
 consumer port becoming idle with row ``seq``'s descriptor, and it ends when
 that port has accepted the last word of the CTX message, ahead of its
-downstream FIFO. Neither end is visible at the pins, and sign-off forbids a
-testbench that reaches inside the design, so ``snapshot_cycles`` stays a
-pin-to-pin figure. In the runs that print it, it contains the specified
+downstream FIFO. The slot's tag and the end of the interval are not visible
+at the pins, and sign-off forbids a testbench that reaches inside the
+design, so ``snapshot_cycles`` stays a pin-to-pin figure. Only a load that
+starts when its port becomes idle is bounded from the pins, by the check
+"snapshot load from an idle port". In the runs that print it, it contains the specified
 interval and adds both FIFO crossings to it: at the start the producer port's path for the last SNAP
 word (engine-side input register, upstream FIFO and its Gray pointer
 crossing, parser, request register, fabric and the store write that tags the
@@ -528,6 +549,13 @@ Runs
        late; engines take every beat and decode at once
      - a snapshot load waits for the capture of the row dealt just before
        it, not a tag that matches after the wrap
+   * - ``line_busy``
+     - one VVC 128x128 slice of 24 rows 64 CTUs wide (all 128 columns),
+       every engine at 900 MHz taking every beat, decoding a CTU in one or
+       two cycles and pulsing ``progress`` at the CTU's first LINE header,
+       so that every port reads and writes two columns per CTU while the
+       loads run; SNAP paced as in ``workload`` but not held
+     - snapshot loads from an idle port under line-store contention
 
 Partition testbench
 -------------------

@@ -55,6 +55,8 @@ module wps_engine (
   int word_count;
   logic [63:0] words [160];
   bit steady;
+  real last_tx_time;
+  real ready_low_time;
 
   // decode side
   int dec_row;
@@ -113,6 +115,8 @@ module wps_engine (
     beats_left = 0;
     word_count = 0;
     steady = 0;
+    last_tx_time = 0.0;
+    ready_low_time = 0.0;
     dec_row = 0;
     dec_ctu = 0;
     busy = 0;
@@ -326,6 +330,8 @@ module wps_engine (
     end
     rows[uid].row_received = 1;
     rows[uid].row_time = now;
+    rows[uid].idle_time = last_tx_time;
+    rows[uid].idle_steady = ready_low_time < last_tx_time;
     steady = 1;
     rx_stage = 1;
   endfunction
@@ -661,6 +667,7 @@ module wps_engine (
       latency_overdue(p, last_edge);
       if (!tx_ready) begin
         steady = 0;
+        ready_low_time = now;
       end
       if (tx_valid && !in_message && tx_data[7:0] == TYPE_ROW && rx_row < engine_rows[p].size()) begin
         row_shown(engine_rows[p][rx_row], tx_data, now);
@@ -672,6 +679,7 @@ module wps_engine (
         end else begin
           take_header(tx_data, now);
         end
+        last_tx_time = now;
       end
       if (rx_valid && rx_ready) begin
         upstream_accepted(now);

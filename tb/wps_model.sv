@@ -6,6 +6,11 @@ package wps_model;
   localparam int LINE_WORDS = 24;
   localparam int SNAPSHOT_BOUND = 180;
 
+  // a load is judged from its port becoming idle only when the SNAP that
+  // tags its slot reached the pins this many clk_core cycles earlier, so
+  // that the tag, which the pins do not show, surely came first
+  localparam int TAG_MARGIN = 1000;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -53,6 +58,8 @@ package wps_model;
     int prior_engine;
     bit row_received;
     real row_time;
+    real idle_time;
+    bit idle_steady;
     real taken_time;
     bit idle_port;
     bit row_shown;
@@ -149,6 +156,9 @@ package wps_model;
   // figures
   int snapshot_worst;
   int snapshot_loads;
+  bit idle_timing;
+  int idle_loads;
+  int idle_worst;
   real latency_worst;
   int latency_events;
   bit row_timing;
@@ -197,6 +207,9 @@ package wps_model;
     knob_snap_hold = 0;
     knob_snap_last = 0;
     snapshot_timing = 0;
+    idle_timing = 0;
+    idle_loads = 0;
+    idle_worst = -1;
     core_period = 1.111;
     for (int p = 0; p < ENGINES; p++) begin
       engine_period[p] = 1.112;
@@ -838,24 +851,82 @@ package wps_model;
   function automatic void snapshot_load(int uid, real now, bit steady);
     int previous;
     int cycles;
+    real start;
     previous = uid - 1;
     if (!snapshot_timing || !rows[previous].snap_sent || !steady) begin
-      return;
-    end
-    if (rows[uid].row_time > rows[previous].snap_time) begin
       return;
     end
     if (engine_period[rows[uid].engine] > core_period * 1.0015) begin
       return;
     end
-    cycles = int'($ceil((now - rows[previous].snap_time) / core_period - 0.001));
+    start = rows[previous].snap_time;
+    if (rows[uid].row_time > rows[previous].snap_time) begin
+      if (!idle_timing || !rows[uid].idle_steady) begin
+        return;
+      end
+      if (rows[uid].idle_time > start) begin
+        start = rows[uid].idle_time;
+      end
+      idle_load(uid, now);
+    end
+    cycles = int'($ceil((now - start) / core_period - 0.001));
     snapshot_loads++;
     if (verbose) begin
-      $display("snapshot load: row seq %0d on engine %0d, SNAP of seq %0d done at %0.3f, ROW at %0.3f, last CTX beat at %0.3f: %0d cycles",
-               rows[uid].seq, rows[uid].engine, rows[previous].seq, rows[previous].snap_time, rows[uid].row_time, now, cycles);
+      $display("snapshot load: row seq %0d on engine %0d, SNAP of seq %0d done at %0.3f, port idle at %0.3f, ROW at %0.3f, last CTX beat at %0.3f: %0d cycles",
+               rows[uid].seq, rows[uid].engine, rows[previous].seq, rows[previous].snap_time, rows[uid].idle_time, rows[uid].row_time, now, cycles);
     end
     if (cycles > snapshot_worst) begin
       snapshot_worst = cycles;
+    end
+  endfunction
+
+  // a load from an idle port, counted as the interface's Throughput section
+  // counts it. The port has accepted the last word at most 6 clk_eng periods
+  // before the engine takes it, 5 edges to eng_tx_valid and the engine's own.
+  function automatic void idle_load(int uid, real now);
+    int previous;
+    int p;
+    int ahead;
+    int cycles;
+    real accepted;
+    previous = uid - 1;
+    p = rows[uid].engine;
+    if (engine_period[p] > core_period * 1.001) begin
+      return;
+    end
+    if (rows[uid].idle_time < rows[previous].snap_time + TAG_MARGIN * core_period) begin
+      return;
+    end
+    if (rows[uid].idle_time < rows[uid].taken_time + 16.0 * core_period) begin
+      return;
+    end
+
+    // the descriptor may wait for room in the port's queue, which holds at least four rows
+    ahead = 0;
+    for (int i = engine_rows[p].size() - 1; i >= 0; i--) begin
+      int earlier;
+      earlier = engine_rows[p][i];
+      if (earlier < uid) begin
+        if (rows[earlier].finished && rows[earlier].finish_time <= rows[uid].taken_time) begin
+          break;
+        end
+        ahead++;
+      end
+    end
+    if (ahead >= 4) begin
+      return;
+    end
+
+    accepted = now - 6.0 * engine_period[p];
+    cycles = int'($floor((accepted - rows[uid].idle_time) / core_period + 0.001));
+    idle_loads++;
+    if (cycles > idle_worst) begin
+      idle_worst = cycles;
+    end
+    checks++;
+    if (cycles > SNAPSHOT_BOUND) begin
+      fail($sformatf("snapshot load of row seq %0d on engine %0d ended at least %0d clk_core cycles after its port became idle, over the bound of %0d",
+                     rows[uid].seq, p, cycles, SNAPSHOT_BOUND));
     end
   endfunction
 

@@ -920,6 +920,10 @@ module wps_tb;
     if (snapshot_loads > 0) begin
       $display("FIGURE snapshot_cycles %0d", snapshot_worst);
     end
+    if (idle_timing) begin
+      $display("run %s: %0d snapshot loads judged from the port becoming idle, at least %0d clk_core cycles at worst against %0d",
+               test_name, idle_loads, idle_worst, SNAPSHOT_BOUND);
+    end
     $display("run %s: %0d rows, %0d checks, %0d LINE and %0d snapshot payloads compared, %0d init payloads repeated, %0d barrier rows",
              test_name, row_count, checks, lines_compared, snapshots_compared, inits_compared, barriers_checked);
     $display("run %s: %0d line writes ahead of the upper row's, %0d snapshot loads timed, %0d grant latencies timed (worst %0.0f ps), %0.0f ns",
@@ -956,6 +960,7 @@ module wps_tb;
       "enable_mask": test_enable_mask();
       "barrier_progress": test_barrier_progress();
       "seq_wrap": test_seq_wrap();
+      "line_busy": test_line_busy();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1602,6 +1607,25 @@ module wps_tb;
       fail("the new slice's first row did not take seq 8");
     end else if (rows[first_uid + 1].row_time > rows[first_uid].snap_time) begin
       fail("row seq 9 reached its engine only after the new SNAP of row seq 8, so the case did not arise");
+    end
+  endtask
+
+  // snapshot loads from an idle port while every port reads and writes the line store
+  task automatic test_line_busy();
+    watchdog_ns = 600000.0;
+    knobs(100, 0, 0, 1, 0, 0);
+    snapshot_timing = 1;
+    idle_timing = 1;
+    pace_snapshots();
+    power_on();
+    parser_queue.push_back(slice_word(1, 1, 0, 32));
+    for (int y = 0; y < 24; y++) begin
+      parser_queue.push_back(row_word(y > 0, 0, 0, 64, y));
+    end
+    run_picture(500000.0);
+    checks++;
+    if (idle_loads < 4) begin
+      fail($sformatf("only %0d snapshot loads judged from the port becoming idle", idle_loads));
     end
   endtask
 
