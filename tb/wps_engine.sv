@@ -77,17 +77,15 @@ module wps_engine (
   logic next_progress;
 
   initial begin
-    upstream.delete();
-    pending_progress.delete();
-    progress_due.delete();
-    wait_uid.delete();
-    wait_ctu.delete();
-    wait_time.delete();
+    restart();
+  end
+
+  // state at the start of a test
+  function automatic void restart();
     p = 0;
     edge_count = 0;
     in_reset = 0;
     last_edge = 0.0;
-    stall_until = 0.0;
     clear_state();
     next_tx_ready = 1;
     next_rx_valid = 0;
@@ -97,7 +95,7 @@ module wps_engine (
     rx_valid = 0;
     rx_data = '0;
     progress = 0;
-  end
+  endfunction
 
   function automatic int chance(int percent);
     return ($urandom_range(0, 99) < percent) ? 1 : 0;

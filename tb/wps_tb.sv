@@ -132,7 +132,13 @@ module wps_tb;
     .eng7_grant    (grant[7])
   );
 
+  event engines_restart;
+
   for (genvar e = 0; e < 8; e++) begin : engines
+    always @(engines_restart) begin
+      u_engine.restart();
+    end
+
     wps_engine u_engine (
       .index    (3'(e)),
       .clk      (clk_engine[e]),
@@ -149,13 +155,19 @@ module wps_tb;
   end
 
   // run settings
+  string run_name;
+  string test_names [$];
   string test_name;
+  real test_started;
   real pclk_period;
   real scan_period;
   bit test_clock;
   real engine_phase [8];
   real watchdog_ns;
   bit all_fast;
+  int clock_generation;
+  int clocks_started;
+  bit finishing;
 
   // parser driver
   logic [31:0] parser_queue [$];
@@ -189,6 +201,55 @@ module wps_tb;
   logic [31:0] ctrl_value;
 
   initial begin
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    split_tests(run_name);
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+    clock_generation = 0;
+    clocks_started = -1;
+    finishing = 0;
+    test_started = 0.0;
+    watchdog_ns = 200000.0;
+    clear_tally();
+    fork
+      run_clocks();
+      watchdog();
+      run_tests();
+    join_none
+  end
+
+  // +test=slices+tiles runs slices, then tiles
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == "+") begin
+        test_names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // power-up state for each test
+  task automatic restart(string name);
+    test_name = name;
+    test_started = $realtime;
+
+    // resets
+    rst_core_n = 0;
+    rst_eng_n = 8'h00;
+    presetn = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    // clocks and monitors
     clk_core = 0;
     pclk = 0;
     scan_clk = 0;
@@ -205,12 +266,8 @@ module wps_tb;
       abort_seq_a[e] = -1;
       abort_seq_b[e] = -1;
     end
-    rst_core_n = 0;
-    rst_eng_n = 8'h00;
-    presetn = 0;
-    test_mode = 0;
-    scan_en = 0;
-    scan_in = '0;
+
+    // parser and register interface
     parser_data = '0;
     parser_valid = 0;
     next_parser_valid = 0;
@@ -219,6 +276,7 @@ module wps_tb;
     parser_gap = 0;
     parser_pause = 0;
     words_accepted = 0;
+    drop_status_checks = 0;
     done_floor = 0;
     apb_paddr = '0;
     apb_psel = 0;
@@ -235,6 +293,8 @@ module wps_tb;
     apb_core_hold_from = 0.0;
     flush_active = 0;
     core_fall_time = 0.0;
+
+    // run settings
     pclk_period = 10.0;
     scan_period = 10.0;
     test_clock = 0;
@@ -246,15 +306,7 @@ module wps_tb;
     end
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("error_limit=%d", error_limit));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    begin
-      int seed;
-      if ($value$plusargs("seed=%d", seed)) begin
-        void'($urandom(seed));
-      end
-    end
+
     // engines of one period share a phase, so their edges cost one time step
     for (int e = 0; e < 8; e++) begin
       engine_phase[e] = 0.37;
@@ -269,37 +321,50 @@ module wps_tb;
         engine_period[e] = core_period;
       end
     end
-    fork
-      run_core_clock();
-      run_pclk();
-      run_test_clock();
-      run_engine_clocks();
-      run_test();
-      watchdog();
-    join_none
-  end
+
+    -> engines_restart;
+    clock_generation++;
+  endtask
+
+  // each restart starts a new set of clock processes, and the old set stops at its next edge
+  task automatic run_clocks();
+    forever begin
+      int generation;
+      generation = clock_generation;
+      fork
+        run_core_clock(generation);
+        run_pclk(generation);
+        run_test_clock(generation);
+        run_engine_clocks(generation);
+      join_none
+      wait (clock_generation != generation);
+    end
+  endtask
 
   // half periods in whole picoseconds, so the period is exact
-  task automatic run_core_clock();
+  task automatic run_core_clock(int generation);
     real high;
     high = real'(int'(core_period * 500.0 - 0.5)) / 1000.0;
     #(0.3);
-    while (!test_clock) begin
+    while (!test_clock && generation == clock_generation) begin
       #(core_period - high);
-      if (test_clock) begin
+      if (test_clock || generation != clock_generation) begin
         break;
       end
       clk_core = 1;
       #(high);
+      if (generation != clock_generation) begin
+        break;
+      end
       clk_core = 0;
     end
   endtask
 
-  task automatic run_pclk();
+  task automatic run_pclk(int generation);
     #(1.7);
-    while (!test_clock) begin
+    while (!test_clock && generation == clock_generation) begin
       #(pclk_period / 2.0);
-      if (test_clock) begin
+      if (test_clock || generation != clock_generation) begin
         break;
       end
       pclk = ~pclk;
@@ -307,8 +372,11 @@ module wps_tb;
   endtask
 
   // in test mode one clock replaces every clock, so the bench runs on scan_clk as well
-  task automatic run_test_clock();
-    wait (test_clock);
+  task automatic run_test_clock(int generation);
+    wait (test_clock || generation != clock_generation);
+    if (generation != clock_generation) begin
+      return;
+    end
     #(scan_period);
     clk_core = 0;
     pclk = 0;
@@ -317,8 +385,11 @@ module wps_tb;
     end
     #(scan_period);
     test_mode = 1;
-    forever begin
+    while (generation == clock_generation) begin
       #(scan_period / 2.0);
+      if (generation != clock_generation) begin
+        break;
+      end
       scan_clk = 1;
       clk_core = 1;
       pclk = 1;
@@ -326,6 +397,9 @@ module wps_tb;
         clk_engine[e] = 1;
       end
       #(scan_period / 2.0);
+      if (generation != clock_generation) begin
+        break;
+      end
       scan_clk = 0;
       clk_core = 0;
       pclk = 0;
@@ -344,7 +418,7 @@ module wps_tb;
     return longint'(engine_period[e] * 1000.0);
   endfunction
 
-  task automatic run_engine_clocks();
+  task automatic run_engine_clocks(int generation);
     longint now;
     longint next_edge [8];
     longint soonest;
@@ -352,7 +426,8 @@ module wps_tb;
     for (int e = 0; e < 8; e++) begin
       next_edge[e] = longint'(engine_phase[e] * 1000.0) + period_ps(e) - high_ps(e);
     end
-    while (!test_clock) begin
+    clocks_started = generation;
+    while (!test_clock && generation == clock_generation) begin
       soonest = next_edge[0];
       for (int e = 1; e < 8; e++) begin
         if (next_edge[e] < soonest) begin
@@ -360,7 +435,7 @@ module wps_tb;
         end
       end
       #(real'(soonest - now) / 1000.0);
-      if (test_clock) begin
+      if (test_clock || generation != clock_generation) begin
         break;
       end
       now = soonest;
@@ -378,10 +453,18 @@ module wps_tb;
     end
   endtask
 
+  // a test sets its own limit at its start, so the deadline is read again at least every microsecond
   task automatic watchdog();
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
-    finish_run();
+    forever begin
+      real left;
+      left = test_started + watchdog_ns - $realtime;
+      if (left < 0.001) begin
+        fail($sformatf("watchdog: test %s did not end within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+        break;
+      end
+      #(left < 1000.0 ? left : 1000.0);
+    end
   endtask
 
   // parser driver
@@ -912,28 +995,142 @@ module wps_tb;
     end
   endtask
 
+  // test and run tallies
+  typedef struct {
+    int errors;
+    int checks;
+    int rows;
+    int lines_compared;
+    int snapshots_compared;
+    int inits_compared;
+    int barriers_checked;
+    int overtakes;
+    int snapshot_loads;
+    int snapshot_worst;
+    bit idle_timing;
+    int idle_loads;
+    int idle_worst;
+    int latency_events;
+    real latency_worst;
+    int figure_events;
+    real figure_worst;
+    int row_latency_events;
+    int row_latency_worst;
+    real simulated;
+  } tally_t;
+
+  tally_t run_tally;
+
+  function automatic void clear_tally();
+    run_tally = '{default: 0};
+    run_tally.snapshot_worst = -1;
+    run_tally.idle_worst = -1;
+    run_tally.latency_worst = -1.0;
+    run_tally.figure_worst = -1.0;
+    run_tally.row_latency_worst = -1;
+  endfunction
+
+  // the grant latency figure counts only tests with every clock at 900 MHz
+  function automatic tally_t test_tally();
+    tally_t test;
+    test.errors = errors;
+    test.checks = checks;
+    test.rows = row_count;
+    test.lines_compared = lines_compared;
+    test.snapshots_compared = snapshots_compared;
+    test.inits_compared = inits_compared;
+    test.barriers_checked = barriers_checked;
+    test.overtakes = overtakes;
+    test.snapshot_loads = snapshot_loads;
+    test.snapshot_worst = snapshot_worst;
+    test.idle_timing = idle_timing;
+    test.idle_loads = idle_loads;
+    test.idle_worst = idle_worst;
+    test.latency_events = latency_events;
+    test.latency_worst = latency_worst;
+    test.figure_events = all_fast ? latency_events : 0;
+    test.figure_worst = all_fast ? latency_worst : -1.0;
+    test.row_latency_events = row_latency_events;
+    test.row_latency_worst = row_latency_worst;
+    test.simulated = $realtime - test_started;
+    return test;
+  endfunction
+
+  function automatic void add_tally(tally_t test);
+    run_tally.errors += test.errors;
+    run_tally.checks += test.checks;
+    run_tally.rows += test.rows;
+    run_tally.lines_compared += test.lines_compared;
+    run_tally.snapshots_compared += test.snapshots_compared;
+    run_tally.inits_compared += test.inits_compared;
+    run_tally.barriers_checked += test.barriers_checked;
+    run_tally.overtakes += test.overtakes;
+    run_tally.snapshot_loads += test.snapshot_loads;
+    run_tally.idle_timing |= test.idle_timing;
+    run_tally.idle_loads += test.idle_loads;
+    run_tally.latency_events += test.latency_events;
+    run_tally.figure_events += test.figure_events;
+    run_tally.row_latency_events += test.row_latency_events;
+    if (test.snapshot_worst > run_tally.snapshot_worst) begin
+      run_tally.snapshot_worst = test.snapshot_worst;
+    end
+    if (test.idle_worst > run_tally.idle_worst) begin
+      run_tally.idle_worst = test.idle_worst;
+    end
+    if (test.latency_worst > run_tally.latency_worst) begin
+      run_tally.latency_worst = test.latency_worst;
+    end
+    if (test.figure_worst > run_tally.figure_worst) begin
+      run_tally.figure_worst = test.figure_worst;
+    end
+    if (test.row_latency_worst > run_tally.row_latency_worst) begin
+      run_tally.row_latency_worst = test.row_latency_worst;
+    end
+  endfunction
+
+  function automatic void summary(string label, tally_t tally);
+    if (tally.idle_timing) begin
+      $display("%s: %0d snapshot loads judged from the port becoming idle, at least %0d clk_core cycles at worst against %0d",
+               label, tally.idle_loads, tally.idle_worst, SNAPSHOT_BOUND);
+    end
+    $display("%s: %0d rows, %0d checks, %0d LINE and %0d snapshot payloads compared, %0d init payloads repeated, %0d barrier rows",
+             label, tally.rows, tally.checks, tally.lines_compared, tally.snapshots_compared, tally.inits_compared, tally.barriers_checked);
+    $display("%s: %0d line writes ahead of the upper row's, %0d snapshot loads timed, %0d grant latencies timed (worst %0.0f ps), %0.0f ns",
+             label, tally.overtakes, tally.snapshot_loads, tally.latency_events, 1000.0 * tally.latency_worst, tally.simulated);
+    $display("%s: %0d ROW messages into an idle port timed, worst %0d clk_eng edges after the FIFO write",
+             label, tally.row_latency_events, tally.row_latency_worst);
+  endfunction
+
+  // fold a test into the run
+  function automatic void close_test();
+    tally_t test;
+    test = test_tally();
+    if (test_names.size() > 1) begin
+      summary($sformatf("test %s", test_name), test);
+      $display("test %s: %0d errors", test_name, test.errors);
+    end
+    add_tally(test);
+  endfunction
+
   // end of run
   task automatic finish_run();
-    if (latency_events > 0 && all_fast) begin
-      $display("FIGURE grant_latency_ps %0d", int'(1000.0 * latency_worst + 0.5));
+    if (finishing) begin
+      return;
     end
-    if (snapshot_loads > 0) begin
-      $display("FIGURE snapshot_cycles %0d", snapshot_worst);
+    finishing = 1;
+    close_test();
+    run_tally.simulated = $realtime;
+    if (run_tally.figure_events > 0) begin
+      $display("FIGURE grant_latency_ps %0d", int'(1000.0 * run_tally.figure_worst + 0.5));
     end
-    if (idle_timing) begin
-      $display("run %s: %0d snapshot loads judged from the port becoming idle, at least %0d clk_core cycles at worst against %0d",
-               test_name, idle_loads, idle_worst, SNAPSHOT_BOUND);
+    if (run_tally.snapshot_loads > 0) begin
+      $display("FIGURE snapshot_cycles %0d", run_tally.snapshot_worst);
     end
-    $display("run %s: %0d rows, %0d checks, %0d LINE and %0d snapshot payloads compared, %0d init payloads repeated, %0d barrier rows",
-             test_name, row_count, checks, lines_compared, snapshots_compared, inits_compared, barriers_checked);
-    $display("run %s: %0d line writes ahead of the upper row's, %0d snapshot loads timed, %0d grant latencies timed (worst %0.0f ps), %0.0f ns",
-             test_name, overtakes, snapshot_loads, latency_events, 1000.0 * latency_worst, $realtime);
-    $display("run %s: %0d ROW messages into an idle port timed, worst %0d clk_eng edges after the FIFO write",
-             test_name, row_latency_events, row_latency_worst);
-    if (errors == 0) begin
+    summary($sformatf("run %s", run_name), run_tally);
+    if (run_tally.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in run %s", run_tally.errors, run_name);
     end
     $finish;
   endtask
@@ -942,27 +1139,40 @@ module wps_tb;
     $display("%0.3f ns: %s (rows %0d, epoch from %0d)", $realtime, text, row_count, epoch_first);
   endfunction
 
-  // tests
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "pictures": test_pictures();
-      "widest": test_widest();
-      "slices": test_slices();
-      "tiles": test_tiles();
-      "ordering": test_ordering();
-      "engines": test_engines();
-      "clocks": test_clocks();
-      "reset_core": test_reset_core();
-      "reset_engine": test_reset_engine();
-      "reset_apb": test_reset_apb();
-      "reset_all": test_reset_all();
-      "enable_mask": test_enable_mask();
-      "barrier_progress": test_barrier_progress();
-      "seq_wrap": test_seq_wrap();
-      "line_busy": test_line_busy();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  // tests in the order named. Each test after the first waits for the block
+  // to go idle, then starts again from power-up.
+  task automatic run_tests();
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        run_picture(80000.0);
+        disable fork;
+        close_test();
+      end
+      restart(test_names[i]);
+
+      // the first engine edges come from the default periods, before the test sets its own
+      wait (clocks_started == clock_generation);
+      phase($sformatf("test %s, %0d of %0d", test_name, i + 1, test_names.size()));
+      case (test_name)
+        "workload": test_workload();
+        "pictures": test_pictures();
+        "widest": test_widest();
+        "slices": test_slices();
+        "tiles": test_tiles();
+        "ordering": test_ordering();
+        "engines": test_engines();
+        "clocks": test_clocks();
+        "reset_core": test_reset_core();
+        "reset_engine": test_reset_engine();
+        "reset_apb": test_reset_apb();
+        "reset_all": test_reset_all();
+        "enable_mask": test_enable_mask();
+        "barrier_progress": test_barrier_progress();
+        "seq_wrap": test_seq_wrap();
+        "line_busy": test_line_busy();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish_run();
   endtask
 
