@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=pictures",
-      "+test=widest",
+      "+test=widest+reset_apb",
       "+test=slices",
-      "+test=tiles",
-      "+test=ordering",
+      "+test=tiles+ordering",
       "+test=engines",
       "+test=clocks",
-      "+test=reset_core",
+      "+test=reset_core+reset_all",
       "+test=reset_engine",
-      "+test=reset_apb",
-      "+test=reset_all"
+      "+test=enable_mask+barrier_progress",
+      "+test=seq_wrap",
+      "+test=line_busy"
     ],
     "seconds": 40
   },
