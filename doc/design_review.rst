@@ -5,8 +5,8 @@ The plan was reviewed independently before design work. Each finding was
 worked through as a concrete case, and the budgets were recomputed. Findings
 R1 to R10 come from that review and R11 to R15 from a second reading of the
 plan. Each fix below is the one that the design now has, as the interface
-specification states it, and each finding has a bench run or a check that
-covers it. The bench runs are named by their ``+test=`` argument, and the
+specification states it, and each finding has a bench test or a check that
+covers it. The bench tests are named by their ``+test=`` argument, and the
 ordering models are run by ``make model``.
 
 .. list-table::

@@ -38,11 +38,13 @@ times it (see "Figures").
 
 Verilator builds the bench with ``--binary --timing`` from the design's
 files, ``models/fakeram_256x64.sv`` and ``models/fakeregfile_128x64.sv``. A
-run is selected with ``+test=NAME``. ``+period_ns`` sets ``clk_core`` (1.111
-by default), ``+seed=N`` reseeds the stimulus, and ``+verbose`` prints the
-timing of every snapshot load. A run ends with ``BENCH PASS`` only if no check
-failed and every row of the current epoch finished. Each run has a watchdog,
-and a wait for rows gives up when no engine moves for 10 us.
+test is selected with ``+test=NAME``, and ``+test=NAME+NAME`` runs several
+tests in one simulation, in the order given (see "Runs"). ``+period_ns`` sets
+``clk_core`` (1.111 by default), ``+seed=N`` reseeds the stimulus, and
+``+verbose`` prints the timing of every snapshot load. A run ends with
+``BENCH PASS`` only if no check failed in any of its tests and every test
+ended with every row of its last epoch finished. Each test has its own
+watchdog, and a wait for rows gives up when no engine moves for 10 us.
 
 Stimulus
 --------
@@ -202,8 +204,9 @@ on that engine is open. The port is taken to be granting the row when the
 engine holds one of its credits, or when the engine received the row's ROW,
 and every credit and LINE message of its earlier rows, at least 16
 ``clk_core`` cycles before the pulse. These are edge times at the pins, so
-the figure is exact for the events timed. It is printed in runs where every
-engine clock is within 0.15% of ``clk_core``.
+the figure is exact for the events timed. A test counts towards it only
+when every engine clock stays within 0.15% of ``clk_core``, and a run prints
+it when at least one of its tests counts.
 
 ``FIGURE snapshot_cycles`` is the worst snapshot load in ``clk_core``
 cycles, rounded up, measured at the pins. It starts at the ``clk_eng`` edge
@@ -418,14 +421,14 @@ run. At ``794eeef``, before ``engines`` read ``STATUS`` repeatedly, the same
 phase timed row 20 at 171 cycles from the port becoming idle, and at 204
 with writes first.
 
-Runs
-----
+Tests
+-----
 
 .. list-table::
    :header-rows: 1
    :widths: 14 56 30
 
-   * - run
+   * - test
      - what it does
      - covers
    * - ``workload``
@@ -556,6 +559,70 @@ Runs
        so that every port reads and writes two columns per CTU while the
        loads run; SNAP paced as in ``workload`` but not held
      - snapshot loads from an idle port under line-store contention
+
+Runs
+----
+
+Sign-off takes at most twelve runs of the bench, so a run can name several
+tests, which then run one after another in one simulation. Before each test
+after the first, the bench waits until every row has finished and
+``STATUS.IDLE`` is set, as every test already does at its end. It then
+stops what the previous test left running, asserts every reset as
+``power_on`` does, restarts every clock at the phase that it has at time 0,
+and clears the reference model, the engine models and every setting that a
+test makes (knobs, timing flags, clock periods, the counters of the
+end-of-run checks and the watchdog). A line ``test NAME, I of N`` marks the
+start of each test. In a run of several tests each test prints its own
+summary and error count at its end, and the run's summary adds them up. The
+run fails when any of its tests fails, and each figure of a run is the worst
+over its tests.
+
+Two things are not restarted. The block's SRAMs keep the contents that the
+previous test left, because the bench may not reach inside the design, and
+the reset leaves them as they are. The random stream continues, so a test
+that follows another draws other values than it does alone. The first test
+of a run is the same simulation, event for event, as that test run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - reason for the grouping
+   * - ``+test=workload``
+     - alone, because sign-off takes its figures and its activity for power
+       from the run named ``workload``
+   * - ``+test=pictures``
+     - alone
+   * - ``+test=widest+reset_apb``
+     - two short tests
+   * - ``+test=slices``
+     - alone
+   * - ``+test=tiles+ordering``
+     - two short tests, both about rows that depend on the row before
+   * - ``+test=engines``
+     - alone, one of the two longest tests after ``seq_wrap`` and
+       ``line_busy``
+   * - ``+test=clocks``
+     - alone
+   * - ``+test=reset_core+reset_all``
+     - two short tests, both about resets
+   * - ``+test=reset_engine``
+     - alone, one of the two longest tests after ``seq_wrap`` and
+       ``line_busy``
+   * - ``+test=enable_mask+barrier_progress``
+     - two short tests, both about barrier rows
+   * - ``+test=seq_wrap``
+     - alone, because its engines run on ``clk_core``'s own edges from its
+       start and it takes more than half of the bench time
+   * - ``+test=line_busy``
+     - alone, the longest test after ``seq_wrap``
+
+The shortest tests were paired by their processor time, so that no run takes
+much longer than ``engines`` or ``reset_engine``. ``enable_mask`` and
+``barrier_progress`` share a run with each other rather than with an older
+test, because both fail on the RTL at this commit (see "Results") and an
+older test in the same run would lose its own verdict.
 
 Partition testbench
 -------------------
@@ -725,15 +792,33 @@ Results
 -------
 
 The table gives each run's simulated time and its processor time in the
-bench check of ``signoff run signoff/wps_top.toml --only lock,design,bench
--j 1 --out build/signoff/bench-top-final`` at ``f9fd455``, on a machine with
-a load average of about 10, and the figures that it prints. On a lightly
-loaded machine the bench check took 10.8 s at ``451c16e``, before the runs
-``slices`` and ``engines`` grew from 12 and 22 us.
+bench check of ``signoff run signoff/wps_top.toml --only design,bench --out
+build/signoff_bench -j 4`` at ``a0f5068``, four runs at a time on a machine
+shared with a routing job, and the figures that each run prints. The check
+took 106 s, and its runs 77 s of processor time in all. That is more than the
+40 s that ``design.json`` gives the whole bench, mainly because of
+``seq_wrap``, and the gate-level and mutant checks, which repeat the runs,
+take longer in proportion.
+
+Three runs fail on the RTL at this commit. They hold the four newest tests,
+and each of these fails on the fault that it was written to show. The first
+failure of each test is:
+
+.. code-block:: text
+
+   BENCH FAIL at 15152.118 ns: no engine activity for 10 us
+   BENCH FAIL at 51417.410 ns: engine 4: barrier row seq 4 dealt before row seq 3 finished
+   BENCH FAIL at 1023166.307 ns: engine 1: row seq 9 loaded a snapshot before row seq 8 sent its SNAP
+   BENCH FAIL at 71515.870 ns: snapshot load of row seq 16 on engine 0 ended at least 209 clk_core cycles after its port became idle, over the bound of 180
+
+The first two come from ``enable_mask`` and ``barrier_progress``, which share
+a run. The rows that ``enable_mask`` leaves unfinished also fail the wait for
+an idle block before ``barrier_progress`` starts, which adds messages of its
+own. Every other run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 30 16 12 42
 
    * - run
      - simulated
@@ -741,59 +826,61 @@ loaded machine the bench check took 10.8 s at ``451c16e``, before the runs
      - figures
    * - ``workload``
      - 21 us
-     - 1.5 s
+     - 1.8 s
      - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 184 (15 loads, 10 of them VVC)
    * - ``pictures``
-     - 26 us
-     - 1.7 s
+     - 25 us
+     - 2.0 s
      - ``grant_latency_ps`` 8,897
-   * - ``widest``
-     - 16 us
-     - 1.0 s
-     -
+   * - ``widest+reset_apb``
+     - 23 us (16 and 8)
+     - 2.2 s
+     - ``grant_latency_ps`` 8,897 from ``reset_apb``, since ``widest`` has a 300 MHz engine
    * - ``slices``
      - 20 us
-     - 0.9 s
+     - 1.7 s
      - ``grant_latency_ps`` 8,897
-   * - ``tiles``
-     - 14 us
-     - 1.0 s
-     - ``grant_latency_ps`` 8,897
-   * - ``ordering``
-     - 9 us
-     - 0.7 s
+   * - ``tiles+ordering``
+     - 24 us (14 and 9)
+     - 1.5 s
      - ``grant_latency_ps`` 8,897
    * - ``engines``
-     - 38 us
-     - 2.0 s
+     - 56 us
+     - 2.9 s
      - ``grant_latency_ps`` 8,897
    * - ``clocks``
      - 24 us
-     - 1.1 s
+     - 1.2 s
      - ``snapshot_cycles`` 197 (2 loads)
-   * - ``reset_core``
-     - 10 us
-     - 0.7 s
-     - ``grant_latency_ps`` 8,897
+   * - ``reset_core+reset_all``
+     - 51 us (10 and 41)
+     - 1.6 s
+     - ``grant_latency_ps`` 8,897 from ``reset_core``, since ``reset_all`` has a 100 MHz engine and test mode
    * - ``reset_engine``
-     - 58 us
+     - 57 us
      - 3.2 s
      - ``grant_latency_ps`` 8,897
-   * - ``reset_apb``
-     - 7 us
-     - 0.6 s
-     - ``grant_latency_ps`` 8,897
-   * - ``reset_all``
-     - 39 us
-     - 1.4 s
-     - none (engines at 100 MHz, then test mode)
+   * - ``enable_mask+barrier_progress``
+     - 57 us (50 and 7)
+     - 3.3 s
+     - ``grant_latency_ps`` 8,897; fails
+   * - ``seq_wrap``
+     - 1,027 us
+     - 47.1 s
+     - ``grant_latency_ps`` 10,000; fails
+   * - ``line_busy``
+     - 162 us
+     - 8.8 s
+     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 387 (23 loads); fails
    * - all
-     - 282 us
-     - 15.8 s
+     - 1,548 us
+     - 77.2 s
      -
 
-The grant latency bound is 12,222 ps, and the worst latency timed is 8,897
-ps. The snapshot figure is discussed under "Figures".
+The grant latency bound is 12,222 ps. ``seq_wrap`` reads 10,000 ps because
+its engine clocks share the edges of ``clk_core``, and every other run that
+prints the figure reads 8,897 ps. The snapshot figure is discussed under
+"Figures".
 
 The mutant checks give the results below. The partition's configuration
 applies each mutant in every ``wps_port`` instance of the top-level bench
@@ -1020,7 +1107,7 @@ Review findings
    :widths: 8 30 62
 
    * - id
-     - run
+     - test
      - check that shows it
    * - R1
      - ``workload``, ``pictures``, ``tiles``
