@@ -37,7 +37,7 @@ set eng [at_mean_arrival clk_eng]
 # rst_core_n is timed with them, because the top drives it from a register
 # after its own reset synchroniser
 set north_in [get_ports {desc_valid desc_data[*] req_ready rsp_valid rsp_data[*] cfg_enable rst_core_n}]
-set north_out [get_ports {desc_ready req_valid req_kind[*] req_store req_addr[*] req_word[*] req_data[*] req_last req_tag[*] req_hold req_hold_port[*] req_hold_need[*] stat_*}]
+set north_out [get_ports {desc_ready req_valid req_kind[*] req_store req_addr[*] req_word[*] req_data[*] req_last req_tag[*] req_hold req_hold_port[*] req_hold_need[*] req_read_* stat_*}]
 set_input_delay {*}$core -max 400 $north_in
 set_input_delay {*}$core -min 0 $north_in
 set_output_delay {*}$core -max 400 $north_out

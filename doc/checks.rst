@@ -172,7 +172,7 @@ or Z:
        ``eng<p>_tx_valid``, ``eng<p>_rx_ready``, ``eng<p>_grant``
    * - wps_port (each instance)
      - ``desc_ready``, ``req_valid``, ``req_kind``, ``req_store``,
-       ``req_last``, ``req_hold``, ``prog_row_valid``, ``prog_row_upper``,
+       ``req_last``, ``req_hold``, ``req_read_valid``, ``prog_row_valid``, ``prog_row_upper``,
        ``prog_count``, ``stat_live``, ``stat_wait_reset``, ``stat_aborted``,
        ``stat_error``, ``stat_idle``, ``eng_tx_valid``, ``eng_rx_ready``,
        ``eng_grant``

@@ -209,7 +209,9 @@ a snapshot receives init contexts.
 Rows go round robin to the eligible engines: those whose ``ENABLE`` bit is
 set and whose port is not aborted. The ``ENABLE`` mask is taken at each
 barrier row and kept until the next, so a write to ``ENABLE`` takes effect at
-the next barrier row, while ``ABORTED`` acts at once. A row dealt to a port
+the next barrier row, while ``ABORTED`` acts at once. An engine whose bit is
+cleared still receives and finishes the rows already dealt to it, with their
+progress pulses, and is dropped at that barrier row's deal. A row dealt to a port
 whose engine side is not yet open waits there until it opens. Software
 therefore enables an engine only once its ``LIVE`` bit is set, and after a
 core reset or flush applies every enabled engine's reset before the first
@@ -430,7 +432,10 @@ Ordering where requests meet
      - Row s writes slot s mod 8 and tags it with s when the last word is
        written. Row s+1 loads it only when it is tagged s. Row s+8 cannot
        capture before row s+1 has loaded it, since its first grant depends on
-       row s+1's progress.
+       row s+1's progress. The tag lapses, and the slot reads invalid, when a
+       row of the same slot that lies 256 or more rows after the tag is
+       dealt, so a slot that no row rewrites is never matched after ``seq``
+       wraps.
    * - a store's single port
      - One access per ``clk_core`` cycle. Requests of different ports are
        served word by word, round robin, in no fixed order between ports.
@@ -497,7 +502,7 @@ to an address not listed, or a write to a read-only register, completes with
      - ``STATUS``
      - RO
      - 0000_0001h
-     - 0 ``IDLE``: no row outstanding, every port and store idle; 1 ``BARRIER_WAIT``: a barrier row waits for idle; 2 ``DESC_ERROR`` (sticky)
+     - 0 ``IDLE``: no row outstanding, every row dealt finished (each of its CTUs' progress pulses taken), every port and store idle; 1 ``BARRIER_WAIT``: a barrier row waits for idle; 2 ``DESC_ERROR`` (sticky)
    * - 00Ch
      - ``ROWS``
      - RO
@@ -605,9 +610,11 @@ Throughput
   port is idle when every earlier message to its engine has left the block.
   The load ends when the port has accepted the last word. This holds at
   every engine clock, because the port buffers the message ahead of its
-  FIFO. The snapshot store serves the words of a load ahead of capture
-  words, so a capture that arrives late cannot slow a load. Loads never
-  overlap, since row s+1 cannot capture before row s has loaded.
+  FIFO. The port sends the load's request on a read channel of its own, so
+  the load never waits for the port's writes or for line-store traffic. The
+  snapshot store serves the words of a load ahead of capture words, so a
+  capture that arrives late cannot slow a load. Loads never overlap, since
+  row s+1 cannot capture before row s has loaded.
 - From the ``clk_eng`` edge at which a port's input register takes
   ``progress`` to the grant pulse of the next row's engine, at most 6
   ``clk_core`` plus 5 ``clk_eng`` cycles pass when no other request contends:
@@ -646,10 +653,10 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - row descriptors, valid/ready, ``wps_pkg::desc_t`` in the layout below
    * - ``req_valid``, ``req_ready``
      - out, in
-     - store request, valid/ready
+     - store write or commit request, valid/ready
    * - ``req_kind[1:0]``
      - out
-     - 0 read burst, 1 write word, 2 commit only
+     - 1 write word, 2 commit only
    * - ``req_store``
      - out
      - 0 snapshot store, 1 line store
@@ -658,7 +665,7 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - slot (2:0) or column
    * - ``req_word[7:0]``
      - out
-     - write: word index in the slot or column; read: words in the burst
+     - word index in the slot or column
    * - ``req_data[63:0]``
      - out
      - write data
@@ -667,10 +674,22 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - snapshot write: last word, which tags the slot; line write: the CTU's commit (a commit-only request always commits)
    * - ``req_tag[15:0]``
      - out
-     - snapshot: tag to write, or tag that a read waits for
+     - snapshot: tag to write
    * - ``req_hold``, ``req_hold_port[2:0]``, ``req_hold_need[9:0]``
      - out
      - line store: the request waits until the commit count of port ``req_hold_port`` minus ``req_hold_need`` lies in 0 to 511 (mod 1024)
+   * - ``req_read_valid``
+     - out
+     - store read burst request, high for one cycle, taken by the top in that cycle (no ready); at most one read outstanding, until its last word has arrived
+   * - ``req_read_store``, ``req_read_addr[6:0]``, ``req_read_words[7:0]``
+     - out
+     - store, slot (2:0) or column, and words in the burst
+   * - ``req_read_tag[15:0]``
+     - out
+     - snapshot: tag that the read waits for
+   * - ``req_read_hold``, ``req_read_hold_port[2:0]``, ``req_read_hold_need[9:0]``
+     - out
+     - line store: as ``req_hold``, for every word of the burst
    * - ``rsp_valid``, ``rsp_data[63:0]``
      - in
      - read words, in order, one per cycle at most, without back pressure
@@ -688,7 +707,7 @@ partition registers every output. ``QUEUE_DEPTH`` sets the descriptor queue
      - the scoreboard's grant target for this port, binary
    * - ``cfg_enable``
      - in
-     - engine present; while low, ``eng_rx_ready`` is low and ``eng_progress`` is ignored
+     - engine present (the dispatcher's mask as taken at the last barrier row); while low, ``eng_rx_ready`` is low and ``eng_progress`` is ignored
    * - ``stat_live``, ``stat_wait_reset``, ``stat_aborted``, ``stat_abort_seq[15:0]``, ``stat_error``, ``stat_idle``
      - out
      - status; ``stat_idle``: no row held, no request or read outstanding

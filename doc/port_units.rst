@@ -34,7 +34,7 @@ specified in :doc:`interface`.
      - upstream parser: SNAP and LINE messages to store writes and commits
    * - ``wps_port_request``
      - core
-     - store request register with one skid entry; reads take precedence over upstream writes
+     - store write register with one skid entry, and the read register of the separate read channel
    * - ``wps_port_link``
      - core
      - core side of the reset handshake, ``prog_count``, status
@@ -62,11 +62,12 @@ with ``req_hold`` set. The column of CTU c is requested once the row has
 been granted at least c CTUs, in column order, and only one read is
 outstanding at a time.
 
-The request register takes a read ahead of the upstream writes that the
-parser offers, which wait while ``read_valid`` is high. A read that waits in
-a store for its tag or its hold is passed by the port's later writes, so the
-CTX read of the next row can be requested while the engine still sends the
-upstream data of the previous row.
+A read leaves on its own channel (``req_read_``) through one register,
+which the top takes in the cycle after it is loaded, so a read never waits
+behind the upstream writes on ``req_``. A read that waits in a store for its
+tag or its hold is passed by the port's later writes, so the CTX read of the
+next row can be requested while the engine still sends the upstream data of
+the previous row.
 
 The buffer drains one word per cycle into ``u_fifo_down`` while that FIFO is
 not full, and a word that meets an empty buffer is written into the FIFO in
@@ -128,9 +129,12 @@ Buffer sizes
    * - upstream FIFO
      - 128 x 64
      - one macro; the engine side stops taking beats when fewer than two words are free
-   * - request register
+   * - write request register
      - 2 x 113 bits
      - output register and one skid entry, so that ``req_ready`` drives only this stage
+   * - read request register
+     - 47 bits
+     - ``req_read_`` fields and valid, no ready
    * - descriptor queue
      - ``QUEUE_DEPTH`` x 84
      - rows from dealing until their upstream part is done
@@ -253,7 +257,7 @@ Snapshot path
      - 1
    * - ROW header words
      - 2
-   * - read request into the request register
+   * - read request into the read request register
      - 1
    * - stores (fabric register to the half-width broadcast register)
      - about 6

@@ -396,7 +396,7 @@ which leaves 20 cycles for the pipeline.
    * - stage
      - cycles
      - level
-   * - port request register (``req_``)
+   * - port read request register (``req_read_``)
      - 1
      - wps_port
    * - fabric register above the port
@@ -434,17 +434,12 @@ When the slot is tagged after the port became idle, the request is already
 waiting in the controller and the first two stages drop out. Either way 12
 cycles remain within the bound.
 
-The request register takes the read ahead of any upstream write that the
-port has queued. A write that already stands in its output stage or skid
-entry still goes first, because a request on ``req_`` is never withdrawn, and
-the fabric takes a port's next request only once it has passed on the write
-that it holds for that port. With no other port contending, the fabric takes
-one of a port's writes in two cycles, or three for a line write with a hold,
-so these three writes can delay the read by up to about nine cycles.
-Contention for the line store, or a held write that waits for its commit
-hold, adds more. The bound therefore rests on the
-margin measured by the testbench runs and is not guaranteed for every
-traffic pattern.
+The port sends the read on a channel of its own (``req_read_``), which the
+fabric takes in the cycle in which it is valid, so the read waits for none of
+the port's writes and for no line-store traffic. The snapshot arbiter serves
+read bursts ahead of writes, and two loads never meet, because the load of
+row s+1 waits for the capture of row s. The table therefore holds under any
+traffic on either store.
 
 The store returns words without back pressure, so the port reserves room for
 the whole message before it asks. A VVC snapshot CTX message is 81 beats, 162
@@ -735,10 +730,10 @@ to 94.08 um, centred 0.06 um above the core's middle. Between the two halos
 a column of 26.48 um is left for the FIFOs' pointer and synchronizer logic.
 
 The south edge carries 264 pins (the engine interface, ``clk_eng`` and
-``rst_eng_n``) and the north edge 361 (descriptor, request, response,
-progress, grant, configuration, status, ``clk_core``, ``rst_core_n`` and
-test). At one pin per two M5 tracks (0.096 um) the north edge needs 34.7 um
-of its 46.2 um. The partition routes on M1 to M6.
+``rst_eng_n``) and the north edge 408 (descriptor, write and read
+requests, response, progress, grant, configuration, status, ``clk_core``,
+``rst_core_n`` and test). At one pin per two M5 tracks (0.096 um) the north
+edge needs 39.2 um of its 46.2 um. The partition routes on M1 to M6.
 
 Top level
 ~~~~~~~~~

@@ -47,18 +47,29 @@ before its next row can be dealt.
      - 3
 
 A barrier row waits until the descriptor register is empty, ``all_idle`` is
-high and three cycles have passed since the last descriptor transfer and
-since the barrier row reached the head register. The port's ``stat_idle`` and
+high, every row dealt has finished, and three cycles have passed since the
+last descriptor transfer and since the barrier row reached the head register.
+A port's rows have finished when its ``prog_count`` equals its base, the sum
+of the widths of the rows dealt to it (mod 1024), or when the port is
+aborted. The comparison is registered (``rows_finished``). Progress can lag a
+port's upstream messages by any time, so a port can be idle with pulses still
+due. Once a port holds no row, at most one row's pulses are due, so the
+10-bit counts compare without ambiguity. The port's ``stat_idle`` and
 the top's ``all_idle`` are both registers, so ``all_idle`` can stay high for
 two cycles after a port takes a row. The wait covers those two cycles with
 one to spare, and the top must keep ``all_idle`` within that latency.
-``rows_idle`` is low during the same wait, so ``STATUS.IDLE`` never reads
-high while a dealt row is on its way into a port.
+``rows_idle`` is low during the same wait and until every row dealt has
+finished, so ``STATUS.IDLE`` never reads high while a dealt row is on its way
+into a port or a progress pulse is still due.
 
 A port is eligible when its bit of the enable mask is set and its
 ``port_aborted`` input is low. The mask follows ``enable`` before the first
 row after ``rst_n`` and while a barrier row waits, and is held from the deal
-of the barrier row until the next barrier row. The top drives
+of the barrier row until the next barrier row. Each port's ``cfg_enable``
+comes from ``port_enable``, which follows ``enable`` before the first row
+and takes the mask at the deal of each barrier row. A port dropped from the
+mask therefore keeps taking its engine's messages and progress until then,
+when every row dealt to it has finished. The top drives
 ``port_aborted`` with each port's ``stat_aborted``, which takes effect at
 once (after one register). The round-robin pointer
 starts at port 0 after ``rst_n`` and moves to the first eligible port after
@@ -66,7 +77,9 @@ the one last dealt. With no eligible port, ``parser_ready`` falls, and a
 barrier row waits until ``enable`` names an eligible port.
 
 ``barrier_wait`` is high while a barrier row is in the head register.
-``rows_dealt`` is the 16-bit count of rows dealt since ``rst_n``.
+``rows_dealt`` is the 16-bit count of rows dealt since ``rst_n``. In the
+cycle after each deal ``deal_valid`` and ``deal_seq`` give the dealt row's
+``seq`` to the snapshot store, for the tag lapse.
 
 Register interface
 ------------------

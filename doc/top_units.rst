@@ -40,7 +40,9 @@ own clocks.
 
 The dispatcher's ``all_idle`` is a register that holds the AND of every
 port's ``stat_idle`` and the fabric's ``idle``. ``STATUS.IDLE`` adds the
-dispatcher's ``rows_idle`` and requires that no descriptor is offered to a
+dispatcher's ``rows_idle``, which is high only when every port that is not
+aborted has a progress count (``prog_count``) equal to the sum of the widths
+of the rows dealt to it, and requires that no descriptor is offered to a
 port.
 
 Progress scoreboard
@@ -111,11 +113,14 @@ the port, and its control part (store, kind, hold fields and the valid bit)
 at the centre. ``req_ready`` is high when the register is empty or is being
 emptied in that cycle, so one port can issue a write every second cycle.
 
-A read goes straight from the port's pins into the port's read burst register
-of the addressed store, which holds the next linear address, the words left
-and the condition that the burst waits for. A read waiting there never
-blocks the port's later writes. This matters for rows that depend on a row
-of the same port, or on a row whose commits still sit behind the port's own
+Reads come on a channel of their own (``req_read_``), which has no ready
+signal. In the cycle in which ``req_read_valid`` is high the read goes
+straight into the port's read burst register of the addressed store, which
+holds the next linear address, the words left and the condition that the
+burst waits for. A read therefore never waits for the port's held write or
+for line-store traffic, and a read waiting in its burst register never blocks
+the port's later writes. The latter matters for rows that depend on a row of
+the same port, or on a row whose commits still sit behind the port's own
 read. A port has at most one read outstanding, so its burst register is
 always free when a read arrives.
 
@@ -163,10 +168,11 @@ the store.
      - ``commit_count[req_hold_port]`` - ``req_hold_need`` lies in 0 to 511 (mod 1024)
      - one cycle after acceptance
    * - line read burst
-     - as a line write, for every word of the burst
+     - as a line write, with ``req_read_hold``, ``req_read_hold_port`` and
+       ``req_read_hold_need``, for every word of the burst
      - at once without hold, else one cycle after acceptance
    * - snapshot read burst
-     - the slot is valid and its tag equals ``req_tag``
+     - the slot is valid and its tag equals ``req_read_tag``
      - one cycle after acceptance
 
 A commit-only request to the line store takes an arbiter cycle and enables
@@ -310,6 +316,17 @@ slot has a valid bit and a 16-bit tag, which are set from ``req_tag`` when the
 write that carries ``req_last`` is performed, and cleared by the datapath
 reset. A load waits for its slot to be valid with the expected tag. Writes to
 a slot without ``req_last`` leave its valid bit and tag unchanged.
+
+A tag lapses when the dispatcher deals a row whose ``seq`` maps to the same
+slot and lies 256 or more rows after the tag (``seq`` - tag mod 65,536). The
+cycle after the deal the store clears the slot's valid bit, unless a capture
+sets the slot in the same cycle. A row that waits for its load holds back
+every later row, which stays in a port queue or in the descriptor register
+until it has loaded, so at most 8 x ``QUEUE_DEPTH`` rows (32, or 128 with
+``QUEUE_DEPTH`` = 16) are dealt after it in that time. The row that a tag is
+for has therefore loaded before the tag lapses, no tag lives through a wrap
+of ``seq``, and a load can match only the capture of the row dealt just
+before it.
 
 Line store
 ----------

@@ -619,10 +619,7 @@ of a run is the same simulation, event for event, as that test run alone.
      - alone, the longest test after ``seq_wrap``
 
 The shortest tests were paired by their processor time, so that no run takes
-much longer than ``engines`` or ``reset_engine``. ``enable_mask`` and
-``barrier_progress`` share a run with each other rather than with an older
-test, because both fail on the RTL at this commit (see "Results") and an
-older test in the same run would lose its own verdict.
+much longer than ``engines`` or ``reset_engine``.
 
 Partition testbench
 -------------------
@@ -637,9 +634,10 @@ every input is driven at the falling edge of its clock.
 The bench deals descriptors with ``base``, ``upper``, ``upper_port`` and
 ``upper_base`` filled in as the dispatcher would, and sets ``grant_count`` to
 the end of the row that ``prog_row_`` shows, so that every row is granted in
-full, as a barrier row is. The store model answers each read burst with new
-words, one per cycle, 2 to 12 cycles after it takes the request, and drives
-``req_ready`` at random or holds it low for a stretch. The engine model
+full, as a barrier row is. The store model takes every read on ``req_read_`` in the cycle in which it
+is valid and answers it with new words, one per cycle, 2 to 12 cycles later.
+It drives ``req_ready`` of the write channel at random or holds it low for a
+stretch. The engine model
 checks every message that it receives, decodes one CTU per credit, sends the
 CTU's LINE messages (some of them empty) and, after the capture CTU, the
 SNAP, and pulses ``progress`` after the CTU's last upstream beat. Every
@@ -652,24 +650,25 @@ upstream word that the port takes adds one expected write.
    * - check
      - what is compared
    * - store requests
-     - reads and writes in the expected order, with kind, store, address,
-       word, data, ``req_last``, the snapshot tag, and ``req_hold`` with its
-       port and need on the line store; fields held until the transfer; at
-       most one read outstanding
+     - reads on ``req_read_`` and writes and commits on ``req_``, each in the
+       expected order, with kind, store, address, word or word count, data,
+       ``req_last``, the snapshot tag, and the hold with its port and need
+       on the line store; write fields held until the transfer; no read kind
+       on ``req_``; at most one read outstanding
    * - request stream
      - no cycle without a request while the store takes them, when the last
        transfer was a write and the next expected write is the following
        word of the same message, taken from the engine at least 2
-       ``clk_eng`` plus 6 ``clk_core`` periods before (a read may come
-       between the two)
+       ``clk_eng`` plus 6 ``clk_core`` periods before
    * - messages to the engine
      - ROW header from the descriptor with every other bit zero, CTX header
        and length, snapshot and LINE payloads equal to the store words in
        the order read, bit 7 clear in every init context byte
    * - core reset
      - from the third ``clk_core`` edge of ``rst_core_n``, ``req_valid``,
-       ``desc_ready``, ``prog_row_valid``, ``stat_aborted``, ``stat_error``
-       and ``stat_live`` low; after it, ``req_valid``, ``prog_row_valid``,
+       ``req_read_valid``, ``desc_ready``, ``prog_row_valid``,
+       ``stat_aborted``, ``stat_error`` and ``stat_live`` low; after it,
+       ``req_valid``, ``req_read_valid``, ``prog_row_valid``,
        ``stat_aborted`` and ``stat_error`` low until the port takes a
        descriptor; after a core reset alone, ``stat_wait_reset`` high and
        ``eng_tx_valid``, ``eng_rx_ready`` and ``eng_grant`` low until the
@@ -688,7 +687,7 @@ upstream word that the port takes adds one expected write.
        edge with ``stat_aborted`` high, no more writes than the request
        register held when it rose: the request on the pins, and one skid
        entry if ``req_valid`` was high and ``req_ready`` low at the edge of
-       the abort
+       the abort, and no read after its second edge
    * - completion
      - with every row done, ``stat_idle`` high, ``prog_count`` equal to the
        ``progress`` pulses and the credits equal to the CTUs started;
@@ -792,29 +791,15 @@ Results
 -------
 
 The table gives each run's simulated time and its processor time in the
-bench check of ``signoff run signoff/wps_top.toml --only design,bench --out
-build/signoff_bench -j 4`` at ``a0f5068``, four runs at a time on a machine
-shared with a routing job, and the figures that each run prints. The check
-took 106 s, and its runs 77 s of processor time in all. That is more than the
-40 s that ``design.json`` gives the whole bench, mainly because of
-``seq_wrap``, and the gate-level and mutant checks, which repeat the runs,
-take longer in proportion.
-
-Three runs fail on the RTL at this commit. They hold the four newest tests,
-and each of these fails on the fault that it was written to show. The first
-failure of each test is:
-
-.. code-block:: text
-
-   BENCH FAIL at 15152.118 ns: no engine activity for 10 us
-   BENCH FAIL at 51417.410 ns: engine 4: barrier row seq 4 dealt before row seq 3 finished
-   BENCH FAIL at 1023166.307 ns: engine 1: row seq 9 loaded a snapshot before row seq 8 sent its SNAP
-   BENCH FAIL at 71515.870 ns: snapshot load of row seq 16 on engine 0 ended at least 209 clk_core cycles after its port became idle, over the bound of 180
-
-The first two come from ``enable_mask`` and ``barrier_progress``, which share
-a run. The rows that ``enable_mask`` leaves unfinished also fail the wait for
-an idle block before ``barrier_progress`` starts, which adds messages of its
-own. Every other run passes.
+bench check of ``signoff run signoff/wps_top.toml -j 6 --only
+lock,design,bench,coverage,mutants --out build/signoff/wps_top.function`` on
+the RTL with its own read channel, the barrier on progress, the port enables
+taken at barrier rows and the tag lapse, six runs at a time on a machine
+shared with a routing job, and the figures that each run prints. Every run
+passes. The check took 116 s, and its runs 77 s of processor time in all.
+That is more than the 40 s that ``design.json`` gives the whole bench,
+mainly because of ``seq_wrap``, and the gate-level and mutant checks, which
+repeat the runs, take longer in proportion.
 
 .. list-table::
    :header-rows: 1
@@ -826,55 +811,55 @@ own. Every other run passes.
      - figures
    * - ``workload``
      - 21 us
-     - 1.8 s
-     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 184 (15 loads, 10 of them VVC)
+     - 1.0 s
+     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 184
    * - ``pictures``
-     - 25 us
-     - 2.0 s
+     - 26 us
+     - 2.5 s
      - ``grant_latency_ps`` 8,897
    * - ``widest+reset_apb``
-     - 23 us (16 and 8)
-     - 2.2 s
+     - 23 us
+     - 1.7 s
      - ``grant_latency_ps`` 8,897 from ``reset_apb``, since ``widest`` has a 300 MHz engine
    * - ``slices``
      - 20 us
-     - 1.7 s
+     - 1.1 s
      - ``grant_latency_ps`` 8,897
    * - ``tiles+ordering``
-     - 24 us (14 and 9)
+     - 23 us
      - 1.5 s
      - ``grant_latency_ps`` 8,897
    * - ``engines``
-     - 56 us
-     - 2.9 s
+     - 57 us
+     - 3.3 s
      - ``grant_latency_ps`` 8,897
    * - ``clocks``
      - 24 us
-     - 1.2 s
+     - 2.1 s
      - ``snapshot_cycles`` 197 (2 loads)
    * - ``reset_core+reset_all``
-     - 51 us (10 and 41)
-     - 1.6 s
+     - 50 us
+     - 1.2 s
      - ``grant_latency_ps`` 8,897 from ``reset_core``, since ``reset_all`` has a 100 MHz engine and test mode
    * - ``reset_engine``
-     - 57 us
-     - 3.2 s
+     - 56 us
+     - 3.5 s
      - ``grant_latency_ps`` 8,897
    * - ``enable_mask+barrier_progress``
-     - 57 us (50 and 7)
-     - 3.3 s
-     - ``grant_latency_ps`` 8,897; fails
+     - 30 us
+     - 2.9 s
+     - ``grant_latency_ps`` 8,897
    * - ``seq_wrap``
-     - 1,027 us
-     - 47.1 s
-     - ``grant_latency_ps`` 10,000; fails
+     - 1,028 us
+     - 45.9 s
+     - ``grant_latency_ps`` 10,000
    * - ``line_busy``
      - 162 us
-     - 8.8 s
-     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 387 (23 loads); fails
+     - 10.6 s
+     - ``grant_latency_ps`` 8,897; ``snapshot_cycles`` 385 (23 loads); 4 loads from an idle port judged, at least 169 cycles at worst against 180
    * - all
-     - 1,548 us
-     - 77.2 s
+     - 1,540 us
+     - 77.4 s
      -
 
 The grant latency bound is 12,222 ps. ``seq_wrap`` reads 10,000 ps because
@@ -892,6 +877,10 @@ build/signoff/LEVEL.function``, the later rows from ``signoff run
 signoff/NAME.toml --only mutants -j 2 --out build/signoff/DIR`` with the
 folder named in the row, and the rows at ``0674f52`` from ``signoff run
 signoff/NAME.toml --only bench,coverage,mutants -j 3 --out build/signoff/DIR``.
+The last two rows come from ``signoff run signoff/NAME.toml -j 6 --only
+lock,design,bench,coverage,mutants --out build/signoff/NAME.function`` on
+the RTL with its own read channel (its commit is in the specification's
+"RTL freeze" table), with the twelve grouped runs.
 The draw is the same in every run. The RTL change at ``d468641`` moved the
 drawn lines of ``wps_port_request.sv`` down by three and left the drawn
 expressions as they were.
@@ -964,6 +953,18 @@ expressions as they were.
      - top-level and partition
      - ``0674f52``
      - ``port-fn``
+     - 29 of 30
+     - 20 of 20
+   * - ``wps_top``
+     - top-level, twelve runs
+     - read channel
+     - ``wps_top.function``
+     - 28 of 30
+     - 19 of 20
+   * - ``wps_port``
+     - top-level and partition, twelve runs
+     - read channel
+     - ``wps_port.function``
      - 29 of 30
      - 20 of 20
 
@@ -1070,6 +1071,16 @@ Each is left with the argument that it is equivalent.
        10-bit sum, not inside the adder. For a 10-bit unsigned value the
        comparison with 512 is bit 9 alone, which the mutant does not change.
        The check's own proof did not end within its time limit.
+   * - top
+     - ``wps_port_request.sv:81``, the condition of the read register's
+       field load inverted, in the logic of ``req_read_hold_port`` (port 6)
+     - none. The register then takes ``read_hold_port`` in every cycle but
+       the one in which ``read_valid`` is high, so it holds the value of the
+       cycle before. ``read_hold_port`` is the row's ``upper_port``, which
+       changes only when the sequencer takes a row, and ``read_valid``
+       rises at the earliest three cycles after that, so the two values are
+       equal at every read. The check's own proof did not end within its
+       time limit.
 
 Coverage
 --------

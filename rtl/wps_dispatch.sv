@@ -14,12 +14,16 @@ module wps_dispatch
   // configuration and port state
   input  logic [7:0]        enable,
   input  logic [7:0]        port_aborted,
+  input  logic [7:0][9:0]   prog_count,
   input  logic              all_idle,
+  output logic [7:0]        port_enable,
 
   // descriptor channel
   output logic [7:0]        desc_valid,
   input  logic [7:0]        desc_ready,
   output logic [DESC_W-1:0] desc_data,
+  output logic              deal_valid,
+  output logic [15:0]       deal_seq,
 
   // status
   output logic              barrier_wait,
@@ -106,6 +110,8 @@ module wps_dispatch
   logic [9:0]  base [8];
   logic [1:0]  settle;
   logic [15:0] row_count;
+  logic [7:0]  port_finished;
+  logic        rows_finished;
 
   // word fields
   logic [3:0]  word_type;
@@ -163,7 +169,7 @@ module wps_dispatch
   assign eligible = mask & ~aborted;
   assign port_ok = |(next_port & eligible);
   assign out_taken = |(desc_valid & desc_ready);
-  assign barrier_ok = !head_barrier || (settle == 2'd0 && all_idle);
+  assign barrier_ok = !head_barrier || (settle == 2'd0 && all_idle && rows_finished);
   assign deal = head_valid && desc_valid == 8'd0 && port_ok && barrier_ok;
   assign pop = word0_valid && (!head_valid || deal);
 
@@ -263,6 +269,17 @@ module wps_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n || !previous_valid || (head_valid && head_barrier)) begin
       mask <= enable;
+    end
+  end
+
+  // the ports see the mask only from the deal of a barrier row, when every
+  // row dealt to them has finished, so that a port dropped from the mask
+  // still takes the progress and the upstream words of its last rows
+  always_ff @(posedge clk) begin
+    if (!rst_n || !previous_valid) begin
+      port_enable <= enable;
+    end else if (deal && head_barrier) begin
+      port_enable <= mask;
     end
   end
 
@@ -371,9 +388,31 @@ module wps_dispatch
     end
   end
 
+  // every row finished: each live port's progress has reached the end of
+  // the rows dealt to it. a port that holds no row has at most one row's
+  // progress still due, so the 10-bit counts compare without ambiguity
+  // once the ports are idle, which the barrier and the status also ask.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      port_finished[p] = aborted[p] || (prog_count[p] == base[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_finished <= 1'b0;
+    end else begin
+      rows_finished <= port_finished == 8'hff;
+    end
+  end
+
+  // row dealt the cycle before, for the snapshot store
+  assign deal_valid = dealt;
+  assign deal_seq = current.seq;
+
   // status
   assign barrier_wait = head_valid && head_barrier;
-  assign rows_idle = !word0_valid && !head_valid && desc_valid == 8'd0 && settle == 2'd0;
+  assign rows_idle = !word0_valid && !head_valid && desc_valid == 8'd0 && settle == 2'd0 && rows_finished;
   assign rows_dealt = row_count;
 
 endmodule

@@ -5,7 +5,7 @@ module wps_port_fabric
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // port requests
+  // port write and commit requests
   input  logic [7:0]       req_valid,
   output logic [7:0]       req_ready,
   input  logic [7:0][1:0]  req_kind,
@@ -18,6 +18,16 @@ module wps_port_fabric
   input  logic [7:0]       req_hold,
   input  logic [7:0][2:0]  req_hold_port,
   input  logic [7:0][9:0]  req_hold_need,
+
+  // port read requests
+  input  logic [7:0]       req_read_valid,
+  input  logic [7:0]       req_read_store,
+  input  logic [7:0][6:0]  req_read_addr,
+  input  logic [7:0][7:0]  req_read_words,
+  input  logic [7:0][15:0] req_read_tag,
+  input  logic [7:0]       req_read_hold,
+  input  logic [7:0][2:0]  req_read_hold_port,
+  input  logic [7:0][9:0]  req_read_hold_need,
   input  logic [7:0]       port_aborted,
 
   // port responses
@@ -63,6 +73,8 @@ module wps_port_fabric
   logic [7:0][11:0]  write_linear;
   logic [7:0][10:0]  slot_start;
   logic [7:0][11:0]  column_start;
+  logic [7:0][10:0]  read_slot_start;
+  logic [7:0][11:0]  read_column_start;
 
   // held write or commit, one per port
   logic [7:0]        request_pending;
@@ -138,16 +150,16 @@ module wps_port_fabric
   endfunction
 
   // request acceptance
-  // a read goes straight to its burst register, so a read that waits on a
-  // count never blocks the port's later writes, which may carry that commit
+  // a read arrives on its own channel and goes straight to its burst
+  // register, so it never waits for the held write, and a read that waits
+  // on a count never blocks the port's later writes, which may carry that
+  // commit. a port has one read outstanding at a time.
   always_comb begin
     consumed = snapshot_winner_write | line_winner_write;
     req_ready = ~request_pending | consumed;
     accept = req_valid & req_ready & ~port_aborted;
-    for (int p = 0; p < 8; p++) begin
-      load_write[p] = accept[p] && (req_kind[p] != REQ_READ);
-      load_read[p] = accept[p] && (req_kind[p] == REQ_READ);
-    end
+    load_write = accept;
+    load_read = req_read_valid & ~port_aborted;
   end
 
   // linear word address: slot * 160 + word, column * 24 + word
@@ -160,6 +172,14 @@ module wps_port_fabric
     assign write_linear[p] = (req_store[p] == STORE_LINE)
                            ? column_start[p] + {4'd0, req_word[p]}
                            : {1'b0, slot_start[p]} + {4'd0, req_word[p]};
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_read_linear
+    logic [2:0] slot;
+
+    assign slot = req_read_addr[p][2:0];
+    assign read_slot_start[p] = {1'b0, slot, 7'd0} + {3'b000, slot, 5'd0};
+    assign read_column_start[p] = {1'b0, req_read_addr[p], 4'd0} + {2'b00, req_read_addr[p], 3'd0};
   end
 
   // held request valid
@@ -257,8 +277,8 @@ module wps_port_fabric
       for (int p = 0; p < 8; p++) begin
         if (port_aborted[p]) begin
           snapshot_burst_active[p] <= 1'b0;
-        end else if (load_read[p] && (req_store[p] == STORE_SNAP)) begin
-          snapshot_burst_active[p] <= req_word[p] != 8'd0;
+        end else if (load_read[p] && (req_read_store[p] == STORE_SNAP)) begin
+          snapshot_burst_active[p] <= req_read_words[p] != 8'd0;
         end else if (snapshot_burst_grant[p] && (snapshot_burst_remaining[p] == 8'd1)) begin
           snapshot_burst_active[p] <= 1'b0;
         end
@@ -270,9 +290,9 @@ module wps_port_fabric
   // access stage has taken it, so back-to-back grants leave no gap
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (load_read[p] && (req_store[p] == STORE_SNAP)) begin
-        snapshot_burst_cursor[p] <= slot_start[p];
-        snapshot_burst_remaining[p] <= req_word[p];
+      if (load_read[p] && (req_read_store[p] == STORE_SNAP)) begin
+        snapshot_burst_cursor[p] <= read_slot_start[p];
+        snapshot_burst_remaining[p] <= req_read_words[p];
         snapshot_burst_eligible[p] <= 1'b0;
       end else begin
         if (snapshot_winner_burst[p]) begin
@@ -294,8 +314,8 @@ module wps_port_fabric
       for (int p = 0; p < 8; p++) begin
         if (port_aborted[p]) begin
           line_burst_active[p] <= 1'b0;
-        end else if (load_read[p] && (req_store[p] == STORE_LINE)) begin
-          line_burst_active[p] <= req_word[p] != 8'd0;
+        end else if (load_read[p] && (req_read_store[p] == STORE_LINE)) begin
+          line_burst_active[p] <= req_read_words[p] != 8'd0;
         end else if (line_grant[8 + p] && (line_burst_remaining[p] == 8'd1)) begin
           line_burst_active[p] <= 1'b0;
         end
@@ -305,10 +325,10 @@ module wps_port_fabric
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (load_read[p] && (req_store[p] == STORE_LINE)) begin
-        line_burst_cursor[p] <= column_start[p];
-        line_burst_remaining[p] <= req_word[p];
-        line_burst_eligible[p] <= !req_hold[p];
+      if (load_read[p] && (req_read_store[p] == STORE_LINE)) begin
+        line_burst_cursor[p] <= read_column_start[p];
+        line_burst_remaining[p] <= req_read_words[p];
+        line_burst_eligible[p] <= !req_read_hold[p];
       end else begin
         if (line_winner_burst[p]) begin
           line_burst_cursor[p] <= line_burst_cursor[p] + 12'd1;
@@ -333,27 +353,27 @@ module wps_port_fabric
 
     wps_clock_gate u_clock_gate_snapshot (
       .clk    (clk),
-      .enable (load_read[p] && (req_store[p] == STORE_SNAP)),
+      .enable (load_read[p] && (req_read_store[p] == STORE_SNAP)),
       .scan_en(scan_en),
       .gclk   (snapshot_clock)
     );
 
     always_ff @(posedge snapshot_clock) begin
-      slot <= req_addr[p][2:0];
-      tag <= req_tag[p];
+      slot <= req_read_addr[p][2:0];
+      tag <= req_read_tag[p];
     end
 
     wps_clock_gate u_clock_gate_line (
       .clk    (clk),
-      .enable (load_read[p] && (req_store[p] == STORE_LINE)),
+      .enable (load_read[p] && (req_read_store[p] == STORE_LINE)),
       .scan_en(scan_en),
       .gclk   (line_clock)
     );
 
     always_ff @(posedge line_clock) begin
-      hold <= req_hold[p];
-      hold_port <= req_hold_port[p];
-      hold_need <= req_hold_need[p];
+      hold <= req_read_hold[p];
+      hold_port <= req_read_hold_port[p];
+      hold_need <= req_read_hold_need[p];
     end
 
     assign snapshot_burst_slot[p] = slot;

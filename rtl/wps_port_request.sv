@@ -16,7 +16,7 @@ module wps_port_request (
   input  logic [2:0]  write_hold_port,
   input  logic [9:0]  write_hold_need,
 
-  // downstream reads, taken first
+  // downstream reads
   input  logic        read_valid,
   output logic        read_accept,
   input  logic        read_store,
@@ -27,7 +27,7 @@ module wps_port_request (
   input  logic [2:0]  read_hold_port,
   input  logic [9:0]  read_hold_need,
 
-  // store request port
+  // store write and commit requests
   output logic        req_valid,
   input  logic        req_ready,
   output logic [1:0]  req_kind,
@@ -39,7 +39,17 @@ module wps_port_request (
   output logic [15:0] req_tag,
   output logic        req_hold,
   output logic [2:0]  req_hold_port,
-  output logic [9:0]  req_hold_need
+  output logic [9:0]  req_hold_need,
+
+  // store read requests, taken by the fabric in the cycle they are valid
+  output logic        req_read_valid,
+  output logic        req_read_store,
+  output logic [6:0]  req_read_addr,
+  output logic [7:0]  req_read_words,
+  output logic [15:0] req_read_tag,
+  output logic        req_read_hold,
+  output logic [2:0]  req_read_hold_port,
+  output logic [9:0]  req_read_hold_need
 );
 
   // control fields: kind, store, addr, word, last, tag, hold, port, need
@@ -55,23 +65,36 @@ module wps_port_request (
   logic               in_ready;
   logic               out_free;
 
-  // source select, reads ahead of writes
-  // a read may pass the port's own queued writes, because the fabric holds it
-  // until its slot carries the tag or the upper row's commit covers its column
-  assign read_accept = read_valid && in_ready;
-  assign write_ready = in_ready && !read_valid;
-  assign in_valid    = (write_valid || read_valid) && in_ready;
-  assign in_data     = write_data;
+  // a read leaves on its own channel, so that it never waits behind the
+  // port's queued writes or the one that the fabric holds for the line store
+  assign read_accept = read_valid;
 
-  always_comb begin
-    if (read_valid) begin
-      in_fields = {wps_pkg::REQ_READ, read_store, read_addr, read_words, 1'b0,
-                   read_tag, read_hold, read_hold_port, read_hold_need};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_read_valid <= 1'b0;
     end else begin
-      in_fields = {write_kind, write_store, write_addr, write_word, write_last,
-                   write_tag, write_hold, write_hold_port, write_hold_need};
+      req_read_valid <= read_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      req_read_store     <= read_store;
+      req_read_addr      <= read_addr;
+      req_read_words     <= read_words;
+      req_read_tag       <= read_tag;
+      req_read_hold      <= read_hold;
+      req_read_hold_port <= read_hold_port;
+      req_read_hold_need <= read_hold_need;
+    end
+  end
+
+  // write fields
+  assign write_ready = in_ready;
+  assign in_valid    = write_valid && in_ready;
+  assign in_data     = write_data;
+  assign in_fields   = {write_kind, write_store, write_addr, write_word, write_last,
+                        write_tag, write_hold, write_hold_port, write_hold_need};
 
   // output register with a skid entry, so that req_ready reaches only this stage
   assign in_ready = !skid_valid;

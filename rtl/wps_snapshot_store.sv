@@ -15,6 +15,10 @@ module wps_snapshot_store
   input  logic [63:0]      access_data,
   input  logic [2:0]       access_port,
 
+  // rows dealt, for the tag lapse
+  input  logic             deal_valid,
+  input  logic [15:0]      deal_seq,
+
   // slot state
   output logic [7:0]       slot_valid,
   output logic [7:0][15:0] slot_tag,
@@ -94,14 +98,31 @@ module wps_snapshot_store
     .rdata(bank_read_data[4])
   );
 
+  // a tag lapses when a row 256 or more rows after it is dealt to the same
+  // slot. by then the row that could load it has loaded, since fewer rows
+  // than that can be dealt ahead of a load that waits, and a tag never
+  // lives for a whole wrap of the 16-bit seq, so no later row can match it
+  logic [2:0]  lapse_slot;
+  logic [15:0] lapse_age;
+  logic        lapse;
+
+  assign lapse_slot = deal_seq[2:0];
+  assign lapse_age = deal_seq - slot_tag[lapse_slot];
+  assign lapse = deal_valid && (lapse_age[15:8] != 8'd0);
+
   // slot valid and tag, set by the last word of a capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_tag <= '0;
-    end else if (access_valid && (access_kind == REQ_WRITE) && access_last) begin
-      slot_valid[access_slot] <= 1'b1;
-      slot_tag[access_slot] <= access_tag;
+    end else begin
+      if (lapse) begin
+        slot_valid[lapse_slot] <= 1'b0;
+      end
+      if (access_valid && (access_kind == REQ_WRITE) && access_last) begin
+        slot_valid[access_slot] <= 1'b1;
+        slot_tag[access_slot] <= access_tag;
+      end
     end
   end
 

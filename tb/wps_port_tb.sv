@@ -28,6 +28,14 @@ module wps_port_tb;
   logic req_hold;
   logic [2:0] req_hold_port;
   logic [9:0] req_hold_need;
+  logic req_read_valid;
+  logic req_read_store;
+  logic [6:0] req_read_addr;
+  logic [7:0] req_read_words;
+  logic [15:0] req_read_tag;
+  logic req_read_hold;
+  logic [2:0] req_read_hold_port;
+  logic [9:0] req_read_hold_need;
   logic rsp_valid;
   logic [63:0] rsp_data;
   logic [9:0] prog_count;
@@ -81,6 +89,14 @@ module wps_port_tb;
     .req_hold            (req_hold),
     .req_hold_port       (req_hold_port),
     .req_hold_need       (req_hold_need),
+    .req_read_valid      (req_read_valid),
+    .req_read_store      (req_read_store),
+    .req_read_addr       (req_read_addr),
+    .req_read_words      (req_read_words),
+    .req_read_tag        (req_read_tag),
+    .req_read_hold       (req_read_hold),
+    .req_read_hold_port  (req_read_hold_port),
+    .req_read_hold_need  (req_read_hold_need),
     .rsp_valid           (rsp_valid),
     .rsp_data            (rsp_data),
     .prog_count          (prog_count),
@@ -175,6 +191,7 @@ module wps_port_tb;
   bit abort_seen;
   int abort_allowed;
   int abort_writes;
+  int abort_edges;
   bit last_valid;
   bit last_ready;
 
@@ -503,6 +520,21 @@ module wps_port_tb;
     return r;
   endfunction
 
+  function automatic request_t seen_read();
+    request_t r;
+    r = '0;
+    r.kind = REQ_READ;
+    r.store = req_read_store;
+    r.addr = req_read_addr;
+    r.word = req_read_words;
+    r.tag = req_read_tag;
+    r.check_tag = 1;
+    r.hold = req_read_hold;
+    r.hold_port = req_read_hold_port;
+    r.hold_need = req_read_hold_need;
+    return r;
+  endfunction
+
   function automatic void compare_request(request_t want, request_t got, string what);
     bit same;
     checks++;
@@ -579,8 +611,8 @@ module wps_port_tb;
     // and it stays empty until the port takes a row
     if (core_reset_edges > 2) begin
       checks++;
-      if (req_valid) begin
-        fail("req_valid high during the core reset");
+      if (req_valid || req_read_valid) begin
+        fail("req_valid or req_read_valid high during the core reset");
       end
       if (desc_ready) begin
         fail("desc_ready high during the core reset");
@@ -592,8 +624,8 @@ module wps_port_tb;
     end
     if (after_core_reset && rst_core_n) begin
       checks++;
-      if (req_valid) begin
-        fail("req_valid high after a core reset before any row was taken");
+      if (req_valid || req_read_valid) begin
+        fail("req_valid or req_read_valid high after a core reset before any row was taken");
       end
       if (prog_row_valid || stat_aborted || stat_error) begin
         fail("prog_row_valid, stat_aborted or stat_error high after a core reset before any row was taken");
@@ -604,18 +636,26 @@ module wps_port_tb;
     end
 
     // an aborted port drops every upstream word: only writes already in
-    // its request register (output register and skid entry) may follow
+    // its request register (output register and skid entry) may follow, and
+    // a read only at the first two edges, from a request issued before
     if (!rst_core_n) begin
       abort_seen = 0;
-    end else if (stat_aborted && !abort_seen) begin
+    end else if (abort_seen) begin
+      abort_edges++;
+    end else if (stat_aborted) begin
       abort_seen = 1;
+      abort_edges = 0;
       abort_writes = 0;
-      abort_allowed = (req_valid && (req_kind != REQ_READ)) ? 1 : 0;
+      abort_allowed = req_valid ? 1 : 0;
       if (last_valid && !last_ready) begin
         abort_allowed++;
       end
     end
-    if (abort_seen && req_valid && req_ready && (req_kind != REQ_READ)) begin
+    if (abort_seen && abort_edges > 1 && req_read_valid) begin
+      checks++;
+      fail($sformatf("read request after the abort: %s", describe(seen_read())));
+    end
+    if (abort_seen && req_valid && req_ready) begin
       abort_writes++;
       checks++;
       if (abort_writes > abort_allowed) begin
@@ -628,7 +668,7 @@ module wps_port_tb;
 
     // inside one message, once its words have crossed, the parser and the
     // request register pass one request per cycle while the store takes
-    // them, though a read may take the place of a write
+    // them
     if (rst_core_n && !abort_seen && write_before_valid && req_ready && expect_writes.size() > 0
         && expect_writes[0].kind == REQ_WRITE && expect_writes[0].store == write_before.store
         && expect_writes[0].addr == write_before.addr && expect_writes[0].word == write_before.word + 8'd1
@@ -652,25 +692,30 @@ module wps_port_tb;
       expect_writes.delete();
       expect_write_time.delete();
       response_owed = 0;
-    end else if (req_valid && req_ready) begin
-      if (req_kind == REQ_READ) begin
+    end else begin
+      if (req_read_valid) begin
         reads_done++;
         checks++;
         if (response_owed > 0) begin
           fail("a second read while the first is outstanding");
         end
         if (expect_reads.size() == 0) begin
-          fail($sformatf("unexpected read: %s", describe(seen_request())));
+          fail($sformatf("unexpected read: %s", describe(seen_read())));
         end else begin
-          compare_request(expect_reads.pop_front(), seen_request(), "read");
+          compare_request(expect_reads.pop_front(), seen_read(), "read");
         end
         if (!stat_aborted) begin
-          response_owed = int'(req_word);
+          response_owed = int'(req_read_words);
           response_delay = $urandom_range(2, 12);
-          read_is_snapshot = (req_store == STORE_SNAP);
+          read_is_snapshot = (req_read_store == STORE_SNAP);
         end
-      end else begin
+      end
+      if (req_valid && req_ready) begin
         writes_done++;
+        checks++;
+        if (req_kind == REQ_READ) begin
+          fail($sformatf("read kind on the write channel: %s", describe(seen_request())));
+        end
         if (!abort_seen) begin
           if (expect_writes.size() == 0) begin
             fail($sformatf("unexpected write: %s", describe(seen_request())));

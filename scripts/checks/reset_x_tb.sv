@@ -67,12 +67,12 @@ module reset_x_tb;
 
   // control outputs of the top and of each partition
   localparam int TOP_CONTROLS = 3 + 8 * 3;
-  localparam int PORT_CONTROLS = 17;
+  localparam int PORT_CONTROLS = 18;
   logic [TOP_CONTROLS-1:0] top_control;
   logic [PORT_CONTROLS-1:0] port_control [8];
   string top_names [TOP_CONTROLS];
   string port_names [PORT_CONTROLS] = '{
-    "desc_ready", "req_valid", "req_kind[1:0]", "req_store", "req_last", "req_hold",
+    "desc_ready", "req_valid", "req_kind[1:0]", "req_store", "req_last", "req_hold", "req_read_valid",
     "prog_row_valid", "prog_row_upper", "prog_count[9:0]",
     "stat_live", "stat_wait_reset", "stat_aborted", "stat_error", "stat_idle",
     "eng_tx_valid", "eng_rx_ready", "eng_grant"};
@@ -87,7 +87,7 @@ module reset_x_tb;
   `define PORT(p) \
     assign port_control[p] = { \
       dut.u_port``p``.desc_ready, dut.u_port``p``.req_valid, ^dut.u_port``p``.req_kind, \
-      dut.u_port``p``.req_store, dut.u_port``p``.req_last, dut.u_port``p``.req_hold, \
+      dut.u_port``p``.req_store, dut.u_port``p``.req_last, dut.u_port``p``.req_hold, dut.u_port``p``.req_read_valid, \
       dut.u_port``p``.prog_row_valid, dut.u_port``p``.prog_row_upper, ^dut.u_port``p``.prog_count, \
       dut.u_port``p``.stat_live, dut.u_port``p``.stat_wait_reset, dut.u_port``p``.stat_aborted, \
       dut.u_port``p``.stat_error, dut.u_port``p``.stat_idle, \

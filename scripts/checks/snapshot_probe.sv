@@ -20,12 +20,10 @@ module snapshot_port_probe
   input  logic                  desc_valid,
   input  logic                  desc_ready,
   input  logic [DESC_W-1:0]     desc_data,
-  input  logic                  req_valid,
-  input  logic                  req_ready,
-  input  logic [1:0]            req_kind,
-  input  logic                  req_store,
-  input  logic [7:0]            req_word,
-  input  logic [15:0]           req_tag,
+  input  logic                  req_read_valid,
+  input  logic                  req_read_store,
+  input  logic [7:0]            req_read_words,
+  input  logic [15:0]           req_read_tag,
   input  logic                  rsp_valid,
   input  logic [127:0]          eng_tx_data,
   input  logic                  eng_tx_valid,
@@ -127,10 +125,10 @@ module snapshot_port_probe
       if (desc_valid && desc_ready) begin
         desc_edge[int'(desc.seq)] = core_edge;
       end
-      if (req_valid && req_ready && req_kind == REQ_READ && req_store == STORE_SNAP) begin
-        load_active = req_word != 8'd0;
-        load_seq = int'(req_tag) + 1;
-        load_words = int'(req_word);
+      if (req_read_valid && req_read_store == STORE_SNAP) begin
+        load_active = req_read_words != 8'd0;
+        load_seq = int'(req_read_tag) + 1;
+        load_words = int'(req_read_words);
         words_left = load_words;
         request_edge = core_edge;
       end else if (rsp_valid && load_active) begin
@@ -221,34 +219,32 @@ module snapshot_probe;
 
 `define SNAPSHOT_PORT_PROBE(P) \
   snapshot_port_probe #(.PORT(P)) u_probe``P ( \
-    .clk_core    (bench.clk_core), \
-    .clk_eng     (bench.clk_eng[P]), \
-    .core_edge   (core_edge), \
-    .bound       (bound), \
-    .verbose     (verbose), \
-    .rst_core_n  (bench.dut.u_port``P.rst_core_n), \
-    .rst_eng_n   (bench.dut.u_port``P.rst_eng_n), \
-    .stat_live   (bench.dut.u_port``P.stat_live), \
-    .stat_aborted(bench.dut.u_port``P.stat_aborted), \
-    .desc_valid  (bench.dut.u_port``P.desc_valid), \
-    .desc_ready  (bench.dut.u_port``P.desc_ready), \
-    .desc_data   (bench.dut.u_port``P.desc_data), \
-    .req_valid   (bench.dut.u_port``P.req_valid), \
-    .req_ready   (bench.dut.u_port``P.req_ready), \
-    .req_kind    (bench.dut.u_port``P.req_kind), \
-    .req_store   (bench.dut.u_port``P.req_store), \
-    .req_word    (bench.dut.u_port``P.req_word), \
-    .req_tag     (bench.dut.u_port``P.req_tag), \
-    .rsp_valid   (bench.dut.u_port``P.rsp_valid), \
-    .eng_tx_data (bench.dut.u_port``P.eng_tx_data), \
-    .eng_tx_valid(bench.dut.u_port``P.eng_tx_valid), \
-    .eng_tx_ready(bench.dut.u_port``P.eng_tx_ready), \
-    .slot_valid  (bench.dut.u_snapshot.slot_valid), \
-    .slot_tag    (bench.dut.u_snapshot.slot_tag), \
-    .slot_edge   (slot_edge), \
-    .worst       (worst[P]), \
-    .loads       (loads[P]), \
-    .failures    (failures[P]) \
+    .clk_core      (bench.clk_core), \
+    .clk_eng       (bench.clk_eng[P]), \
+    .core_edge     (core_edge), \
+    .bound         (bound), \
+    .verbose       (verbose), \
+    .rst_core_n    (bench.dut.u_port``P.rst_core_n), \
+    .rst_eng_n     (bench.dut.u_port``P.rst_eng_n), \
+    .stat_live     (bench.dut.u_port``P.stat_live), \
+    .stat_aborted  (bench.dut.u_port``P.stat_aborted), \
+    .desc_valid    (bench.dut.u_port``P.desc_valid), \
+    .desc_ready    (bench.dut.u_port``P.desc_ready), \
+    .desc_data     (bench.dut.u_port``P.desc_data), \
+    .req_read_valid(bench.dut.u_port``P.req_read_valid), \
+    .req_read_store(bench.dut.u_port``P.req_read_store), \
+    .req_read_words(bench.dut.u_port``P.req_read_words), \
+    .req_read_tag  (bench.dut.u_port``P.req_read_tag), \
+    .rsp_valid     (bench.dut.u_port``P.rsp_valid), \
+    .eng_tx_data   (bench.dut.u_port``P.eng_tx_data), \
+    .eng_tx_valid  (bench.dut.u_port``P.eng_tx_valid), \
+    .eng_tx_ready  (bench.dut.u_port``P.eng_tx_ready), \
+    .slot_valid    (bench.dut.u_snapshot.slot_valid), \
+    .slot_tag      (bench.dut.u_snapshot.slot_tag), \
+    .slot_edge     (slot_edge), \
+    .worst         (worst[P]), \
+    .loads         (loads[P]), \
+    .failures      (failures[P]) \
   );
 
   `SNAPSHOT_PORT_PROBE(0)
