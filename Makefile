@@ -51,7 +51,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_TOP_VARIANT ?= vt
 SIGNOFF_BUILD = port-final port-eco port-abstract top-final $(if $(filter eco vt,$(SIGNOFF_TOP_VARIANT)),top-eco) \
 	$(if $(filter vt,$(SIGNOFF_TOP_VARIANT)),top-vt)
-SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat
+SIGNOFF_CHECKS = check-scan check-reset check-snapshot check-ctx-tables check-clock-tree check-targets check-flat check-hold
 SIGNOFF_STEPS = $(SIGNOFF_BUILD:%=build.%) $(LEVELS:%=signoff.%) $(SIGNOFF_CHECKS:%=check.%)
 # the steps' own makes are left out of a dry run (make -n signoff), which
 # lists the steps alone. An own check runs with -k, so that a level's miss

@@ -87,12 +87,12 @@ check_flat_session = CHECK_LEVEL=wps_top CHECK_CORNER=$(1) CHECK_MODE=$(2) \
 .PHONY: checks check-selftests check-scan check-scan-port check-scan-top check-scan-selftest \
 	check-reset check-reset-selftest check-clock-tree check-clock-tree-port check-clock-tree-top \
 	check-clock-tree-selftest check-clock-tree-credit-selftest check-targets check-targets-port check-targets-top \
-	check-targets-selftest check-flat check-flat-selftest check-ctx-tables check-ctx-tables-selftest \
+	check-targets-selftest check-flat check-flat-selftest check-hold check-hold-selftest check-ctx-tables check-ctx-tables-selftest \
 	check-liberty-selftest check-spef-stitch-selftest
 
-checks: check-scan check-reset check-snapshot check-clock-tree check-targets check-flat check-ctx-tables
+checks: check-scan check-reset check-snapshot check-clock-tree check-targets check-flat check-hold check-ctx-tables
 check-selftests: check-scan-selftest check-reset-selftest check-snapshot-selftest check-clock-tree-selftest \
-	check-clock-tree-credit-selftest check-targets-selftest check-flat-selftest check-ctx-tables-selftest \
+	check-clock-tree-credit-selftest check-targets-selftest check-flat-selftest check-hold-selftest check-ctx-tables-selftest \
 	check-liberty-selftest check-spef-stitch-selftest
 
 # scan shift: the partition alone, then the top with the partition's netlist
@@ -294,6 +294,30 @@ check-flat-selftest: $(check_flat_inputs) $(call check_flat_stitched,slow)
 	grep -E '^FAIL  setup  func slow' $(CHECK_FLAT_SELFTEST)/late.log
 	grep -F 'u_port3/u_link.u_progress_sync.q' $(CHECK_FLAT_SELFTEST)/late.setup.rpt
 	grep -E '^FAIL  engine_outputs  setup func slow' $(CHECK_FLAT_SELFTEST)/late.log
+
+# functional hold of the top on its own layout and the partitions' views,
+# with the engine inputs set aside: sign-off times those from the clock port
+# and its pending row for them covers every func hold item, so any other
+# endpoint below 0 fails here
+CHECK_HOLD = $(CHECK_BUILD)/top_hold
+check_hold_session = CHECK_LEVEL=wps_top CHECK_CORNER=$(1) CHECK_MODE=func CHECK_ODB=$(CHECK_TOP_ODB) \
+	CHECK_SPEF=$(call check_flat_spef,wps_top,$(1))
+check_hold = $(call check_run,$(call check_hold_session,$(1)) CHECK_REPORT=$(CHECK_HOLD)/$(1) \
+	$(check_openroad) $(CHECK_SCRIPTS)/top_hold.tcl,$(CHECK_HOLD)/$(1).log)
+
+check-hold: $(CHECK_TOP_ODB)
+	@mkdir -p $(CHECK_HOLD)
+	@status=0; $(foreach corner,$(CHECK_CORNERS),$(call check_hold,$(corner))) \
+	$(call check_summary,$(CHECK_HOLD)/*.log); exit $$status
+
+# the same session at FF with 300 ps more hold uncertainty on clk_core
+CHECK_HOLD_SELFTEST = $(CHECK_BUILD)/top_hold_selftest
+check-hold-selftest: $(CHECK_TOP_ODB)
+	rm -rf $(CHECK_HOLD_SELFTEST) && mkdir -p $(CHECK_HOLD_SELFTEST)
+	! $(call check_hold_session,fast) CHECK_INJECT=$(CHECK_SCRIPTS)/selftest_hold.tcl \
+		CHECK_REPORT=$(CHECK_HOLD_SELFTEST)/fast $(check_openroad) $(CHECK_SCRIPTS)/top_hold.tcl \
+		> $(CHECK_HOLD_SELFTEST)/check.log 2>&1
+	grep -E '^FAIL  hold  func fast, engine inputs set aside: worst -[0-9.]+ ps on [0-9]+ endpoints' $(CHECK_HOLD_SELFTEST)/check.log
 
 # the stitcher on the hand-written case of two partition instances, whose
 # result the timer must read with every driver annotated and both parts of
