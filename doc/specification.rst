@@ -942,3 +942,12 @@ Changes after the freeze:
        ``check-snapshot``, which timed a snapshot load in ``engines`` at 192
        cycles against the bound of 180, its read waiting behind the port's
        LINE writes. Only ``wps_port`` changes, and its pins stay the same.
+   * - ``690361f``
+     - The dispatcher drives each port's ``cfg_enable`` from the mask taken
+       at barrier rows, a barrier row and ``STATUS.IDLE`` wait until every
+       port's progress has reached the end of its rows, a snapshot slot's
+       tag lapses 256 rows after it, and each partition sends its store
+       reads on a channel of its own (``req_read_``, 47 more pins). The
+       reasons are the bench tests ``enable_mask``, ``barrier_progress``,
+       ``seq_wrap`` and ``line_busy``, which failed on the RTL before it.
+       Both levels change.
