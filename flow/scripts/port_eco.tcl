@@ -387,6 +387,19 @@ proc eco_detailed_route {} {
       odb::dbWire_destroy [$net getWire]
       puts "eco: DRT-1231 on $pin in pass $pass, routing kept, wire of [$net getName] removed"
     }
+
+    # the stopped round wrote back its partial routes of the nets that this
+    # ECO routes, and the next round keeps them: in r76 seven of them ended
+    # with pins not visited (DRT-0206). Those nets are routed afresh.
+    set cleared 0
+    foreach name $::rerouted {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared of the [llength $::rerouted] nets to route removed for round [expr {$round + 1}]"
     log_cmd pin_access
   }
   utl::error FLW 6 "detailed routing stopped on DRT-1231 in three rounds"

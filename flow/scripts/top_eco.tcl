@@ -209,6 +209,19 @@ proc eco_detailed_route {} {
       odb::dbWire_destroy [$net getWire]
       puts "eco: DRT-1231 on $pin in pass $pass, routing kept, wire of [$net getName] removed"
     }
+
+    # the stopped round wrote back its partial routes of the nets that this
+    # ECO routes, and the next round keeps them: in r76 seven of them ended
+    # with pins not visited (DRT-0206). Those nets are routed afresh.
+    set cleared 0
+    foreach name $::rerouted {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared of the [llength $::rerouted] nets to route removed for round [expr {$round + 1}]"
     log_cmd pin_access
   }
   utl::error FLW 45 "detailed routing stopped on DRT-1231 in three rounds"
@@ -245,6 +258,7 @@ if {$mode eq "leaves"} {
     }
     set leaf_index 0
     set leaf_cells {}
+    set rerouted {}
     foreach name [dict keys $leaf_nets] {
       set net [$block findNet $name]
       set pins [llength [$net getITerms]]
@@ -320,7 +334,9 @@ if {$mode eq "leaves"} {
         if {[$changed getWire] ne "NULL"} {
           odb::dbWire_destroy [$changed getWire]
         }
+        lappend rerouted [$changed getName]
       }
+      lappend rerouted [$leaf_net getName]
       puts "eco: leaf $name: [llength $moved] of $pins pins moved to wps_leaf_$leaf_index ([$master getName] on [$input_net getName])"
     }
     # legalise the new buffers alone
