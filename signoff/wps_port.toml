@@ -107,8 +107,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per step, each bit through i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eng.progress_gray", "u_eng.progress_count[9]", "u_seq.grant_gray", "u_seq.step[9]"]
-reason = "Gray-coded progress and grant counts, each bit through its own two-flop synchroniser; synthesis shares the top bit of each Gray count with its binary count, whose top bit is the same"
+from = ["u_eng.progress_gray", "u_seq.grant_gray", "u_seq.step[9]"]
+reason = "Gray-coded progress and grant counts, each bit through its own two-flop synchroniser; synthesis shares the top bit of each Gray count with its binary count, whose top bit is the same, and names the shared register after either of the two (the grant count's after u_seq.step[9])"
 
 [[crossing]]
 scheme = "synchroniser"
