@@ -80,6 +80,12 @@ module = "wps_port_up"
 text = ["default: begin"]
 reason = "the state register takes only the five named states of its 3-bit type and resets to P_HEAD, so no input leads to an unused code"
 
+# outputs that the design holds constant
+[[allow]]
+what = "constant_output"
+names = ["req_read_words[0]", "req_read_words[1]", "req_read_words[2]"]
+reason = "a read burst is 24 words (a column), 32 (an HEVC snapshot) or 160 (a VVC snapshot), all multiples of 8, so the three low bits of the burst length are always 0; the pins carry the whole count, as the interface specification gives it, and the fabric's burst counter takes all eight bits"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
