@@ -797,3 +797,29 @@ estimates.
      -
      -
      - 8aa6f58
+   * - r76
+     - 2026-12-28
+     - wps_port
+     - the RTL of 690361f (read channel, 47 more pins) from synthesis; ECO stage stopped on DRT-0206 after a DRT-1231 restart, routed clean again with e4f1ebd; SIGNOFF PASS (27) at 50dc848; clk_core skew 83.6 ps (limit 80), insertion 333.7 ps (own check)
+     - +18.5 (sign-off)
+     -
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 22,885
+     - 3,515
+     - 59.2%
+     - 50dc848
+   * - r76
+     - 2026-12-28
+     - wps_top
+     - the top on r76's partition views, to global route (25 min, 27 extra iterations, no overflow); make signoff stopped at the start of detailed routing; the top's registers 498.8 to 542.0 ps, the partitions' 518.1 to 520.4 ps
+     - -50.4 (global route, scan outputs); compares +96.3
+     -
+     - +10.0
+     - 0
+     -
+     -
+     -
+     - 64%
+     - e4f1ebd

@@ -1,19 +1,19 @@
 name,figure,value
 wps_port,bench_grant_latency_ps,8897
 wps_port,bench_snapshot_cycles,184
-wps_port,cell_area_um2,3511.78
+wps_port,cell_area_um2,3514.52
 wps_port,core_area_um2,6956.41
 wps_port,die_area_um2,7138.83
 wps_port,excepted_endpoints,118
 wps_port,exceptions,10
-wps_port,hold_slack_ns,0.00343
+wps_port,hold_slack_ns,0.007862
 wps_port,max_delays_ns,1.111
 wps_port,period_ns,1.111
-wps_port,power_mw,17.6122
-wps_port,setup_slack_ns,0.026496
-wps_port,synth_cells,20710
-wps_port,timed_endpoints,19342
-wps_port,wire_length_um,169192
+wps_port,power_mw,17.4205
+wps_port,setup_slack_ns,0.018549
+wps_port,synth_cells,20822
+wps_port,timed_endpoints,19598
+wps_port,wire_length_um,171905
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
 wps_top,cell_area_um2,4392.69

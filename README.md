@@ -24,86 +24,68 @@ verification plan and the design review are in `doc/` (reStructuredText).
 
 ## Status
 
-Release 1.0 is commit `7c0b8b3` (run r62). The latest run, r75 (at
-`bf2f5e5`), is `make signoff` with the partition rebuilt on its balance
-chains at their single load (`7402e73`). The partition went through its
-ECO stage and views and was signed off inside the run: **SIGNOFF PASS
-for `wps_port`** (28 checks; setup +26.5 ps at SS, hold +3.4 ps at FF).
-The top was built anew on those views, routed and extracted; `make
-signoff` was stopped in the top's ECO stage, which with its second
-round, threshold swaps and sign-off would not have finished inside the
-session, and the routed top before its ECO was signed off by hand on the
-same commit and reads **SIGNOFF FAIL** (25 checks pass; setup -1.7 ps
-on one of the scoreboard's compares; slew on 25 data pins at SS and 6 to
-8 at TT and FF; clock-pin slew at TT 80.0 ps on 19 pins of one leaf;
-shift hold on `rst_core_n` and output hold in shift at FF, which the ECO
-stage met in its earlier runs (r63 to r68); the two `tool:` rows). The last top that went through its
-ECO is r68's (SIGNOFF OPEN with its pending rows, 25 checks). The block
-is therefore **not signed off**, and `signoff run --release` was not run.
+The RTL changed after its freeze at `690361f`, to mend four faults at
+the ports of `wps_top`, each shown by a bench test that failed before and
+passes since (`enable_mask`, `barrier_progress`, `seq_wrap`, `line_busy`):
+each port's enable now follows the ENABLE mask as taken at barrier rows, a
+barrier row and `STATUS.IDLE` wait for every progress pulse, a snapshot
+tag lapses 256 rows after it, and each partition sends its store reads on
+a channel of its own (specification, "RTL freeze"). On that RTL the bench
+(twelve runs, sixteen tests), coverage and mutants pass at both levels,
+and so do the four-state reset, snapshot-load and context-table checks.
 
-r75 brings the partition's `clk_core` insertion within its 350 ps
-(345.0 ps; r72: 360.3 ps) and its skew to 83.4 ps against 80 (r72:
-98.6 ps), with the hold buffers at 2.75% and the Gray-bus spread at
-134.3 ps. On the new partition, the top's `clk_core` reaches the
-partitions' registers in 561.0 to 574.8 ps (limit 600), skew across both
-levels reads 139.8 ps (r74: 157.3 ps; limit 100) and skew inside each
-placed partition 83.3 ps (r74: 98.3 ps). The top's earliest register is
-again a request-data register behind its clock gate's ICGx1; a trial
-that upsized the top's clock gates (tree stage and global route only)
-halved their delays but left faster branches up to one 30.8 ps balance
-step short, and was not taken; a fine pass of BUFx6f chains after the
-balance's whole steps (branch `top-fine-balance`, global route only)
-drew the top's registers closer together but 29 ps after the
-partitions', since the balance's target is the top's own latest sink,
-and was not taken either. The compares read +96.2 ps at global route and
--1.7 ps routed before the ECO stage (r74: -3.2 ps on 2).
+The partition has been laid out again on the new RTL in r76 (`make
+signoff` at `e4f1ebd`, which adds the ECO stages' restart fix after a
+DRT-1231 stop): routed clean, its ECO stage routed clean, views written,
+and signed off again: **SIGNOFF PASS for `wps_port`** (27 checks, the
+lock not compared in that build folder; setup +18.5 ps at SS, hold +7.9 ps
+at FF, at `50dc848`, whose two corrections of the partition's sign-off
+configuration follow from this layout). The top was built on those views
+to global route (no overflow, the compares at +96.3 ps) and stopped at
+the start of its detailed route, so no routed top of the new RTL exists
+yet.
+The top's figures below are therefore r75's (routed, before its ECO
+stage) and r68's (after its ECO stage), both of the RTL before
+`690361f`, and so is release 1.0 (commit `7c0b8b3`, run r62). The block
+is **not signed off**, and `signoff run --release` was not run.
 
-The own checks of scan shift, reset, context tables and the snapshot load
-(167 cycles at worst in every run, against 180) passed on r68 and were not
-run on r72 to r75; scan shift of the partition's four chains passed on
-r75's partition. The RTL is frozen at `fb59cce`, with two changes after
-the freeze, the VVC context table corrected at `d214f0d` and the request
-register's order at `d468641` (specification, "RTL freeze").
-
-Figures come from the runs in `runs/` (each has a record there); the
-commit is the one whose files the run used. The partition's figures and
-the top's before its ECO stage are r75's (at `bf2f5e5`); the top's after
-its ECO stage, flat timing and the function figures are r68's (at
-`48545c2`) unless another run is named. Main adds after `bf2f5e5` the
-run record of r75 and the pending rows and this page brought to r75; no
-flow file changed, so a build of main repeats r75's stages.
+Figures come from the runs in `runs/` (each has a record there) and from
+the function checks and RTL checks named in the table; the commit is the
+one whose files the run used. Main adds after `e4f1ebd` the run record of
+r76, the pending rows and this page; no flow file changed, so a build of
+main repeats r76's stages.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
-| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,710 | r72 (as r68) |
+| cells per `wps_port` (synthesis) | estimate 20,000; limit 40,000 | 20,822 | r76 |
 | cells at `wps_top` (synthesis, partitions excluded) | estimate 15,000; limit 30,000 | 20,863 logic cells (22,894 in all) | r68 (as r62) |
 | cells, both levels | about 175,000 | 171,991 (8 x 18,891 partition logic cells and the top's 20,863, buffers and ties aside); placed: 8 x 22,776 and 30,878 | r68 |
 | die area, `wps_port` / `wps_top` | at most 7,139 / 117,763 um2 | 7,138.8 / 117,762.1 um2 | r68 |
-| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 59.1% / 64.5% after routing | r68 |
-| setup WNS at SS, routed, `wps_port` | 0 | +26.5 ps (r72: +17.9 ps, r68: +3.4 ps) | r75 |
-| hold WNS, routed, `wps_port` | 0 | +3.4 ps (FF) | r75 |
+| utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 59.2% after its ECO (r76) / 64.5% after routing (r68) | r76, r68 |
+| setup WNS at SS, routed, `wps_port` | 0 | +18.5 ps (r75: +26.5 ps) | r76 |
+| hold WNS, routed, `wps_port` | 0 | +7.9 ps (FF) | r76 |
 | setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -1.7 ps on 1 compare in r75 (r74: -3.2 ps on 2, r73: -40.3 ps on 21, r72: -86.1 ps on 57), output setup -33.9 ps (`tool:`) | r68, r75 |
 | hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -262.5 ps func SS, -166.0 ps FF (engine inputs alone, `tool:`; flat +61.7 ps SS); shift +6.0 ps SS, +13.4 ps TT, +9.9 ps FF | r68 |
 | slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS; before its ECO 25 pins at SS up to 343.6 ps, 8 at TT and 6 at FF up to 330.0 ps (r75) | r68, r75 |
 | flat timing of both levels, one stitched SPEF | no negative slack | func setup -168.1 ps SS (engine clocks' scan inputs, the `tool:` rows' cause), -23.8 ps on the compares; func hold +16.6 ps SS, -0.8 ps FF; shift hold -170.8 ps SS, -199.0 ps FF (partitions' Gray crossings) | r68 |
-| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 962, 2.75% (r75) / 2,878, 6.23% (r68; before its ECO 2,365, 5.07% in r75, 2,140, 4.70% in r74) | r75, r68 |
-| SLVT share, `wps_port` / `wps_top` | at most 25% | 6.96% (r75) / 11.78% (r68; before its ECO 13.55% in r75) | r75, r68 |
-| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 341.8 ps, 62.7 ps at SS | r75 |
-| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 345.0 ps, 83.4 ps at SS (46.0 ps at the late derate alone; r72: 360.3 and 98.6 ps, r68: 337.2 and 82.1 ps) | r75 |
-| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 561.0 to 574.8 ps, 139.8 ps at SS, the top before its ECO (r74: 578.9 to 591.7 and 157.3 ps; r68 after its ECO: 617.5 to 698.0 and 291.7 ps) | r75 |
+| hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 1,026, 2.90% (r76) / 2,878, 6.23% (r68; before its ECO 2,365, 5.07% in r75) | r76, r68 |
+| SLVT share, `wps_port` / `wps_top` | at most 25% | 4.53% (r76) / 11.78% (r68; before its ECO 13.55% in r75) | r76, r68 |
+| `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 324.5 ps, 51.6 ps at SS | r76 |
+| `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 333.7 ps, 83.6 ps at SS (47.4 ps at the late derate alone; r75: 345.0 and 83.4 ps) | r76 |
+| `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 561.0 to 574.8 ps, 139.8 ps at SS, the top before its ECO (r68 after its ECO: 617.5 to 698.0 and 291.7 ps); r76 at global route: the top's registers 498.8 to 542.0 ps, the partitions' 518.1 to 520.4 ps | r75, r76 |
 | `clk_core` skew inside a partition in place | 80 ps | 83.3 to 83.4 ps at SS | r75 (r74: 98.3 ps) |
 | clock-pin slew at TT | 60 ps | partition met in sign-off (r75); 54.5 ps at the top after its ECO (r68), 80.0 ps on 19 pins of one leaf before its ECO (r75), for the ECO's leaves pass | r68, r75 |
-| Gray-bus spread and delay | 200 ps, 1,111 ps | 134.3 ps (`u_fifo_up.u_read_sync`; r68: 207.9 ps), 203.9 ps | r75 |
+| Gray-bus spread and delay | 200 ps, 1,111 ps | 137.6 ps (`u_eng.u_grant_sync`), 208.7 ps | r76 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r68 |
 | power at TT, workload run (estimate) | none | 17.5 mW a partition; 243.2 mW in all | r68 |
-| scan shift, every chain | all pass | partition 4 chains, 4,570 flops (r75); top 36 chains, 41,052 flops (r68) | r75, r68 |
-| four-state reset simulation | no unknown control output | 163 outputs known | r68 |
-| context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r68 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | r68 |
-| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 20/20 | r68 |
-| progress-to-grant latency | at most 12,222 ps | 8,897 ps | r68 |
-| snapshot load | at most 180 cycles | 197 (184 in the workload run), measured at the pins | r68 |
-| snapshot load, the interval that the interface bounds | at most 180 cycles | 167 in every run (192 in `engines` before `d468641`) | r68 (`check-snapshot`) |
+| scan shift, every chain | all pass | partition 4 chains, 4,612 flops (r76); top 36 chains, 41,052 flops (r68) | r76, r68 |
+| four-state reset simulation | no unknown control output | 171 outputs known | `check-reset` at `690361f` |
+| context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r68, CI at `690361f` |
+| coverage | 90% lines and branches | 100% and 100% at both levels | function checks at `690361f` |
+| mutants, `wps_port` / `wps_top` | 26 of 30 and 14 of 20 | 29/30 and 20/20 / 28/30 and 19/20 | function checks at `690361f` |
+| progress-to-grant latency | at most 12,222 ps | 8,897 ps in `workload` and every run at 900 MHz but `seq_wrap`, whose engine clocks share `clk_core`'s edges: 10,000 ps | function checks at `690361f` |
+| snapshot load at the pins, from the last SNAP beat | at most 180 cycles | 385 in `line_busy`, whose capture waits behind the busy line store; 197 in `clocks`, 184 in `workload` | function checks at `690361f` |
+| snapshot load, the interval that the interface bounds | at most 180 cycles | 170 at worst over 303 loads (line store busy from every port in `line_busy`), 167 in the other runs; `line_busy` reads 169 at worst from the pins | `check-snapshot` at `690361f` |
 
 The specification's cell limits are twice its estimates (20,000 per port,
 15,000 at the top). The design is measured against the estimates, and the
@@ -150,8 +132,8 @@ key:
   added the rest. The step now judges the loads as well (in no layout yet).
   r75 before its ECO: 25 pins at SS up to 343.6 ps, 8 at TT and 6 at FF
   up to 330.0 ps, for the ECO stage's slew pass.
-- Partition `clk_core` skew (`clock_skew_port`, own check): 83.4 ps at SS
-  against 80 in r75, the partition rebuilt with `7402e73` through its ECO
+- Partition `clk_core` skew (`clock_skew_port`, own check): 83.6 ps at SS
+  against 80 in r76 (the RTL of `690361f`, 333.7 ps of insertion), and 83.4 ps in r75, the partition rebuilt with `7402e73` through its ECO
   stage, with 345.0 ps of insertion within the 350, between a free
   register of the queue (`u_queue.waiting[1]`, 261.6 ps) and a CTX-buffer
   entry's (`u_buffer.g_entry[8]`, 345.0 ps), which share only the
@@ -184,7 +166,13 @@ key:
   r65, r67, r68, r72, r73 and r74 (routed before the ECO: -263.0 ps and -17.1 ps) and still stand. The project's flat timing counts these
   budgets from the partitions' registers and stands in: in func the engine
   inputs hold by +61.7 ps at SS, and the scan outputs meet setup by +338.2
-  ps at SS.
+  ps at SS. The hold row's key covers every func hold item of the top, so
+  the own check `check-hold` (`make check-hold`, one of `make signoff`'s
+  checks) times the top on its own layout and views at SS and FF with the
+  engine inputs set aside and fails on any other endpoint below 0; the row
+  stands only while it passes. It has not yet run on a layout: in r75,
+  before the top's ECO stage, 7 partition outputs into the top's registers
+  missed hold at FF beside the engine inputs.
 - Flat timing of both levels (`flat_timing_top`, own check, stitched
   SPEF): func setup -168.1 ps at SS on the engine clocks' scan inputs (the
   flat session times them from the partitions' `clk_eng` registers in
@@ -241,15 +229,17 @@ key:
   partitions' branch, so a partition's own spread (127 to 136 ps in place
   before common-path credit) already exceeds the limit unless the trees
   share more of their path.
-- Snapshot load (`wps_top:goals:bench_max_snapshot_cycles`): 197 cycles at
-  the pins against the interface specification's 180-cycle bound, which
-  leaves out the FIFO crossings. Timed inside the block by
-  `check-snapshot`, every load in every run takes 167 cycles or less since
-  the partition's request register takes reads first (`d468641`; 192 in
-  `engines` before). A read can still wait for the writes already in the
-  request register and the fabric, about nine cycles with the line store
-  free and more under contention, so the bound rests on measured margin.
-- Mutant survivors: one at the partition and two at the top, above both
+- Snapshot load at the pins (`wps_top:goals:bench_max_snapshot_cycles`):
+  385 cycles in `line_busy` from the last SNAP beat to the last CTX beat,
+  against 180. The figure adds both FIFO crossings and the capture, whose
+  SNAP words share the producing port's write channel with its LINE writes
+  and wait behind them while the line store is busy. The interface
+  specification bounds the load from the later of the slot's tag and the
+  consumer port's idle; since each port sends its reads on a channel of
+  its own (`690361f`), that interval is 170 cycles at worst in every run
+  (`check-snapshot`), and `line_busy`'s own reading from the port's idle at
+  the pins is 169 cycles.
+- Mutant survivors: one at the partition and three at the top, above both
   bars; the verification plan argues that each is equivalent.
 - Context init tables (`ctx_tables`): every entry of the HEVC (range
   extensions included) and VVC tables is compared with clause 9.3.2.2 of
@@ -282,7 +272,8 @@ key:
   and target scripts run on the final layouts.
 - The partition: SIGNOFF PASS on its ECO variant (r59, again in the
   release run r62 from a clean checkout, byte-identical through detailed
-  routing, in r68 on the RTL with reads first, in r72 and in r75), with its scan
+  routing, in r68 on the RTL with reads first, in r72, in r75, and in r76 on
+  the RTL of `690361f`), with its scan
   shift, hold-buffer share and engine-clock skew met (its `clk_core`
   insertion was met up to r68, read 360.3 ps against 350 in r72 and is
   met again in r75, 345.0 ps; its Gray-bus spread was met on r59's
@@ -294,9 +285,9 @@ key:
 - The hold-buffer and SLVT shares of both levels, scan shift of every
   chain at both levels, the four-state reset simulation and the context
   tables (r62, r68).
-- The snapshot load inside the block (`check-snapshot`): 167 cycles at
-  worst in every run since the partition's request register takes reads
-  first (r68).
+- The snapshot load inside the block (`check-snapshot`): 170 cycles at
+  worst in every run, the line store busy from every port included, since
+  each port sends its reads on a channel of its own (`690361f`).
 - At the top: levels, DRC, LVS, equivalence, IR drop, crossings, SDC,
   exceptions and, since r65, clocks (clock-pin slew at TT 50.2 ps against
   60 in r67, 54.5 ps in r68) pass in sign-off (r62 to r68); hold in shift
@@ -315,8 +306,7 @@ key:
   in six passes. Its sessions time the registers behind clock gates in
   shift as sign-off does, and its shift hold reading after routing agrees
   with sign-off's to within 1 ps (r65). Output hold in shift and the data
-  pins' Liberty slew limit are met at every corner, and func hold at the
-  top is met everywhere but on the engine inputs of the `tool:` row. The
+  pins' Liberty slew limit are met at every corner (r68). The
   split leaves hang beside their old buffer since r67 (skew across levels
   168.6 to 154.4 ps on the unstitched reading).
 - `make signoff` from a clean checkout, end to end (r62), and `make views`
@@ -348,7 +338,7 @@ key:
 | `signoff run signoff/wps_port.toml`, then `signoff/wps_top.toml` | whole sign-off of each level, partition first |
 | `make signoff` | from a clean checkout, both levels to GDS, the partition with its ECO stage (its views from the ECO's database), the top with its ECO stage, its second round and its threshold swaps (`SIGNOFF_TOP_VARIANT=eco` judges the ECO's result, `base` the routed top), whole sign-off of each level, then every own check; writes `build/signoff/summary.txt` and exits non-zero unless both levels give SIGNOFF PASS and every own check passes (SIGNOFF OPEN is not a pass); `JOBS` sets the top's sign-off `-j`, `SIGNOFF_PORT_JOBS` (3) the partition's, which runs beside the top's build (the top's sign-off waits for it, since its levels check needs the partition's GDS judged first), `SIGNOFF_RECORD=1` adds `--record`; takes hours, outside CI |
 | `make views` (default) | hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) from the final database of the top's threshold swaps or ECO, and the partition's ECO, where one exists, and their read-back (Views chapter); `make views-readback-selftest` feeds the read-back bad SPEFs |
-| `make checks` | own checks (scan, reset, snapshot load, context tables, clock trees, targets, flat timing), those on layouts on both final layouts; `make check-selftests` feeds each a bad input |
+| `make checks` | own checks (scan, reset, snapshot load, context tables, clock trees, targets, flat timing, the top's func hold with the engine inputs set aside), those on layouts on both final layouts; `make check-selftests` feeds each a bad input |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the top's netlist |
 | `make model` | the ordering models |
 
