@@ -74,7 +74,7 @@ main repeats r76's stages.
 | `clk_core` insertion and skew in a partition, with common-path credit | 350 ps, 80 ps | 333.7 ps, 83.6 ps at SS (47.4 ps at the late derate alone; r75: 345.0 and 83.4 ps) | r76 |
 | `clk_core` to the partitions' registers, and skew across levels | 600 ps, 100 ps | 561.0 to 574.8 ps, 139.8 ps at SS, the top before its ECO (r68 after its ECO: 617.5 to 698.0 and 291.7 ps); r76 at global route: the top's registers 498.8 to 542.0 ps, the partitions' 518.1 to 520.4 ps | r75, r76 |
 | `clk_core` skew inside a partition in place | 80 ps | 83.3 to 83.4 ps at SS | r75 (r74: 98.3 ps) |
-| clock-pin slew at TT | 60 ps | partition met in sign-off (r75); 54.5 ps at the top after its ECO (r68), 80.0 ps on 19 pins of one leaf before its ECO (r75), for the ECO's leaves pass | r68, r75 |
+| clock-pin slew at TT | 60 ps | partition met in sign-off (r76); 54.5 ps at the top after its ECO (r68), 80.0 ps on 19 pins of one leaf before its ECO (r75), for the ECO's leaves pass | r68, r75 |
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 137.6 ps (`u_eng.u_grant_sync`), 208.7 ps | r76 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 0.55% port, 0.80% top | r68 |
 | power at TT, workload run (estimate) | none | 17.5 mW a partition; 243.2 mW in all | r68 |
