@@ -140,17 +140,135 @@ figure and not a sign-off one::
 The SRAM data pins at FF are the hold debt that the top's ECO stage repairs
 on the routed layout; the check is judged there.
 
+The top, routed, and its ECO stages
+-----------------------------------
+
+A later session resumed the build in the same folder at b312411 (no flow
+file changed after e4f1ebd), with ``make -f flow/flow.mk
+PORT_ABSTRACT_FROM=eco top-final``, then ``top-vt``, which runs the ECO
+stage, its second round and the threshold swaps, all at 12 threads.
+
+Detailed route: 1 h 48 min 52 s, 0 violations (33,301 after the first
+pass, 6,824 after the second), 20.1 GB peak. Final report and GDS: 7 min.
+
+Sign-off's timing groups on the routed top before its ECO stage
+(``signoff run signoff/wps_top.toml --only timing -j 2 -D variant=base -D
+port_variant=eco --out build/signoff/wps_top.base``, 23 min)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 63 pins over; worst place12338/A 0.3465 ns (at most 0.32)
+            fail slew/func/TT: 31 pins over; worst _39116_/B 0.3257 ns (at most 0.32)
+            fail slew/func/FF: 52 pins over; worst _39116_/B 0.336 ns (at most 0.32)
+            (shift mode alike)
+    FAIL  slack        28 of 36 items passed
+            fail hold/shift/SS: -0.1108 ns (at least 0), rst_core_n to u_reset_sync_core.stage1$_DFF_P_/D; 4 of 12701 endpoints miss
+            fail hold/shift/FF: -0.092369 ns (at least 0), rst_core_n to u_reset_sync_core.stage1$_DFF_P_/D; 48 of 12701 endpoints miss
+            fail setup/func/SS: -0.05332 ns (at least 0), u_port3/prog_count[7] to u_scoreboard.grant_count[1]$_SDFFE_PN0P_/D; 45 of 12711 endpoints miss
+            fail output_setup/func/SS: -0.048062 ns (at least 0), u_port4/scan_out[2] to scan_out[22]; 8 of 1119 endpoints miss [open: tool: ...]
+            fail hold/func/SS: -0.2539 ns (at least 0), eng0_rx_data[46] to u_port0/eng_rx_data[46]; 1048 of 12697 endpoints miss [open: tool: ...]
+            fail hold/func/FF: -0.16578 ns (at least 0), eng0_rx_valid to u_port0/eng_rx_valid; 1050 of 12697 endpoints miss [open: tool: ...]
+    PASS  parasitics, corners, clocks, exceptions, constrained, sdc
+
+The two ``tool:`` rows were tried again with signoff 1.6d and stand, with
+the same cause. At FF two func hold endpoints miss beside the 1,048
+engine inputs. ``check-hold`` on the same database (``make -k check-hold
+CHECK_TOP_VARIANT=base CHECK_PORT_VARIANT=eco``)::
+
+    note  engine_inputs  hold func slow: set aside, worst -253.9 ps on 1048 endpoints
+    pass  hold  func slow, engine inputs set aside: worst 15.4 ps, no endpoint below 0
+    note  engine_inputs  hold func fast: set aside, worst -165.8 ps on 1048 endpoints
+    FAIL  hold  func fast, engine inputs set aside: worst -8.3 ps on 12 endpoints, such as u_port3/scan_in[0] -8.3 ps, u_port0/scan_in[0] -8.1 ps, u_port1/scan_in[0] -6.5 ps, u_port5/scan_in[0] -4.5 ps, u_port7/scan_in[0] -4.5 ps
+
+The twelve are nine func paths from a partition's ``clk_core`` scan input
+at the top's pins into its partition, ``u_snapshot.u_bank1.u_ram/wd_in[27]``
+(-2.0 ps), ``u_snapshot.slot_tag[122]`` (-1.7 ps) and
+``u_port4/scan_in[1]`` (-0.2 ps). The check's session, with one corner
+loaded, takes ``u_fabric.gen_request[0].commit`` as the reference register
+of clk_core's port budgets (270.3 ps at FF); sign-off counts two misses
+beside the engine inputs, so its reference lies elsewhere, and the ECO
+session, with three corners loaded, read -2.0 ps at FF in all.
+
+The ECO stage (first round): the leaves pass found no register clock pin
+over 60 ps at TT and copied its source; the func pass repaired setup to
++30.8 ps at SS in its session and hold to its margin; the shift pass
+added 63 cells and routed 450 nets in 3,748 s (4,879 violations after the
+first pass, 0 after the sixth). Read on the routed result::
+
+    eco: shift routed  SS setup 4930.6 ps  hold   13.1 ps  slew slack -158.4 ps (40 over)
+    eco: shift routed  FF setup 5469.3 ps  hold   -5.8 ps  slew slack -132.4 ps (28 over)
+    eco: func  before  SS setup -116.3 ps  hold   13.1 ps  slew slack -158.4 ps (40 over)
+
+As in r68, the nets that the func pass creates time as ideal wires until
+they are routed: the compares into ``u_scoreboard.grant_count`` went from
+-53.3 ps before the stage through +30.8 ps in its session to -116.3 ps
+routed (``grant_count[38]``), 147 ps lost to routing. The second round
+repaired slew and hold (42 cells in func, a 3-cell scan_clk chain and
+hold in shift) and routed again in 3,005 s::
+
+    eco: shift routed  SS setup 4930.4 ps  hold   11.1 ps  slew slack -215.5 ps (24 over)
+    eco: shift routed  FF setup 5468.7 ps  hold    9.1 ps  slew slack -114.1 ps (16 over)
+
+The threshold swaps::
+
+    vt: SS setup at the top's registers -121.2 ps before, -42.8 ps after 165 swaps
+    vt: after   FF register hold 9.1 ps
+
+So the top after its ECO stages misses setup at SS by 42.8 ps in the
+stage's reading, and slew on 24 pins at SS; the ECO made setup worse than
+the routed top's -53.3 ps before the swaps. The stage's setup repair
+needs the routed wire of what it adds before it is judged, the cause
+named in the pending setup row.
+
 .. image:: img/r76_wps_top.png
    :alt: wps_top at global route, placement density, r76
 
 .. image:: img/r76_wps_port.png
    :alt: wps_port after its ECO stage, r76
 
+The final database
+------------------
+
+Sign-off's timing groups on the threshold swaps' result (``signoff run
+signoff/wps_top.toml --only timing -j 8 -D variant=vt -D port_variant=eco
+--out build/signoff/wps_top.vt``)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 24 pins over; worst place11699/A 0.5355 ns (at most 0.32), _29628_/B 0.5212 ns (at most 0.32)
+            fail slew/func/TT: 19 pins over; worst place11699/A 0.4654 ns (at most 0.32)
+            fail slew/func/FF: 16 pins over; worst place11699/A 0.4341 ns (at most 0.32)
+            (shift mode alike)
+    OPEN  slack
+            fail setup/func/SS: -0.042798 ns (at least 0), u_port1/prog_count[7] to u_scoreboard.grant_count[38]$_SDFFE_PN0P_/D; 32 of 12711 endpoints miss [open]
+            fail output_setup/func/SS: -0.048081 ns (at least 0), u_port4/scan_out[2] to scan_out[22]; 8 of 1119 endpoints miss [open: tool: ...]
+            fail hold/func/SS: -0.25382 ns (at least 0), eng0_rx_data[46] to u_port0/eng_rx_data[46]; 1048 of 12697 endpoints miss [open: tool: ...]
+            fail hold/func/FF: -0.16574 ns (at least 0), eng0_rx_valid to u_port0/eng_rx_valid; 1048 of 12697 endpoints miss [open: tool: ...]
+    PASS  parasitics, corners, clocks, constrained, exceptions, sdc
+
+Shift hold is met at every corner, and the func hold misses at FF are the
+1,048 engine inputs alone. ``check-hold`` on the same database (``make -k
+check-hold CHECK_TOP_VARIANT=vt CHECK_PORT_VARIANT=eco``)::
+
+    note  engine_inputs  hold func slow: set aside, worst -253.8 ps on 1048 endpoints
+    pass  hold  func slow, engine inputs set aside: worst 11.1 ps, no endpoint below 0
+    note  engine_inputs  hold func fast: set aside, worst -165.7 ps on 1048 endpoints
+    pass  hold  func fast, engine inputs set aside: worst 9.1 ps, no endpoint below 0
+
+Its self-test on the same database (``make check-hold-selftest
+CHECK_TOP_VARIANT=vt``, 300 ps more hold uncertainty on clk_core at FF)
+fails as it must::
+
+    FAIL  hold  func fast, engine inputs set aside: worst -290.9 ps on 11485 endpoints, such as u_fabric.line_burst_cursor[89]$_DFFE_PP_/SI -290.9 ps, ...
+
+The twelve endpoints that failed it on the routed top before the ECO
+stages are repaired (the scan inputs by the shift pass's hold repair, the
+SRAM and tag pins by the func pass's). The slew misses are new: the second
+round's routed result leaves 24 pins at SS up to 535.5 ps, on nets that
+the rounds rerouted.
+
 Not run
 -------
 
-The top's detailed route, ECO stage, second round and threshold swaps,
-its sign-off, and the own checks on the top (scan shift, clock trees,
-targets, flat timing and ``check-hold``) were not reached; ``check-hold``
-was run once on the placed top to see that it reads the layout (its hold
-figures there mean nothing, since the clocks have no tree).
+The whole sign-off of the top after its ECO stages and the own checks
+other than ``check-hold`` and its self-test were not run
+in the session that routed it, which ended first; no layout picture of the
+routed top was made (the picture is the global route's).

@@ -813,8 +813,8 @@ estimates.
    * - r76
      - 2026-12-28
      - wps_top
-     - the top on r76's partition views, to global route (25 min, 27 extra iterations, no overflow); make signoff stopped at the start of detailed routing; the top's registers 498.8 to 542.0 ps, the partitions' 518.1 to 520.4 ps
-     - -50.4 (global route, scan outputs); compares +96.3
+     - the top on r76's partition views: global route 25 min, no overflow; detailed route 1 h 49 min, clean; ECO stage, second round and 165 threshold swaps; sign-off timing groups on the result: setup -42.8 ps on 32 compares, 24 slew pins at SS up to 535.5 ps, func hold misses only the 1,048 engine inputs (tool:), check-hold passes (SS +11.1, FF +9.1 ps); whole sign-off not run
+     - -42.8 (compares, after the swaps; -53.3 routed before the ECO)
      -
      - +10.0
      - 0

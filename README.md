@@ -35,25 +35,27 @@ a channel of its own (specification, "RTL freeze"). On that RTL the bench
 and so do the four-state reset, snapshot-load and context-table checks.
 
 The partition has been laid out again on the new RTL in r76 (`make
-signoff` at `e4f1ebd`, which adds the ECO stages' restart fix after a
-DRT-1231 stop): routed clean, its ECO stage routed clean, views written,
-and signed off again: **SIGNOFF PASS for `wps_port`** (27 checks, the
-lock not compared in that build folder; setup +18.5 ps at SS, hold +7.9 ps
-at FF, at `50dc848`, whose two corrections of the partition's sign-off
-configuration follow from this layout). The top was built on those views
-to global route (no overflow, the compares at +96.3 ps) and stopped at
-the start of its detailed route, so no routed top of the new RTL exists
-yet.
-The top's figures below are therefore r75's (routed, before its ECO
-stage) and r68's (after its ECO stage), both of the RTL before
-`690361f`, and so is release 1.0 (commit `7c0b8b3`, run r62). The block
-is **not signed off**, and `signoff run --release` was not run.
+signoff` at `e4f1ebd`): routed clean, its ECO stage routed clean, views
+written, and signed off: **SIGNOFF PASS for `wps_port`** (27 checks;
+setup +18.5 ps at SS, hold +7.9 ps at FF, at `50dc848`). The top was built
+on those views in r76 through detailed route (clean), its ECO stage, the
+second round and the threshold swaps. Sign-off's timing groups on that
+final database fail: setup -42.8 ps at SS on 32 scoreboard compares (the
+ECO's setup repair lost 147 ps once its nets were routed), and slew on 24
+pins at SS up to 535.5 ps, 19 at TT and 16 at FF, on nets that the ECO
+rounds rerouted. Func hold there misses only on the 1,048 engine inputs
+of the `tool:` row, and `check-hold` passes (SS +11.1 ps, FF +9.1 ps);
+shift hold is met. The top's whole sign-off, its other own checks and its
+layout picture on the new RTL have not been made. The block is **not
+signed off**; release 1.0 (commit `7c0b8b3`, run r62) is of the RTL
+before `690361f`, and `signoff run --release` was not run.
 
 Figures come from the runs in `runs/` (each has a record there) and from
 the function checks and RTL checks named in the table; the commit is the
 one whose files the run used. Main adds after `e4f1ebd` the run record of
 r76, the pending rows and this page; no flow file changed, so a build of
-main repeats r76's stages.
+main repeats r76's stages. Rows that name r68 or r75 for the top are of
+the RTL before `690361f`.
 
 | target | limit or goal | measured | run, commit |
 | --- | --- | --- | --- |
@@ -64,9 +66,9 @@ main repeats r76's stages.
 | utilization, `wps_port` / `wps_top` | 54% / 64% at the floorplan | 59.2% after its ECO (r76) / 64.5% after routing (r68) | r76, r68 |
 | setup WNS at SS, routed, `wps_port` | 0 | +18.5 ps (r75: +26.5 ps) | r76 |
 | hold WNS, routed, `wps_port` | 0 | +7.9 ps (FF) | r76 |
-| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -23.3 ps on two compares (r67: +9.3 ps); output setup -47.7 ps on 8 scan outputs of the engine clocks (`tool:`); before its ECO: -1.7 ps on 1 compare in r75 (r74: -3.2 ps on 2, r73: -40.3 ps on 21, r72: -86.1 ps on 57), output setup -33.9 ps (`tool:`) | r68, r75 |
-| hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -262.5 ps func SS, -166.0 ps FF (engine inputs alone, `tool:`; flat +61.7 ps SS); shift +6.0 ps SS, +13.4 ps TT, +9.9 ps FF | r68 |
-| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; six compare inputs at 323.3 ps of slew against 320 at SS; before its ECO 25 pins at SS up to 343.6 ps, 8 at TT and 6 at FF up to 330.0 ps (r75) | r68, r75 |
+| setup WNS at SS, `wps_top` after its ECO and threshold swaps | 0 | -42.8 ps on 32 compares (routed before its ECO: -53.3 ps on 45); output setup -48.1 ps on 8 scan outputs of the engine clocks (`tool:`); sign-off timing groups only | r76 |
+| hold WNS, `wps_top` after its ECO and threshold swaps | 0 | -253.8 ps func SS, -165.7 ps FF (engine inputs alone, `tool:`); the rest of func hold +11.1 ps SS, +9.1 ps FF (`check-hold`); shift met at every corner | r76 |
+| slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; slew over 320 ps on 24 pins at SS up to 535.5 ps, 19 at TT and 16 at FF, after the ECO stages (routed before them: 63 pins at SS up to 346.5 ps) | r76 |
 | flat timing of both levels, one stitched SPEF | no negative slack | func setup -168.1 ps SS (engine clocks' scan inputs, the `tool:` rows' cause), -23.8 ps on the compares; func hold +16.6 ps SS, -0.8 ps FF; shift hold -170.8 ps SS, -199.0 ps FF (partitions' Gray crossings) | r68 |
 | hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 1,026, 2.90% (r76) / 2,878, 6.23% (r68; before its ECO 2,365, 5.07% in r75) | r76, r68 |
 | SLVT share, `wps_port` / `wps_top` | at most 25% | 4.53% (r76) / 11.78% (r68; before its ECO 13.55% in r75) | r76, r68 |
@@ -170,9 +172,10 @@ key:
   the own check `check-hold` (`make check-hold`, one of `make signoff`'s
   checks) times the top on its own layout and views at SS and FF with the
   engine inputs set aside and fails on any other endpoint below 0; the row
-  stands only while it passes. It has not yet run on a layout: in r75,
-  before the top's ECO stage, 7 partition outputs into the top's registers
-  missed hold at FF beside the engine inputs.
+  stands only while it passes. On r76's final database it passes (SS
+  +11.1 ps, FF +9.1 ps); on r76's routed top before the ECO stages it
+  failed on 12 endpoints at FF (down to -8.3 ps), which the ECO stages
+  repaired. Both rows were tried again with signoff 1.6d on r76 and stand.
 - Flat timing of both levels (`flat_timing_top`, own check, stitched
   SPEF): func setup -168.1 ps at SS on the engine clocks' scan inputs (the
   flat session times them from the partitions' `clk_eng` registers in
