@@ -213,7 +213,7 @@ $(eval $(call flow_stage,wps_top,final,route,ADDITIONAL_GDS=$(PORT_GDS) do-finis
 # stage read
 TOP_ECO_THREADS ?= 12
 TOP_ECO_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco
-TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
+TOP_ECO_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/threshold_swaps.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(TOP_SDC) $(FLOW_ROOT)/constraints/wps_top.flow.sdc \
 	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
 TOP_ECO2_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/eco2
@@ -248,16 +248,16 @@ $(eval $(call top_eco_stage,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS),$(FLOW_BUILD)/
 # round times the nets that it creates as ideal wires until they are
 # routed, so a new hold buffer's wire is first seen after routing (r68:
 # hold15115, an HB4xp67 on 17.1 fF, 427 ps of slew at SS). A round with no
-# violation copies its source. It repairs no setup, which stopped it with
-# SIGSEGV in the global router (r66, r68), and leaves that to the
-# threshold-swap stage.
+# violation copies its source, and one with threshold swaps alone routes
+# nothing.
 $(eval $(call top_eco_stage,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO_RESULTS),$(FLOW_BUILD)/wps_top/done/eco,$(FLOW_SCRIPTS)/top_eco_round2.tcl))
 
-# threshold swaps on the ECO's routed result: the failing setup paths'
-# cells go to their SLVT twins, which keep the footprint and pin shapes, so
-# nothing is routed again and the GDS is written anew
+# threshold swaps on the ECO's routed result: the drivers of nets over
+# their slew limit and the failing setup paths' cells go to their SLVT
+# twins, which keep the footprint and pin shapes, so nothing is routed
+# again and the GDS is written anew
 TOP_VT_RESULTS = $(FLOW_BUILD)/wps_top/results/asap7/wps_top/vt
-TOP_VT_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_vt.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
+TOP_VT_INPUTS = $(TOP_CONFIG) $(FLOW_SCRIPTS)/top_vt.tcl $(FLOW_SCRIPTS)/threshold_swaps.tcl $(FLOW_SCRIPTS)/top_final_rc.tcl \
 	$(FLOW_SCRIPTS)/top_final_report.tcl $(FLOW_ROOT)/constraints/wps_top.func.sdc \
 	$(FLOW_ROOT)/constraints/wps_top.shift.sdc $(FLOW_BUILD)/wps_port/done/abstract $(PORT_GDS)
 TOP_VT_FROM ?= eco2

@@ -53,8 +53,8 @@ foreach corner {SS TT FF} key {SLOW TYPICAL FAST} {
 }
 
 # routed top and its extraction
-# Nets that the repairs create or change have no parasitics in this session
-# and time as ideal wires. A placement estimate read under the extraction,
+# Nets that the repairs create have no parasitics in this session and time
+# as ideal wires; the nets of a resized or swapped cell keep theirs. A placement estimate read under the extraction,
 # for those nets, stopped the first repair with EST-0104.
 # The leaves pass (below) writes a routed database and its extraction,
 # which the later passes read where it wrote them.
@@ -92,6 +92,7 @@ if {$mode in {leaves func}} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] threshold_swaps.tcl]
 
 # worst slack and electrical checks at each corner
 proc eco_checks {corner type} {
@@ -379,12 +380,10 @@ if {$mode eq "leaves"} {
 # The session repairs only on a real miss and then repairs to the margins
 # below, so that a block that meets every limit is never rerouted for a margin
 # alone.
-# The nets that the func pass changes time as ideal wires until the shift
-# pass routes them, so sign-off reads the repaired paths later than this
-# session does. On the prog_ compares the gap was 15.1 ps in r63 (repaired
-# to 5 ps, -10.1 ps in sign-off), 27.4 ps in r64 (20 ps, -7.4 ps) and
-# 23.1 ps in r65 (+20.2 ps, -2.9 ps). The margin covers the largest of
-# these.
+# Setup is repaired by threshold swaps alone, which keep every wire
+# (threshold_swaps.tcl), to this margin where the swaps reach it, and the
+# hold repair keeps it, since the routing of the nets that the ECO adds
+# moves the paths that it passes.
 set setup_margin 30.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set needed {}
@@ -404,11 +403,16 @@ foreach corner {SS TT FF} {
   }
 }
 
-# nets that the func pass changed, for the shift pass to route
+# nets that the func pass changed, for the shift pass to route, and its
+# threshold swaps
 set changed_before {}
+set swaps_before 0
 if {$mode eq "shift"} {
   set file [open $func_nets]
   set changed_before [read -nonewline $file]
+  close $file
+  set file [open [file rootname $func_db].swaps]
+  set swaps_before [llength [lsearch -all -inline -not [split [string trim [read $file]] \n] {* kept *}]]
   close $file
 }
 
@@ -422,8 +426,10 @@ proc eco_copy_source {source reason} {
   puts "eco: $reason, 6_final copied from $source without rerouting"
 }
 
+# the func pass's database, the nets that it leaves to route and its
+# threshold swaps, which keep their wires and are routed by no one
 proc eco_func_done {nets} {
-  if {[llength $nets] > 0} {
+  if {[llength $nets] > 0 || [swap_count] > 0} {
     write_db $::func_db
   } else {
     file copy -force $::db $::func_db
@@ -431,7 +437,12 @@ proc eco_func_done {nets} {
   set file [open $::func_nets w]
   puts $file [join $nets \n]
   close $file
-  puts "eco: func pass took [expr {[clock seconds] - $::start}] s, [llength $nets] nets left to route"
+  set file [open [file rootname $::func_db].swaps w]
+  dict for {name change} $::swapped {
+    puts $file "$name $change"
+  }
+  close $file
+  puts "eco: func pass took [expr {[clock seconds] - $::start}] s, [llength $nets] nets left to route, [swap_count] threshold swaps"
 }
 
 if {$needed eq ""} {
@@ -440,7 +451,7 @@ if {$needed eq ""} {
     eco_func_done {}
     exit
   }
-  if {$changed_before eq ""} {
+  if {$changed_before eq "" && $swaps_before == 0} {
     eco_copy_source $source "no violation in either mode (setup and hold slack from 0 ps, no slew or capacitance violator)"
     exit
   }
@@ -491,6 +502,8 @@ proc eco_hold_repair {} {
 
 if {$mode eq "func"} {
   # slew, setup and hold repair
+  # The drivers of the nets over their slew limit go to their SLVT twins
+  # first, which keeps their wires; the repair then buffers what is left.
   # The long top nets across the partitions and along the SRAM row came out
   # of routing up to 447 ps at SS against the 320 ps limit (r48). Here they
   # are timed on their extracted wires, so they are repaired to the limit
@@ -500,9 +513,12 @@ if {$mode eq "func"} {
   # Capacitance keeps a margin of 5%: r67's sign-off found place11155/Y at
   # 92.39 fF against its 92.16 fF limit at FF (0.25% over) on a net that the
   # ECO had not changed, once its rerouted neighbours' coupling came back.
+  set floors [hold_floors]
+  swap_slew $floors eco
+  eco_report swaps
   log_cmd repair_design -cap_margin 5 -verbose
   eco_report design
-  log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+  swap_setup $setup_margin $floors eco
   eco_report setup
   report_checks -path_delay max -scenes SS -group_path_count 8 -format end
   eco_hold_repair
@@ -627,6 +643,11 @@ if {$mode eq "func"} {
     set slow [eco_slow_buffers 304.0]
     if {$slow eq ""} break
     foreach inst $slow {
+      # the SLVT twin first, which keeps the buffer's wires
+      if {[try_swap [$inst getName] [hold_floors]]} {
+        puts "eco: [$inst getName] over 304 ps of slew, [dict get $::swapped [$inst getName]]"
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> strength suffix]} continue
       set index [lsearch -exact $strengths $strength]
@@ -691,7 +712,7 @@ check_placement -verbose
 
 set added {}
 set moved {}
-set swapped 0
+set in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
@@ -700,7 +721,7 @@ foreach inst [$block getInsts] {
   } elseif {![eco_unmoved $inst]} {
     dict set moved $name 1
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr swapped
+    incr in_place
   }
 }
 set removed 0
@@ -709,7 +730,7 @@ foreach name [dict keys $cells_before] {
     incr removed
   }
 }
-puts "eco: $mode: [llength $added] cells added, $removed removed, [expr {[dict size $moved] - [llength $added]}] resized or moved, $swapped swapped in place"
+puts "eco: $mode: [llength $added] cells added, $removed removed, [expr {[dict size $moved] - [llength $added]}] resized or moved, $in_place swapped in place"
 
 # nets whose pins changed, or which reach a new, resized or moved cell
 set rerouted {}
@@ -747,41 +768,46 @@ foreach name $changed_before {
     lappend rerouted $name
   }
 }
-if {[llength $rerouted] == 0 && $vanished == 0} {
+if {[llength $rerouted] == 0 && $vanished == 0 && $swaps_before == 0 && $in_place == 0} {
   eco_copy_source $source "the repairs changed no cell or net"
   exit
 }
 
-# global route of the nets without wire
-# On the routed top, global_route keeps the guides of the routed nets and
-# routes only the nets whose wires were removed (five nets in 5 s in a trial
-# on r62), so both passes' nets are routed here in one step. An incremental
-# global route in this pass would not see the func pass's nets.
-source $::env(FASTROUTE_TCL)
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set unguided 0
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-    incr unguided
+# threshold swaps alone leave every wire as it was, and nothing is routed
+if {[llength $rerouted] == 0} {
+  puts "eco: no net to route, [expr {$swaps_before + $in_place}] threshold swaps kept their wires"
+} else {
+  # global route of the nets without wire
+  # On the routed top, global_route keeps the guides of the routed nets and
+  # routes only the nets whose wires were removed (five nets in 5 s in a trial
+  # on r62), so both passes' nets are routed here in one step. An incremental
+  # global route in this pass would not see the func pass's nets.
+  source $::env(FASTROUTE_TCL)
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set unguided 0
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
   }
-}
-puts "eco: [llength $rerouted] nets to route, $unguided of them without a global route"
+  puts "eco: [llength $rerouted] nets to route, $unguided of them without a global route"
 
-set route_start [clock seconds]
-eco_detailed_route
-
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  set route_start [clock seconds]
   eco_detailed_route
-  incr antenna_rounds
+
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    eco_detailed_route
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 5 "the ECO left nets unrouted"
+  }
+  puts "eco: routing took [expr {[clock seconds] - $route_start}] s"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 5 "the ECO left nets unrouted"
-}
-puts "eco: routing took [expr {[clock seconds] - $route_start}] s"
 
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
