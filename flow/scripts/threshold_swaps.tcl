@@ -30,15 +30,26 @@ proc faster_twin {master} {
   return $twin
 }
 
-# worst slack over the top's own register endpoints
-# The engine inputs and the engine clocks' scan outputs are left out: they
-# are the two tool rows, which no cell at the top can change.
+# worst slack over the endpoints that a cell at the top can change
+# The two tool rows are left out: the engine inputs' hold at the
+# partitions' eng_ pins, and the engine clocks' scan outputs' setup
+# (scan_out[4p+6] and scan_out[4p+7]). Hold leaves out the top's ports as
+# well, whose budgets the threshold swaps do not guard.
+set ::swap_tool_outputs {}
+for {set p 0} {$p < 8} {incr p} {
+  lappend ::swap_tool_outputs "scan_out\[[expr {4 * $p + 6}]\]" "scan_out\[[expr {4 * $p + 7}]\]"
+}
 proc register_slack {side corner {limit 1e6}} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 2000 \
       -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
     set pin [$path_end pin]
-    if {[$pin is_top_level_port] || [string match u_port* [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    if {$side eq "min"} {
+      if {[$pin is_top_level_port] || [string match u_port*/eng_* $name]} continue
+    } elseif {[$pin is_top_level_port] && [lsearch -exact $::swap_tool_outputs $name] >= 0} {
+      continue
+    }
     set slack [swap_ps [$path_end slack]]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -51,7 +62,7 @@ proc swap_show {slack} {
   return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
 }
 
-# hold at the top's registers that a swap must keep at each corner: its
+# hold that a swap must keep at each corner: its
 # value before the swaps, or 0 ps where it is met
 proc hold_floors {} {
   set floors {}
@@ -99,7 +110,7 @@ proc swap_count {} {
 }
 
 # setup: the cells of the failing paths at SS, round by round, until the
-# top's registers reach the margin
+# endpoints reach the margin
 proc swap_setup {margin floors label} {
   for {set round 0} {$round < 10} {incr round} {
     set worst [register_slack max SS]
@@ -110,7 +121,7 @@ proc swap_setup {margin floors label} {
     foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 50 \
         -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
       set end_pin [$path_end pin]
-      if {[$end_pin is_top_level_port] || [string match u_port* [get_full_name $end_pin]]} continue
+      if {[$end_pin is_top_level_port] && [lsearch -exact $::swap_tool_outputs [get_full_name $end_pin]] >= 0} continue
       set path [$path_end path]
       set start_pin [[$path start_path] pin]
       foreach pin [$path pins] {

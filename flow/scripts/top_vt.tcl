@@ -73,7 +73,7 @@ if {$mode eq "shift"} {
 }
 
 # swaps on the failing paths and on the nets over their slew limit
-# Each swap is kept only if hold at the top's registers stays at or above
+# Each swap is kept only if hold (register_slack) stays at or above
 # its value before the stage (or 0 ps) at every corner. The slew swaps
 # come first, since the routing of the ECO's nets can leave a pin over its
 # limit that the ECO's session did not see (r76: 24 pins at SS after the
@@ -94,7 +94,7 @@ close $file
 foreach corner {SS TT FF} {
   puts "vt: after   $corner register hold [swap_show [register_slack min $corner 50.0]] ps"
 }
-puts "vt: SS setup at the top's registers [swap_show $setup_before] ps before,\
+puts "vt: SS setup [swap_show $setup_before] ps before,\
   [swap_show $setup_after] ps after [swap_count] swaps"
 foreach corner {SS TT FF} {
   puts "vt: after   $corner [llength [slew_violators $corner]] pins over their slew limit"
