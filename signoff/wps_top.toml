@@ -97,9 +97,15 @@ reason = "each engine reset goes straight to its partition, whose own two-flop r
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.enable"]
+from = ["u_dispatch.port_enable"]
 to = ["u_port*.cfg_enable"]
-reason = "the port enable is a configuration level on clk_core that each partition carries to its engine clock through its own two-flop synchroniser, which the partition's run checks"
+reason = "the port enable (the ENABLE mask as the dispatcher takes it at barrier rows) is a level on clk_core that each partition carries to its engine clock through its own two-flop synchroniser, which the partition's run checks"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.req_read_words[0]", "u_port*.req_read_words[1]", "u_port*.req_read_words[2]"]
+to = ["u_fabric.line_burst_active", "u_fabric.line_burst_remaining", "u_fabric.snapshot_burst_active", "u_fabric.snapshot_burst_remaining"]
+reason = "the three low bits of a partition's read burst length are constant 0 (every burst is a multiple of 8 words, the partition's own constant_output entry), so its view gives them no timing arc and they read as asynchronous here; bits 3 to 7 are timed on clk_core"
 
 [[coverage.exclude]]
 module = "wps_port_seq"
