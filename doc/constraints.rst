@@ -369,22 +369,25 @@ port, where the top's ECO cannot gain 70 ps, and the repair otherwise
 stays on them as its worst endpoint. Sign-off times them as the
 constraints above say.
 
-The func pass times the nets that it changes on their old wires or as
-ideal wires, and the shift pass then routes them again. On the ``prog_``
-compares into ``u_scoreboard.grant_count`` routing took 15 to 42 ps of the
-repaired slack (runs r63 to r67), because the repair upsizes cells near the
-partitions' pins and their nets come back longer, and 70 ps in r68, where
-new hold buffers on ``parser_data`` took 336 ps once their wires were in.
-A second round (``eco2``) therefore runs the same passes on the first
-round's routed and extracted result, where those nets have their wires.
-It repairs slew, capacitance and hold, and copies its source where it
-finds no violation. Its setup repair stopped with SIGSEGV in the global
-router (r66, and twice in r68, in the buffer removal move and in the
-threshold swap move's callback), so it repairs no setup. The stage
-``top-vt`` then reads the second round's routed and extracted result in
-sign-off's two modes and swaps the cells of the top's failing setup paths at SS to their
-SLVT twins. A twin has the same footprint and pin shapes, so no net is
-routed again and the extraction stands. A swap is kept only where hold at
-the top's registers stays at or above 0 ps at SS, TT and FF, and the shift
-session fails the stage if hold in shift is lost at any corner. The final
-stage then writes the layout and its extraction again (run r67).
+The func pass times a resized or swapped cell's nets on their extracted
+wires and a new cell's nets as ideal wires, and the shift pass then routes
+every net of a new, resized or moved cell again. On the routed top those
+nets come back longer and on lower layers (run r77: up to twice their
+length), so setup and, first, slew are repaired by threshold swaps: a
+cell goes to its SLVT twin, which has the same footprint and pin shapes,
+so that its nets keep their wires and the session's timing stands. The
+design repair buffers the slew that the swaps leave, and the hold repair
+keeps the setup margin of 30 ps. A swap is kept only where hold stays at
+or above its value before the swaps (or 0 ps) at SS, TT and FF, counted
+at every endpoint but the top's ports and the partitions' engine inputs;
+setup is counted at every endpoint but the engine clocks' scan outputs,
+the two ``tool:`` rows of sign-off. A second round (``eco2``) runs the
+same passes on the first round's routed and extracted result, where the
+new nets have their wires; it copies its source where it finds no
+violation, and routes nothing where it only swaps. The stage ``top-vt``
+then reads the second round's result in sign-off's two modes and makes
+the same slew and setup swaps on it; the shift session fails the stage if
+hold in shift is lost at any corner, and the final stage writes the layout
+and its extraction again. A buffer that a round's design repair adds is
+sized for an ideal wire, and its routed net can pass the slew limit (run
+r77).

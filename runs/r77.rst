@@ -188,5 +188,80 @@ routed top needs the wire of what it adds, or should step up the existing
 drivers alone, whose nets keep their extracted wire in the session (as
 the probe above showed); neither is in this run.
 
+Sign-off
+--------
+
+``signoff run signoff/wps_top.toml -j 12 -D variant=vt -D port_variant=eco
+--out build/signoff/wps_top.r77 --record`` at 6b98526, 30 min (DRC
+included), beside ``check-hold``::
+
+    PASS  lock, placement, size, structure, design, grid, parasitics, corners, bench,
+          macros, equiv, coverage, lvs, power, clocks, constrained, exceptions, sdc,
+          ir, routing, gatesim, rtl, mutants, drc, levels
+    FAIL  crossings    7 of 9 items passed
+            fail unlisted/func: 104 crossings with no [[crossing]] entry: u_dispatch.port_enable[0] (clk_core) to u_port0.cfg_enable (clk_eng_0), ...
+            fail other/u_regs.enable: u_regs.enable, u_port*.cfg_enable: matches no crossing that an earlier entry has not taken
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 15 pins over; worst place11723/A 0.5754 ns (at most 0.32), _29664_/B 0.5601 ns (at most 0.32)
+            fail slew/func/TT: 14 pins over; worst place11723/A 0.5316 ns (at most 0.32)
+            fail slew/func/FF: 14 pins over; worst place11723/A 0.5103 ns (at most 0.32)
+            (shift mode alike)
+    FAIL  slack        32 of 37 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row wps_top:slack:setup/func/SS: remove the row
+            fail output_setup/func/SS: -0.048249 ns (at least 0), u_port4/scan_out[2] to scan_out[22]; 8 of 1119 endpoints miss [open: tool: ...]
+            fail hold/func/SS: -0.25382 ns (at least 0), eng0_rx_data[46] to u_port0/eng_rx_data[46]; 1048 of 12697 endpoints miss [open: tool: ...]
+            (TT -195.3 ps, FF -165.7 ps, the same 1,048 endpoints)
+    OPEN  goals        2 of 3 items passed
+            fail bench_max_snapshot_cycles: 385 (at most 180) [open: ...]
+    SIGNOFF FAIL wps_top (not signed off): 25 passed; failed: crossings, slack, electrical; open: goals
+
+Setup is met at every endpoint but the engine clocks' scan outputs (the
+report's worst: +23.3 ps, ``scan_in[17]`` into ``u_port3``; the compares
++29.9 ps, ``u_port1`` to ``grant_count[37]``), shift hold at every corner
+(+13.0 ps SS, +9.8 ps FF), and func hold but for the engine inputs.
+Figures: 21,507 logic cells (23,574 in all), 31,455 placed, 173,523 over
+both levels, utilization 64.5%, 775 mm of wire, DRC 0, IR drop 1.57%,
+242.7 mW (estimate), clock-pin slew at TT 51.2 ps.
+
+The crossings are the RTL change's: the port enable leaves
+``u_dispatch.port_enable`` since 690361f, and the three low bits of each
+partition's read length are constant outputs, which the partition's view
+gives no timing arc, so they read as asynchronous. dba28cf names both and
+removes the setup row; on the same database ``signoff run
+signoff/wps_top.toml -j 3 -D variant=vt -D port_variant=eco --only
+crossings,slack,electrical --out build/signoff/wps_top.r77.only``::
+
+    PASS  crossings    10 of 10 items passed
+    OPEN  slack        32 of 36 items passed
+    OPEN  electrical   7 of 13 items passed
+    SIGNOFF PARTIAL wps_top (not signed off): 1 passed; open: slack, electrical
+
+Own checks
+----------
+
+In the same build, ``make -k check-hold CHECK_TOP_VARIANT=vt
+CHECK_PORT_VARIANT=eco CHECK_THREADS=2``::
+
+    pass  hold  func slow, engine inputs set aside: worst 13.0 ps, no endpoint below 0
+    pass  hold  func fast, engine inputs set aside: worst 9.8 ps, no endpoint below 0
+
+``make -k check-clock-tree-top check-targets-top check-flat check-scan-top
+CHECK_TOP_VARIANT=vt CHECK_PORT_VARIANT=eco CHECK_THREADS=2``, clock trees
+and targets (slow corner; func and shift alike)::
+
+    FAIL  skew  clk_core slow func, 37568 registers, 33 macro pins: 419.3 to 570.3 ps, skew 145.7 ps after 5.2 ps of common-path credit (150.9 ps without it, 90.7 ps at the late derate alone) across both levels, limit 100
+    note  skew  clk_core slow func: late u_port3/u_buffer.g_entry[20].value[4]$_DFF_P_/CLK at 570.3 ps, early u_snapshot.gen_bank_hold[4].hold_data[41]$_DFF_P_/CLK at 419.3 ps, common pin _40576_/Y
+    pass  insertion  clk_core u_port3 slow func, 4141 registers, 2 macro pins: 570.3 ps from the top's clock port, limit 600
+    FAIL  skew  clk_core u_port3 slow func, 4141 registers, 2 macro pins: 457.7 to 570.3 ps, skew 83.9 ps after 28.7 ps of common-path credit, limit 80
+    pass  skew  clk_eng_0 u_port0 slow func, 471 registers, 2 macro pins: 298.7 to 384.3 ps, skew 51.6 ps after 24.3 ps of common-path credit, limit 80
+    pass  hold_buffers  2047 buffers, 197.4 of 4501.5 um2, 4.39% of standard-cell area, limit under 10%
+    pass  slvt  3785 of 31455 cells, 12.03%, limit 25%
+
+(the eight partitions in place read 82.9 to 83.9 ps, the partition's own
+miss; at FF the skew across levels is 124.1 ps.)
+
+``check-flat`` and ``check-scan-top`` on r77's top did not finish before
+the session's landing and are not recorded here.
+
 .. image:: img/r77_wps_top.png
    :alt: wps_top after its ECO stages and threshold swaps, placement density, r77

@@ -823,3 +823,16 @@ estimates.
      -
      - 64%
      - e4f1ebd
+   * - r77
+     - 2026-12-28
+     - wps_top
+     - r76's routed top through its ECO stages again, setup and the first slew repair by threshold swaps (rounds at 51c0f27, swaps at 6b98526): 313 and 48 nets routed clean; whole sign-off SIGNOFF FAIL on crossings (entries renamed by 690361f, passing with dba28cf), slack (the two tool: rows and a setup row no longer needed) and slew (15 pins at SS up to 575.4 ps); setup met; check-hold passes (SS +13.0, FF +9.8 ps); skew across levels 145.7 ps (own check)
+     - +23.3 (sign-off, every endpoint but the tool: row's scan outputs)
+     -
+     - +9.8 (FF, shift; func aside from the engine inputs)
+     - 0
+     - 0
+     - 31,455
+     - 4,501
+     - 64.5%
+     - 6b98526
