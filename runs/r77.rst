@@ -260,8 +260,25 @@ and targets (slow corner; func and shift alike)::
 (the eight partitions in place read 82.9 to 83.9 ps, the partition's own
 miss; at FF the skew across levels is 124.1 ps.)
 
-``check-flat`` and ``check-scan-top`` on r77's top did not finish before
-the session's landing and are not recorded here.
+Flat timing over both levels (one stitched SPEF)::
+
+    FAIL  setup  func slow: WNS -137.5 ps, TNS -1091.2 ps
+    pass  hold  func slow: WNS 13.0 ps, TNS 0.0 ps
+    pass  engine_inputs  hold func slow: worst 50.7 ps
+    pass  engine_scan_outputs  setup func slow: worst 269.3 ps
+    FAIL  hold  shift slow: WNS -110.6 ps, TNS -14971.4 ps
+    pass  hold  func fast: WNS 7.9 ps, TNS 0.0 ps
+    pass  engine_inputs  hold func fast: worst 21.2 ps
+    FAIL  hold  shift fast: WNS -121.9 ps, TNS -38453.4 ps
+    FAIL  engine_outputs  hold shift fast: worst -32.0 ps
+
+The func setup misses run from the engine clocks' scan inputs
+(``scan_in[11]``) into the partitions' synchronisers
+(``u_port1/u_fifo_down.u_write_sync.stage1[6]``); the shift hold misses are
+the partitions' own Gray crossings (``u_port3/u_fifo_down.read_gray[3]`` to
+``u_read_sync.stage1[3]``), as in r68 (-168.1, -170.8 and -199.0 ps
+there). ``check-scan-top`` (36 chains, 41,397 scan flops) had not finished
+when this record was written.
 
 .. image:: img/r77_wps_top.png
    :alt: wps_top after its ECO stages and threshold swaps, placement density, r77

@@ -80,7 +80,7 @@ before `690361f`.
 | setup WNS at SS, `wps_top` after its ECO stages and threshold swaps | 0 | met: +23.3 ps worst in sign-off's report (`scan_in[17]` into `u_port3`), +29.9 ps on the compares (r76: -42.8 ps on 32 compares); output setup -48.2 ps on 8 scan outputs of the engine clocks (`tool:`) | r77 |
 | hold WNS, `wps_top` after its ECO stages and threshold swaps | 0 | func -253.8 ps SS, -165.7 ps FF on the engine inputs alone (`tool:`), the rest +13.0 ps SS, +9.8 ps FF (`check-hold`); shift +13.0 ps SS, +9.8 ps FF | r77 |
 | slew and capacitance, `wps_top` | Liberty and SDC limits | capacitance met; slew over 320 ps on 15 pins at SS up to 575.4 ps, 14 at TT and 14 at FF, after the ECO stages (routed before them: 63 pins at SS up to 346.5 ps, r76) | r77 |
-| flat timing of both levels, one stitched SPEF | no negative slack | func setup -168.1 ps SS (engine clocks' scan inputs, the `tool:` rows' cause), -23.8 ps on the compares; func hold +16.6 ps SS, -0.8 ps FF; shift hold -170.8 ps SS, -199.0 ps FF (partitions' Gray crossings) | r68 |
+| flat timing of both levels, one stitched SPEF | no negative slack | func setup -137.5 ps SS (engine clocks' scan inputs into the partitions' synchronisers, the `tool:` rows' cause); func hold +13.0 ps SS, +7.9 ps FF; shift hold -110.6 ps SS, -121.9 ps FF (partitions' Gray crossings); engine outputs' shift hold -32.0 ps FF | r77 |
 | hold buffers, `wps_port` / `wps_top` | under 8% / under 10% | 1,026, 2.90% / 2,047, 4.39% | r76, r77 |
 | SLVT share, `wps_port` / `wps_top` | at most 25% | 4.53% / 12.03% (3,785 of 31,455 cells) | r76, r77 |
 | `clk_eng` insertion and skew in a partition | 350 ps, 80 ps | 324.5 ps, 51.6 ps at SS | r76 |
@@ -134,12 +134,15 @@ are r77's (the top) and r76's (the partition) unless another run is named.
   times the top on its own layout and views at SS and FF with the engine
   inputs set aside and fails on any other endpoint below 0; the row stands
   only while it passes. On r77's final database it passes (SS +13.0 ps,
-  FF +9.8 ps).
-  The flat timing of both levels (`flat_timing_top`, own check), which counts
-  these budgets from the partitions' registers, was last read on r68's
-  layout (func setup of the engine clocks' scan inputs -168.1 ps there,
-  the flat session's own reading of these budgets); it has not been read
-  on r77's.
+  FF +9.8 ps). The flat timing of both levels (`flat_timing_top`, own check) counts
+  these budgets from the partitions' registers and stands in: the engine
+  inputs hold by +50.7 ps at SS and +21.2 ps at FF in func, and the scan
+  outputs meet setup by +269.3 ps at SS (r77). Its own misses are the
+  engine clocks' scan inputs in func setup (-137.5 ps at SS, timed there
+  from the partitions' `clk_eng` registers), the partitions' Gray
+  crossings in shift hold (-110.6 ps at SS, -121.9 ps at FF; the capture
+  clock crosses the top's wire into the partition pin) and the engine
+  outputs' shift hold at FF (-32.0 ps).
 - Top clock tree (`clock_tree_top`, own check, one stitched SPEF over both
   levels): skew across both levels 145.7 ps at SS against 100 (90.7 ps at
   the late derate alone), from the top's
