@@ -112,8 +112,8 @@ are r77's (the top) and r76's (the partition) unless another run is named.
 - Slew at the top (`wps_top:electrical:slew/*/*`): 15 pins over 320 ps at
   SS up to 575.4 ps (`place11723/A`), 14 at TT and 14 at FF, in both
   modes, on six long nets (111 to 149 um half-perimeter, 38 to 52 fF
-  routed), among them the descriptor inputs `u_port2/desc_data[42]` and
-  `u_port3/desc_data[42]`. Four of their drivers are buffers that an ECO
+  routed); the pins include the descriptor inputs `u_port2/desc_data[42]`
+  and `u_port3/desc_data[42]`. Four of their drivers are buffers that an ECO
   round's design repair added and sized for an ideal wire, since a new
   net has no parasitics in the round's session; two are buffers that the
   second round stepped up and routed again. The routed top before its ECO
