@@ -277,8 +277,10 @@ The func setup misses run from the engine clocks' scan inputs
 (``u_port1/u_fifo_down.u_write_sync.stage1[6]``); the shift hold misses are
 the partitions' own Gray crossings (``u_port3/u_fifo_down.read_gray[3]`` to
 ``u_read_sync.stage1[3]``), as in r68 (-168.1, -170.8 and -199.0 ps
-there). ``check-scan-top`` (36 chains, 41,397 scan flops) had not finished
-when this record was written.
+there). Scan shift through every chain of the top::
+
+    pass  scan_flops  41397 of 41397 scan flops on 36 chains
+    scan_shift: 0 failures
 
 .. image:: img/r77_wps_top.png
    :alt: wps_top after its ECO stages and threshold swaps, placement density, r77

@@ -91,7 +91,7 @@ before `690361f`.
 | Gray-bus spread and delay | 200 ps, 1,111 ps | 137.6 ps (`u_eng.u_grant_sync`), 208.7 ps | r76 |
 | DRC, LVS, routing, IR drop | clean, 3% | pass at both levels; IR 1.57% at the top (r77), 0.55% in the partition (r68) | r76, r77 |
 | power at TT, workload run (estimate) | none | 17.5 mW a partition (r68); 242.7 mW in all (r77) | r68, r77 |
-| scan shift, every chain | all pass | partition 4 chains, 4,612 flops (r76); top 36 chains, 41,052 flops (r68) | r76, r68 |
+| scan shift, every chain | all pass | partition 4 chains, 4,612 flops (r76); top 36 chains, 41,397 flops (r77) | r76, r77 |
 | four-state reset simulation | no unknown control output | 171 outputs known | `check-reset` at `690361f` |
 | context init tables against H.265 and H.266 | every context | HEVC 519 of 519; VVC 1,134 of 1,134 after the correction | r68, CI at `690361f` |
 | coverage | 90% lines and branches | 100% and 100% at both levels | function checks at `690361f` |
