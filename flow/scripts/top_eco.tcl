@@ -500,6 +500,97 @@ proc eco_hold_repair {} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
+# wires that the design repair adds
+# A net that the ECO routes runs among the routed top's wires and comes back
+# longer than its half-perimeter, on more layers and with more vias. The
+# six nets over the slew limit after r77's second round, all in the channel
+# along the partitions' descriptor pins, held 186 to 282 um of wire with 113
+# to 229 vias for 111 to 149 um of half-perimeter (the top's long nets have
+# a median of 21 vias per 100 um), and read 38 to 52 fF routed: 0.33 to
+# 0.36 fF and, from their layers and vias, 0.055 to 0.068 kohm per um of
+# half-perimeter, against the platform's estimate of 0.032 kohm and 0.17 fF.
+# Four of their drivers were buffers that the round's design repair had
+# added on the platform's estimate and sized in a session where a new net
+# has no parasitics and times as an ideal wire (BUFx2 to BUFx4f; with a
+# BUFx24 in its place the worst load still read 451 ps at SS, so the wire
+# itself was too long). The repair therefore splits nets on the routed
+# figures below, and each buffer that it adds is then timed with its net's
+# estimated wire as a lumped load (set_load) and steps up in drive until its
+# output slew, with the wire's own ramp (ln 9 times its Elmore delay)
+# added in quadrature, stays within the limit given. On r77's final
+# database this split the six nets into segments of 48 to 78 um with eight
+# buffers, BUFx2 and BUFx3, whose estimated output slews stayed within 180
+# ps at SS (probe session outside the flow). For net16423 the estimate of
+# the wire's ramp, 513 ps, is 1.14 times what its extraction gave with a
+# BUFx24 in the driver's place (451 ps at the far load).
+set routed_wire_r 0.060
+set routed_wire_c 0.35
+
+proc eco_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}
+}
+
+proc eco_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach corner {SS TT FF} {
+    set scene [sta::find_scene $corner]
+    set worst [expr {max($worst, [$vertex slew_scenes_string rise $scene max 0 1], \
+      [$vertex slew_scenes_string fall $scene max 0 1])}]
+  }
+  return $worst
+}
+
+proc eco_new_wires {limit} {
+  set strengths {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::cells_before [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> strength suffix]} continue
+    set net [[$inst findITerm Y] getNet]
+    set length [eco_half_perimeter $net]
+    set wire [expr {$::routed_wire_c * $length}]
+    set_load $wire [get_nets [$net getName]]
+    set ramp [expr {log(9.0) * 0.5 * $::routed_wire_r * $length * $wire}]
+    if {$ramp >= $limit} {
+      utl::error FLW 51 "[$inst getName] drives [format %.1f $length] um, beyond any buffer's reach at $limit ps"
+    }
+    set target [expr {sqrt($limit * $limit - $ramp * $ramp)}]
+    set pin [get_pins [$inst getName]/Y]
+    set first [format "%s %.1f ps" $master [eco_pin_slew $pin]]
+    set index [lsearch -exact $strengths $strength]
+    while {[eco_pin_slew $pin] > $target && $index < [llength $strengths] - 1} {
+      incr index
+      set candidate [[ord::get_db] findMaster BUF[lindex $strengths $index]_$suffix]
+      if {$candidate ne "NULL"} {
+        replace_cell [$inst getName] [lindex [get_lib_cells */[$candidate getName]] 0]
+      }
+    }
+    if {[eco_pin_slew $pin] > $target} {
+      utl::error FLW 50 "[$inst getName] stays over its target of [format %.1f $target] ps at the strongest buffer"
+    }
+    incr count
+    puts [format "eco: new %s: %.1f um, %.1f fF estimated, target %.1f ps: %s to %s %.1f ps" [$inst getName] \
+      $length $wire $target $first [[$inst getMaster] getName] [eco_pin_slew $pin]]
+  }
+  puts "eco: $count buffers of the design repair timed on their estimated wires"
+}
+
 if {$mode eq "func"} {
   # slew, setup and hold repair
   # The drivers of the nets over their slew limit go to their SLVT twins
@@ -516,7 +607,9 @@ if {$mode eq "func"} {
   set floors [hold_floors]
   swap_slew $floors eco
   eco_report swaps
+  set_wire_rc -signal -resistance $routed_wire_r -capacitance $routed_wire_c
   log_cmd repair_design -cap_margin 5 -verbose
+  eco_new_wires 304.0
   eco_report design
   swap_setup $setup_margin $floors eco
   eco_report setup
