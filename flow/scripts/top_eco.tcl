@@ -517,12 +517,17 @@ proc eco_hold_repair {} {
 # figures below, and each buffer that it adds is then timed with its net's
 # estimated wire as a lumped load (set_load) and steps up in drive until its
 # output slew, with the wire's own ramp (ln 9 times its Elmore delay)
-# added in quadrature, stays within the limit given. On r77's final
-# database this split the six nets into segments of 48 to 78 um with eight
-# buffers, BUFx2 and BUFx3, whose estimated output slews stayed within 180
-# ps at SS (probe session outside the flow). For net16423 the estimate of
-# the wire's ramp, 513 ps, is 1.14 times what its extraction gave with a
-# BUFx24 in the driver's place (451 ps at the far load).
+# added in quadrature, stays within the limit given. The old driver of a
+# split net keeps the whole net's extraction in the session (a probe on the
+# first round of r78's first trial: net12372 read 49.0 fF of wire after the
+# split, 50.2 fF before it), so its slew there counts the whole old wire,
+# and a lumped load would not replace that extraction. On r77's final
+# database the repair at the limit split the six nets into segments of 48 to
+# 78 um with eight buffers, BUFx2 and BUFx3, whose estimated output slews
+# stayed within 180 ps at SS (probe session outside the flow). For net16423
+# the estimate of the wire's ramp, 513 ps, is 1.14 times what its
+# extraction gave with a BUFx24 in the driver's place (451 ps at the far
+# load).
 set routed_wire_r 0.060
 set routed_wire_c 0.35
 
@@ -597,10 +602,12 @@ if {$mode eq "func"} {
   # first, which keeps their wires; the repair then buffers what is left.
   # The long top nets across the partitions and along the SRAM row came out
   # of routing up to 447 ps at SS against the 320 ps limit (r48). Here they
-  # are timed on their extracted wires, so they are repaired to the limit
-  # itself. With the flow's margin of a fifth the repair took 232 nets, and
-  # detailed routing had 4,465 violations halfway through its first pass
-  # (third trial of r52).
+  # are timed on their extracted wires, so they are repaired to within 5% of
+  # the limit. With the flow's margin of a fifth the repair took 232 nets,
+  # and detailed routing had 4,465 violations halfway through its first pass
+  # (third trial of r52). Repaired to the limit itself (r77, r78's first
+  # trial), the nets between 304 and 320 ps were left to the shift pass,
+  # which stepped their buffers up, and came back from routing far over it.
   # Capacitance keeps a margin of 5%: r67's sign-off found place11155/Y at
   # 92.39 fF against its 92.16 fF limit at FF (0.25% over) on a net that the
   # ECO had not changed, once its rerouted neighbours' coupling came back.
@@ -608,7 +615,7 @@ if {$mode eq "func"} {
   swap_slew $floors eco
   eco_report swaps
   set_wire_rc -signal -resistance $routed_wire_r -capacitance $routed_wire_c
-  log_cmd repair_design -cap_margin 5 -verbose
+  log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
   eco_new_wires 304.0
   eco_report design
   swap_setup $setup_margin $floors eco
@@ -699,11 +706,15 @@ if {$mode eq "func"} {
   eco_report repair
 
   # slew on the extracted wires
-  # repair_design times nets on its own wire estimate and left the long nets
-  # after the last placement buffers over the 320 ps limit at SS (12 pins,
-  # 357.2 ps, r62). Their buffers step up in drive strength until the
-  # extracted wire leaves 5% of the limit at every corner, since one step
-  # left 1.9 ps at SS in a trial, less than rerouting can move.
+  # The func pass repairs slew to within 5% of the limit on the extracted
+  # wires. A buffer still over 304 ps here goes to its SLVT twin, which
+  # keeps its wires, and is otherwise left to the next round's func pass.
+  # A stronger buffer has another outline, so its nets are routed again, and
+  # on the routed top they came back longer: in r78's first trial the two
+  # buffers that this pass stepped up from BUFx5 to BUFx6f (place11724,
+  # place12377) took their nets from 178 and 195 um of wire with 112 and
+  # 110 vias to 223 and 267 um with 189 and 183 vias, and their loads read
+  # 458.6 and 457.2 ps at SS (r77: place12404 and place12861 alike).
   proc eco_slow_buffers {limit} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -714,14 +725,8 @@ if {$mode eq "func"} {
       set pins [concat [list $output] [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
       set slow 0
       foreach pin $pins {
-        set vertex [lindex [$pin vertices] 0]
-        foreach corner {SS TT FF} {
-          set scene [sta::find_scene $corner]
-          set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 1], \
-            [$vertex slew_scenes_string fall $scene max 0 1])}]
-          if {$slew > $limit} {
-            set slow 1
-          }
+        if {[eco_pin_slew $pin] > $limit} {
+          set slow 1
         }
       }
       if {$slow} {
@@ -731,27 +736,11 @@ if {$mode eq "func"} {
     return $found
   }
 
-  set strengths {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f x24}
-  for {set step 0} {$step < 6} {incr step} {
-    set slow [eco_slow_buffers 304.0]
-    if {$slow eq ""} break
-    foreach inst $slow {
-      # the SLVT twin first, which keeps the buffer's wires
-      if {[try_swap [$inst getName] [hold_floors]]} {
-        puts "eco: [$inst getName] over 304 ps of slew, [dict get $::swapped [$inst getName]]"
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_\S+)$} $master -> strength suffix]} continue
-      set index [lsearch -exact $strengths $strength]
-      foreach stronger [lrange $strengths [expr {$index + 1}] end] {
-        set candidate [[ord::get_db] findMaster BUF${stronger}_$suffix]
-        if {$candidate ne "NULL"} {
-          puts "eco: [$inst getName] over 304 ps of slew, $master to [$candidate getName]"
-          replace_cell [$inst getName] [lindex [get_lib_cells */[$candidate getName]] 0]
-          break
-        }
-      }
+  foreach inst [eco_slow_buffers 304.0] {
+    if {[try_swap [$inst getName] [hold_floors]]} {
+      puts "eco: [$inst getName] over 304 ps of slew, [dict get $::swapped [$inst getName]]"
+    } else {
+      puts "eco: [$inst getName] over 304 ps of slew, left to the next round ([[$inst getMaster] getName])"
     }
   }
   eco_report slew
