@@ -372,12 +372,22 @@ constraints above say.
 The func pass times a resized or swapped cell's nets on their extracted
 wires and a new cell's nets as ideal wires, and the shift pass then routes
 every net of a new, resized or moved cell again. On the routed top those
-nets come back longer and on lower layers (run r77: up to twice their
-length), so setup and, first, slew are repaired by threshold swaps: a
-cell goes to its SLVT twin, which has the same footprint and pin shapes,
-so that its nets keep their wires and the session's timing stands. The
-design repair buffers the slew that the swaps leave, and the hold repair
-keeps the setup margin of 30 ps. A swap is kept only where hold stays at
+nets come back longer, on more layers and with more vias (run r77: up to
+twice their length; the nets over the slew limit after r77's second round
+held 113 to 229 vias for 111 to 149 um of half-perimeter), so setup and,
+first, slew are repaired by threshold swaps: a cell goes to its SLVT twin,
+which has the same footprint and pin shapes, so that its nets keep their
+wires and the session's timing stands. The design repair buffers the slew
+that the swaps leave, to within 5% of the limit, on a wire estimate of
+0.060 kohm and 0.35 fF per um of half-perimeter, which is what those
+routed nets measured (the platform's estimate is 0.032 kohm and 0.17 fF).
+Each buffer that it adds is timed with that estimate of its net as a
+lumped load and steps up in drive until its output slew, with the wire's
+Elmore ramp added in quadrature, stays within 304 ps. The shift pass
+steps no buffer up: a stronger buffer has another outline, so its nets
+are routed again, and in run r78's first trial the two that it stepped up
+came back from routing at 457 to 459 ps. The hold repair keeps the setup
+margin of 30 ps. A swap is kept only where hold stays at
 or above its value before the swaps (or 0 ps) at SS, TT and FF, counted
 at every endpoint but the top's ports and the partitions' engine inputs;
 setup is counted at every endpoint but the engine clocks' scan outputs,
@@ -388,6 +398,7 @@ violation, and routes nothing where it only swaps. The stage ``top-vt``
 then reads the second round's result in sign-off's two modes and makes
 the same slew and setup swaps on it; the shift session fails the stage if
 hold in shift is lost at any corner, and the final stage writes the layout
-and its extraction again. A buffer that a round's design repair adds is
-sized for an ideal wire, and its routed net can pass the slew limit (run
-r77).
+and its extraction again. In run r78 no pin was over its slew limit at any corner
+after either round's routing; the first round's routing took setup at SS
+from +30.6 ps in its session to -33.9 ps, and the second round's 36
+swaps brought it back to +31.7 ps.
