@@ -836,3 +836,16 @@ estimates.
      - 4,501
      - 64.5%
      - 6b98526
+   * - r78
+     - 2026-12-29
+     - wps_top
+     - r76's routed top through its ECO stages again with the design repair on the routed wire estimate (e331370): 402 and 57 nets routed clean, no pin over its slew limit; whole sign-off SIGNOFF FAIL only on the slew row that it no longer needed (electrical PASS with it removed), slack OPEN on the two tool: rows, goals OPEN on the snapshot load; check-hold passes (SS +14.0, FF +9.9 ps)
+     - +30.6 (sign-off, every endpoint but the tool: row's scan outputs)
+     -
+     - +9.9 (FF, shift; func aside from the engine inputs)
+     - 0
+     - 0
+     - 31,532
+     - 4,508
+     - 64.5%
+     - e331370

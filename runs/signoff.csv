@@ -16,7 +16,7 @@ wps_port,timed_endpoints,19598
 wps_port,wire_length_um,171905
 wps_top,bench_grant_latency_ps,8897
 wps_top,bench_snapshot_cycles,184
-wps_top,cell_area_um2,4501.49
+wps_top,cell_area_um2,4507.8
 wps_top,core_area_um2,114687
 wps_top,die_area_um2,117762
 wps_top,excepted_endpoints,178
@@ -24,8 +24,8 @@ wps_top,exceptions,10
 wps_top,hold_slack_ns,-0.25382
 wps_top,max_delays_ns,1.111
 wps_top,period_ns,1.111
-wps_top,power_mw,242.651
-wps_top,setup_slack_ns,-0.048249
+wps_top,power_mw,242.652
+wps_top,setup_slack_ns,-0.048092
 wps_top,synth_cells,23574
 wps_top,timed_endpoints,27658
-wps_top,wire_length_um,775109
+wps_top,wire_length_um,777110
