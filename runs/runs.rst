@@ -849,3 +849,16 @@ estimates.
      - 4,508
      - 64.5%
      - e331370
+   * - r79
+     - 2026-12-29
+     - wps_port
+     - trial (branch port-entry-array, 3758469): the CTX buffer's entries placed as a register array, one stripe of rows an entry; from synthesis through its ECO stage; clk_core skew 68.0 ps (limit 80), insertion 316.2 ps (own check); 9.8% less routed wire; SIGNOFF FAIL on IR drop alone (1.23% against 1%, at clock trunk buffers beside the left FIFO macro's corners); not merged
+     - +40.5 (sign-off)
+     -
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 22,736
+     - 3,472
+     - 58.6%
+     - 3758469

@@ -154,7 +154,14 @@ are r78's (the top) and r76's (the partition) unless another run is named.
   whose 64 registers spread over the partition's height; the next step is
   to keep each entry's registers together. Tried: a second balance on
   global-route parasitics (r58, r74), a fine pass of BUFx6f (r72), chains
-  stood at their load (`7402e73`, 83.4 ps in r75).
+  stood at their load (`7402e73`, 83.4 ps in r75). Trial r79 (branch
+  `port-entry-array`, `3758469`, not merged) placed each entry's registers
+  in a stripe of rows of its own: 68.0 ps at SS and 316.2 ps of insertion
+  after the partition's ECO stage, setup +40.5 ps, 9.8% less routed wire,
+  but sign-off fails its IR drop (1.23% against 1%, r76: 0.55%) at clock
+  trunk buffers that the tree put at the core's edge beside the left FIFO
+  macro's corners, in rows that the grid feeds from one side; the next
+  step is to keep the tree's buffers out of those rows and run it again.
 - Snapshot load at the pins (`wps_top:goals:bench_max_snapshot_cycles`):
   385 cycles in `line_busy` from the last SNAP beat to the last CTX beat,
   against 180. The figure adds both FIFO crossings and the capture, whose
