@@ -862,3 +862,16 @@ estimates.
      - 3,472
      - 58.6%
      - 3758469
+   * - r80
+     - 2026-12-29
+     - wps_port
+     - trial (branch port-entry-array, a02d9ea): r79 with no placement row within the FIFO macros' grid halo; IR drop 0.55% (r79: 1.23%); clk_core skew 74.6 ps (limit 80), insertion 311.6 ps (own check); whole sign-off passes every design check (28) and fails only the record, whose figures are r76's; not merged, no top built on it
+     - +10.6 (sign-off)
+     -
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 22,655
+     - 3,462
+     - 58.4%
+     - a02d9ea

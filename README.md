@@ -160,8 +160,13 @@ are r78's (the top) and r76's (the partition) unless another run is named.
   after the partition's ECO stage, setup +40.5 ps, 9.8% less routed wire,
   but sign-off fails its IR drop (1.23% against 1%, r76: 0.55%) at clock
   trunk buffers that the tree put at the core's edge beside the left FIFO
-  macro's corners, in rows that the grid feeds from one side; the next
-  step is to keep the tree's buffers out of those rows and run it again.
+  macro's corners, in rows that the grid feeds from one side. Trial r80
+  (`a02d9ea`, the same branch) leaves no row within the macros' grid
+  halo: IR drop 0.55%, skew 74.6 ps, insertion 311.6 ps, setup +10.6 ps,
+  hold +6.3 ps; its whole sign-off passes every design check and fails
+  only the record, which holds r76's figures. Taking it into main means
+  building the top again on its views (about six hours), which no run
+  has done.
 - Snapshot load at the pins (`wps_top:goals:bench_max_snapshot_cycles`):
   385 cycles in `line_busy` from the last SNAP beat to the last CTX beat,
   against 180. The figure adds both FIFO crossings and the capture, whose
