@@ -71,3 +71,6 @@ TT 50.9 ps, 17.5 mW.
 
 The change stays on its branch and is not in main's flow; main's
 partition views are r76's, and no top was built on r80's views.
+
+.. image:: img/r80_wps_port.png
+   :alt: wps_port with the CTX-buffer entries as a register array and no row in the macros' grid halo, placement density after its ECO stage, r80
